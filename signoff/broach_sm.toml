@@ -1,0 +1,42 @@
+include = "signoff/broach_sm.limits.toml"
+design = "designs/broach_sm.json"
+patience = 4
+
+[files]
+synth = "build/broach_sm/1_synth.v"
+odb = "build/broach_sm/final.odb"
+gds = "build/broach_sm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/broach_sm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/broach_sm.shift.sdc"]
+
+# the hardened partition, placed eight times
+[[macro]]
+name = "broach_slice"
+lef = "build/broach_slice/views/broach_slice.lef"
+gds = "build/broach_slice/final.gds"
+lib = { slow = "build/broach_slice/views/broach_slice_slow.lib", typical = "build/broach_slice/views/broach_slice_typical.lib", fast = "build/broach_slice/views/broach_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/sram/fakeram7_256x32.v"]
+
+# both resets are asynchronous at the pins and enter through synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized on core_clk in the top"
