@@ -1,0 +1,811 @@
+Broach-SM specification
+=======================
+
+Broach-SM is the SIMT issue and register cluster of one compute core. It
+holds eight slices. Each slice keeps eight warps of 32 threads, schedules
+them, collects their operands from a banked register file and sends them to
+its integer lanes or to the math pipe beside it. The math pipes and the
+load/store unit are neighbor blocks. Loads and stores leave through the math
+pipe, and load data returns on the east edge.
+
+The cluster issues at most one quarter-warp (8 threads) per slice and cycle,
+which is 2 warp instructions per cycle for the eight slices. It must sustain
+1.6 on the mixed workload of the testbench.
+
+A warp's threads may diverge. The next group of a warp starts at the lowest
+PC among its threads that are neither parked at a barrier nor exited, and
+every such thread at that PC is active (the minimum-PC policy of N. Brunie,
+S. Collange and G. Diamos, Simultaneous Branch and Warp Interweaving for
+Sustained GPU Performance, ISCA 2012). Ports, op format, opcodes and
+registers are given in Broach-SM interface.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - partition, hardened once and placed eight times
+     - ``broach_slice``, instances ``u_slice0`` to ``u_slice7``
+     - about 30,000 cells and 10 SRAMs
+   * - top
+     - ``broach_sm``
+     - about 10,000 cells of its own at synthesis, 20,000 to 25,000 placed
+       with its port buffers, 80 SRAMs in all
+   * - functional clock
+     - ``core_clk``, port of both levels
+     - 1.111 ns (900 MHz) at SS, 0.63 V, 100 C
+   * - configuration clock
+     - ``cfg_clk``, generated in the top
+     - ``core_clk`` divided by 2, synchronous
+   * - shift clock
+     - ``scan_clk``, port of the top
+     - 5.0 ns, asynchronous to ``core_clk``
+   * - modes
+     - ``func``, ``shift``
+     - ``scan_en`` and ``test_mode`` are 1 by case analysis in ``shift``
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock in both
+modes. Cells and nets are derated by 5%, and the SRAMs, which have a typical
+view only, by 10%. Figures that rest on the SRAM views are estimates.
+
+The top muxes ``scan_clk`` onto the clock tree while ``test_mode`` is 1, so
+the partition has one clock port. The partition's shift-mode constraints name
+the clock on that port ``scan_clk``.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - instruction buffer and fetch
+     - two entries per warp with two write ports, fetch requests, PC and
+       generation check at the head
+   * - scheduler and scoreboard
+     - eligibility, oldest first, one quarter-warp per cycle
+   * - operand collectors
+     - ``NUM_COLLECTORS`` (2 to 4, default 4), each one quarter-warp op with
+       three 256-bit operands
+   * - bank arbiter and crossbar
+     - one access per bank and cycle, write queues, a 4-to-12 crossbar into
+       the collectors' operand slots
+   * - register file
+     - four banks of two ``sram_256x128``
+   * - integer and branch lanes
+     - eight 32-bit lanes, next PC at a branch
+   * - math-pipe interface
+     - op register under credits, result buffer of 8 entries
+   * - load-return interface
+     - load buffer of 4 entries
+   * - convergence optimizer
+     - PC memory (``sram_64x256``), master PC, active, parked and exited
+       masks per warp, minimum search
+   * - convergence barriers
+     - barrier memory (``sram_256x32``), 16 barriers per warp
+   * - thread-block barrier
+     - parking, arrival and release of the warp's threads
+
+Instruction buffer and fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each warp has two instruction-buffer entries. A fetch request is sent only
+for a free entry, which it reserves, so an op from the spine is never
+refused. The request carries the entry number and the warp's fetch
+generation, and the op returns both. The op is written into its entry,
+whatever the port or order of its arrival, and a warp's entries are read in
+the order of their requests. Both ops of a cycle can be for one slice, so the
+buffer has two write ports.
+
+The generation changes only when the warp is launched. An op at the head of
+the buffer whose PC differs from the warp's master PC, or whose generation
+differs from the warp's, is dropped and its entry freed. Each request asks
+for the PC after the warp's previous one. When a new group is chosen, the
+warp requests the master PC and the PCs after it, except one that its other
+entry already holds or awaits.
+
+Scheduler and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard holds, for each warp and register, the number of quarter-warp
+rows still to be written. It counts up for each issued quarter that writes
+the register and down for each row written into the banks, by the lanes, the
+math pipe or a load. A register is clear at zero. Loads and math results
+return their rows in any order.
+
+A warp is eligible when the op at its head has clear sources and a clear
+destination, its destination is no unread source of the warp's own ops in a
+collector or in the issue register, a collector is free and, for MATH, LD
+and ST, a math-pipe op credit is held. Of the eligible ops, the one that
+reached the head of its buffer first issues. Its quarters issue in
+consecutive cycles, and quarters with no active thread are skipped.
+
+After a control op (BNZ, BLT, JLT, EXIT, BWAIT, BSYNC) the warp issues
+nothing and sends no fetch until the convergence optimizer has chosen its
+next group. Its other entry may hold a prefetched op, which the PC rule then
+keeps or drops.
+
+Collector path
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle without conflict
+     - work
+   * - S0
+     - X
+     - issue register loaded
+   * - S1
+     - X+1
+     - collector taken, bank arbitration, addresses registered at the macros
+   * - S2
+     - X+2
+     - macro read, crossbar output registered in the collector
+   * - S3
+     - X+3
+     - dispatch into the lane input register or the math-pipe op register,
+       collector freed
+   * -
+     - X+4
+     - lane output register, or the op on ``mp_op_valid``
+
+A collector is held from S1 to S3, and longer when a read waits for its
+bank. A quarter can issue in the cycle in which a collector dispatches. At
+most one quarter is dispatched a cycle, the oldest first. Two collectors
+therefore carry at most two quarter-warps in three cycles, 1.33 warp
+instructions per cycle for the cluster.
+
+The cycle model of the collectors and banks gives, with reads first, 1.21 to
+1.33 warp instructions per cycle at 2 collectors, 1.75 to 2.00 at 3 and 2.00
+at 4 on the mixed workload (run record Cycle model of the collectors and
+banks). ``NUM_COLLECTORS`` is therefore 3 or 4, chosen at the first synthesis.
+
+Register file and bank arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is two macros side by side. Half 0 holds threads 0 to 3 of a
+quarter-warp and half 1 threads 4 to 7. The row of register ``r`` of warp
+``w`` and quarter ``q`` is ``{w, q, r[4:2]}`` in bank
+``(r[1:0] + w[1:0] + q) mod 4``, so the four rows of one result lie in four
+banks and the map is one to one.
+
+Each bank serves one read or one write a cycle. Reads go first, the oldest
+collector first. Writes wait in a queue per bank and take a cycle in which
+the bank has no read, except that a write is forced ahead of the reads when
+four writes wait on that bank. The datapath never refuses a lane result, so
+dispatch is held back when a lane result would find no room.
+
+A write whose half has all threads of the write mask set is written
+directly. A half with a mixed mask is read, merged and written, which takes
+two bank cycles. A half with no active thread is not touched. A row counts as
+written in the scoreboard when its last macro write is done.
+
+Lanes, math pipe and load return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight lanes compute every op that writes a register except MATH and LD,
+and the next PC of each thread at a control op. EXIT, BWAIT and BSYNC give
+``pc + 1``. A lane result enters its bank's write queue in the cycle after
+the lane output register.
+
+MATH, LD and ST leave from the math-pipe op register, one quarter-warp a
+cycle, each under an op credit. Math results enter the result buffer under
+credit and loads enter the load buffer under the top's credit. Both are
+written into the banks like lane results. The depths are given in Broach-SM
+interface.
+
+Convergence optimizer
+~~~~~~~~~~~~~~~~~~~~~
+
+The PC memory holds every thread's PC, one quarter-warp per row (row
+``4 * warp + quarter``, rows 32 to 63 unused in ``func`` mode). It is
+authoritative only for threads outside the active group. The active group
+shares the warp's master PC, which advances by one after each op that is not
+a control op.
+
+A control op reads the PC row of a quarter only where that quarter holds a
+thread outside the group, while the op issues. The lanes then write back
+whole rows, new PCs for the active threads and the old PCs for the others,
+so the PC memory needs no read-modify-write. A fully active branch uses the
+PC port for its four row writes alone.
+
+The minimum is folded into the write-back. As each row leaves the lanes, or
+is read for a skipped quarter, its parked and exited threads are forced to
+all ones, its 8-way 32-bit minimum is taken in two stages, and the result is
+folded into the warp's running minimum. The 32 compares with the final
+minimum give the new active mask, every eligible thread at that PC. When no
+thread is eligible no fetch is sent, and a warp with no thread left is
+reported done.
+
+A release found after the rows have left the lanes, by an exit's recheck or
+by the thread-block barrier, starts a scan with all four rows read once the
+warp has no running group.
+
+Branch path
+~~~~~~~~~~~
+
+From a warp's last next-PC result to its next group's operands leaving the
+banks takes 14 cycles without contention, against a limit of 15. Every cycle
+of the block counts, slice and spine, in both directions. Only the cycles
+that the decode neighbor holds the request are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - B
+     - last quarter's next PCs registered at the lane output, as a whole row
+   * - B+1, B+2
+     - row written, its minimum taken in two stages and folded in
+   * - B+3
+     - 32 compares, master PC and active mask registered
+   * - B+4
+     - fetch request registered at the slice's south edge
+   * - B+5
+     - mid-spine register with the fetch arbiter
+   * - B+6
+     - west egress register
+   * - B+7
+     - request on the west pins
+   * - P
+     - decoded op on the west pins, west ingress register
+   * - P+1 to P+3
+     - mid-spine register, column stop, instruction buffer written
+   * - P+4 to P+6
+     - S0, S1, S2, operands leave the banks
+
+The count is (B+7 - B) + (P+6 - P) + 1 = 14. A control op in S0 in cycle X
+reaches the lane output in X+4. The 14 cycles hold for branches, waits,
+BSYNC and for an exit of a warp that has no convergence barrier set. An exit
+with k barriers set takes up to 2k cycles more for the recheck, and a scan
+with all four rows read if a barrier is released.
+
+Convergence barriers
+~~~~~~~~~~~~~~~~~~~~
+
+The barrier memory holds a participation mask and an arrived mask for each
+warp and barrier, 8 x 16 x 2 = 256 rows of 32 bits. Each warp also has a
+vector of the barriers that are set.
+
+BSET writes the active mask as participation, clears the arrived mask and
+sets the barrier's bit. BSET on a barrier that has parked threads is an
+error, which sets the slice's ``cfg_error``. BWAIT reads the barrier's two
+rows while it issues. Its waiting threads that participate are added to the
+arrived mask and parked, and threads that do not participate continue. The
+barrier is released when the arrived mask covers the participation mask
+less the exited threads. A release unparks the arrived threads, those of the
+wait that completes the barrier included, and clears the barrier's bit. A
+BWAIT on a barrier that is not set parks no thread.
+
+An EXIT rechecks every set barrier of its warp, two reads each, because its
+threads may have been the last ones a barrier waited for. The warp chooses
+its next group only after the last recheck and any release it finds. A group
+chosen earlier could run on while its threads' rows in the PC memory still
+held its old PC, and the release's scan would make it execute that op again.
+
+Thread-block barrier
+~~~~~~~~~~~~~~~~~~~~
+
+BSYNC parks only the issuing group at the named thread-block barrier, and the
+scan goes on with the warp's other groups. Once every thread of the warp that
+has not exited is parked there, the slice sends the warp's arrival to the
+top. A warp parks its threads at one thread-block barrier at a time.
+
+A release from the top unparks the warp's threads parked at that barrier. A
+warp that has no running group then starts a scan with all four rows read.
+A warp that is still running a group (possible only when it is not a member
+of the barrier) does not rescan, because the running group's rows in the PC
+memory are stale. The unparked threads join the choice at that group's next
+control op, whose scan reads every row holding a thread outside the group.
+
+The top releases a barrier by its 64-bit member mask, with warps that have
+no thread left counted as arrived, by the rule given in Broach-SM interface,
+Thread-block barrier.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - instruction spine
+     - west ingress registers, a mid-spine stage and one column stop per
+       slice column
+   * - fetch arbiter
+     - at mid-spine, merges the eight slices' requests onto the two west
+       egress registers, round robin
+   * - load-return crossbar
+     - east skid buffers, a credit counter per slice, both ports broadcast
+       along the spine, each column stop selects its slices' rows
+   * - thread-block barrier
+     - 16 barriers with 64-bit arrival vectors, release broadcast to every
+       slice
+   * - configuration registers
+     - AXI4-Lite on ``cfg_clk`` at the west end, copies retimed on
+       ``core_clk`` along the spine
+   * - hold sequencer and memory BIST controller
+     - on ``core_clk`` at the west end
+   * - clock and reset
+     - ``cfg_clk`` gate and divider, scan clock mux, reset synchronizers,
+       reset pipeline
+
+West path
+~~~~~~~~~
+
+The input budget of 720 ps leaves 361 ps of the first cycle after setup
+uncertainty, so the ingress registers sit at the west edge. Two further
+stages cross about 850 um of spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - P
+     - op on the west pins, captured by the west ingress register
+   * - P+1
+     - mid-spine register
+   * - P+2
+     - column stop register
+   * - P+3
+     - written into the slice's instruction buffer
+   * - P+4
+     - S0, first issue
+
+The block's share is the 4 cycles from P to P+3. A MATH op's first quarter is
+on ``mpN_op_valid`` in P+8. Every ready and credit output comes from a
+register near its port. Every signal between the spine and a partition is
+registered at the column stop, in both directions, except the fetch request
+and its ready, which run between the partition and the mid-spine arbiter.
+
+Memory BIST and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Setting CTRL.HOLD first stops fetch and issue in every slice
+(``cfg_quiesce``). The hold sequencer then waits until nothing is
+outstanding: every slice reports ``cfg_idle``, the spine and fetch arbiter
+are empty, the east skid buffers are empty and every slice's load credits are
+back. Only then does it hold the slices in reset and set STATUS.HELD. Every
+math-pipe credit is back at that point, so the neighbors lose none. A core
+reset while HOLD is 1 returns the slices to the held state once it ends.
+Clearing HOLD releases the slices, and warps must be launched again.
+
+BIST_START is taken only while HELD is 1. The controller clears the fail
+bits, broadcasts March C- commands over rows 0 to 255 on ``core_clk`` to
+every SRAM of every slice at once, and each wrapper compares its own reads.
+A wrapper enables its macro and comparator only for rows below its depth.
+March C- takes 10 operations a row, so a run takes about 2,560 core cycles
+plus the spine's latency. The 80 fail bits are then held in the top for
+BIST_FAIL0 to 2, and BIST_DONE is set. Memory BIST is simulated on the final
+netlist.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - wrapper
+     - use
+     - per slice
+     - in all
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - ``sram_256x128``
+     - register file, two per bank
+     - 8
+     - 64
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - ``sram_64x256``
+     - thread PCs
+     - 1
+     - 8
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - ``sram_256x32``
+     - convergence barrier masks
+     - 1
+     - 8
+
+The macros are single-port, with no write mask. The kit's models are stubs or
+OR their writes, so the project has its own simulation models. Memory BIST
+covers all 80 macros, and the BIST numbering within a slice is given in
+Broach-SM interface, Registers.
+
+Clocking
+--------
+
+``core_clk`` enters at the west end of the spine. A balanced trunk with
+doubled width and spacing drives the eight partition clock pins and the
+spine's local trees. The spine's registers are delayed to match the
+partitions' insertion delay. In each partition the SRAM clock pins are
+balanced with the registers. Wide registers that load rarely (operand and
+buffer registers) are clock-gated, with ``scan_en`` on the gate's test
+enable.
+
+``core_clk`` skew is at most 100 ps, measured flat over every register and
+SRAM clock pin of both levels at each corner. It is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - skew
+     - measured
+   * - spread inside a partition
+     - 50 ps
+     - over its registers and SRAM clock pins
+   * - between the partition clock pins
+     - 20 ps
+     - over the eight pins
+   * - spine against the partitions
+     - 30 ps
+     - the spine's registers against the partitions' mean arrival
+
+The shares add in the worst case, so 50 + 20 + 30 = 100 ps.
+
+``cfg_clk`` is the output of a clock gate at the west end whose enable, from
+a divider flop, toggles every core cycle. It is a generated clock on the
+gate's output, and the gate's test enable passes every shift pulse. The
+divider's registered enable leaves the block as ``axi_phase``, so that the
+AXI4-Lite master knows which ``core_clk`` edges are ``cfg_clk`` edges.
+Crossings between ``cfg_clk`` and ``core_clk`` are synchronous.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` each pass a synchronizer on ``core_clk`` at
+the west end. Every register resets synchronously, since the scan flops have
+no asynchronous reset. The core reset reaches each partition's ``rst_n``
+through a register pipeline along the spine. The pipeline is shorter than
+the 16 cycles for which ``core_rst_n`` is held, so every register sees the
+reset. The decode, math-pipe and load/store neighbors share ``core_rst_n``.
+
+While both synchronized resets are asserted, the configuration registers
+and the ``cfg_clk`` divider are reset and the gate is held open, so that
+``cfg_clk`` runs at the core rate and the configuration registers see edges.
+No AXI4-Lite access can arrive then, because the master is reset with
+``cfg_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``core_rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - slices, spine, fetch arbiter, load-return crossbar and credits,
+       thread-block arrivals, hold sequencer, BIST controller
+     - reset
+     - run on
+   * - configuration registers (CTRL, LAUNCH_PC, member masks)
+     - kept
+     - kept
+   * - AXI4-Lite channel state
+     - kept
+     - reset on ``cfg_clk`` edges
+   * - ``cfg_clk`` divider, gate and ``axi_phase``
+     - untouched
+     - keep dividing by 2
+   * - SRAM contents
+     - kept, but warps must be launched again
+     - kept
+
+A cfg reset alone never opens the gate. With the gate open, ``cfg_clk`` would
+run at 900 MHz on paths timed for 450 MHz, and a configuration register
+could be corrupted in mid-write. What is seen at the ports under each reset
+is given in Broach-SM interface, Clocks and resets.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is 1.2:1 wide and starts at 53% utilization, counted as cells
+and macros over the core on the scan netlist. The cell area is an estimate
+until the first synthesis, which fixes the real size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - eight ``fakeram_256x128``, 16.72 x 84.0 each
+     - 11,236
+   * - one ``fakeram7_64x256``, 33.25 x 46.8
+     - 1,556
+   * - one ``fakeram7_256x32``, 8.36 x 42.0
+     - 351
+   * - cells, estimate for about 30,000 cells at 4 collectors
+     - 5,500
+   * - core at 53%, (13,143 + 5,500) / 0.53
+     - 35,180
+   * - core at 1.2:1
+     - about 206 x 171 um
+
+The register file lies across the partition as a row of four banks. Each
+bank's two macros face each other across a pin channel of 12 um, so a bank
+is 2 x 16.72 + 12 = 45.4 um wide and the row 182 x 84 um. The macros are
+flipped so that read data (the lower 39 um of each pin edge as drawn) leaves
+north toward the collectors, while write data, address and controls enter
+from the south.
+
+A channel of 12 um has 333 vertical M3 tracks and 250 vertical M5 tracks
+(pitches 36 and 48 nm), 583 in all. Its two macros have 256 read data pins,
+which leave by the north mouth, and 278 write data, address and control
+pins, which enter by the south mouth, so each mouth carries under half its
+tracks. The partition's M5 straps stay out of the channels.
+
+The row's centre lies at 46% of the core height, so its south edge is about
+37 um above the core's. That leaves a north band of about 50 um, which holds
+the 46.8 um PC memory in the north-east corner, and a south band of about
+37 um. The barrier memory stands below the PC memory at the east end of the
+row, and both face their pins west toward the logic. North of the row lie
+the math-pipe registers along the edge, the collectors and crossbar, the
+lanes and the convergence optimizer. South of the row lie the bank arbiter
+and write-back, the spine interface, the instruction buffers, scheduler,
+scoreboard and load buffer. Lane and math results cross the row on M5 over
+the macros, which block only M1 to M4 (about 350 tracks a macro). The
+``core_clk`` pin is at the middle of the south edge. Signals route on M1 to
+M5, and the M5 straps are the supply pins.
+
+Top outline
+~~~~~~~~~~~
+
+The partitions stand in two rows of four on either side of the spine. The
+north row is placed R0 and the south row MX, so every math-pipe edge lies on
+the block's edge and every south edge faces the spine. The spine is a
+channel between partitions, so it is at most 12 um high, and the gaps within
+a row are 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - size
+   * - width
+     - 12 um west end, four partitions of 206 um, three gaps of 10 um, 12 um
+       east end
+     - about 880 um
+   * - height
+     - 5 um north margin, partition of 171 um, spine of 12 um, partition of
+       171 um, 5 um south margin
+     - 364 um
+
+The west end holds the ingress and egress registers, the configuration
+registers, the memory BIST controller and the clock and reset cells. The
+north and south margins hold the port buffers. The spine's long buses (about
+1,200 wires) run on M6 over the partitions, which have no metal above M5.
+The top routes signals on M1 to M7.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bumps stand on a 50 um grid over the whole block, alternating VDD and VSS,
+so each rail's bumps are 70 to 100 um apart. They are the power sources. The
+top's grid has straps on M6 and M7 joined to the partitions' M5 straps, and
+wide straps on M8 and M9, close to solid per rail under the bumps. The top
+grid is sized from a first IR run with bump sources the size of the pad.
+
+Static IR drop may be at most 3% on VDD and on VSS at 1.25 times the
+power-virus power. Drop is linear in current, so that is 2.4% at the virus
+power, which the levels share because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at virus power
+     - path
+   * - partition
+     - 0.3%
+     - its M5 supply pins to its cells and macros
+   * - top
+     - 2.1%
+     - the bumps to the partitions' M5 pins
+   * - both, flat, at every placement
+     - 2.4%
+     - the bumps to every cell
+
+Most of the drop lies in the top, because M9 is thin and every rail's bumps
+are far apart. The virus power is 0.6 to 0.8 W at the typical corner, so
+the IR target is met at 0.75 to 1.0 W over 0.32 mm2 (2.3 to 3.1 W/mm2). SRAM
+power for IR is 3.0 mW per ``fakeram_256x128``, 2.0 mW per
+``fakeram7_64x256`` and 0.8 mW per ``fakeram7_256x32``, 214 mW in all. The
+SRAM views carry about 2.5 mW of clock power each (200 mW in all), which is
+reported beside that figure and never added to it unnoticed.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers. At the top
+the time left for the block is the period less the budget and the 30 ps of
+setup uncertainty. Counted from the clock pin instead, an insertion delay of
+about 450 ps at the slow corner would take more than the time left for
+``axi_phase`` and the fetch requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - edge
+     - clock
+     - budget, in and out
+     - left for the block
+   * - ``inst*``, ``fetch*``
+     - west
+     - ``core_clk``
+     - 720 ps
+     - 361 ps
+   * - ``axi_*`` except ``axi_phase``
+     - west
+     - ``cfg_clk``
+     - 890 ps
+     - 1,302 ps
+   * - ``axi_phase``
+     - west
+     - ``core_clk``
+     - 890 ps
+     - 191 ps
+   * - ``mp0_*`` to ``mp7_*``
+     - north, south
+     - ``core_clk``
+     - 500 ps
+     - 581 ps
+   * - ``ld0_*``, ``ld1_*``
+     - east
+     - ``core_clk``
+     - 550 ps
+     - 531 ps
+   * - ``scan_in``, ``scan_out``
+     - west
+     - ``scan_clk``, shift mode
+     - 1.5 ns
+     - 3.47 ns
+
+The partition's budgets follow from the top's. For a group that reaches a
+top port, the partition's budget is the top's plus the top's own wire and
+buffer delay to that port. For a group that ends in a top register, it is
+the top's delay between that register and the partition pin. The top's
+delays are estimates at the slow corner (a register's clock to output 50 ps,
+a port buffer 25 ps, a repeated M6 wire 0.5 ps per um) until the first
+placement of the top replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - top budget
+     - top's own delay, estimate
+     - partition budget
+   * - ``mp_*`` outputs
+     - 500 ps output at ``mpN_*``
+     - 30 ps, 10 um and a port buffer
+     - 530 ps output
+   * - ``mp_*`` inputs
+     - 500 ps input at ``mpN_*``
+     - 30 ps
+     - 530 ps input
+   * - ``op*``, ``ld_valid``, ``ld_tag``, ``ld_data``, ``tbar_release_*``,
+       ``cfg_*`` inputs, ``bist_*`` inputs, ``rst_n``
+     - one cycle from the column stop register
+     - 90 ps, clock to output and buffers to both slices of the column
+     - 200 ps input
+   * - ``ld_credit``, ``tbar_arrive_*``, ``cfg_idle``, ``cfg_done``,
+       ``cfg_error``, ``bist_fail``
+     - one cycle to the column stop register
+     - 60 ps, buffers and setup
+     - 200 ps output
+   * - ``fetch_valid``, ``fetch_req``
+     - one cycle to the mid-spine register
+     - 340 ps, up to 325 um of spine, the arbiter and setup
+     - 400 ps output
+   * - ``fetch_ready``
+     - one cycle from the mid-spine register
+     - 240 ps, clock to output and 325 um of spine
+     - 300 ps input
+   * - ``scan_in``, ``scan_out``
+     - 1.5 ns at the top's scan pins, shift mode
+     - 0.3 ns, up to 780 um of spine
+     - 1.8 ns, in and out
+
+SLVT
+~~~~
+
+At most 28% of the cells may be SLVT, counted over both levels with all
+eight placements. The partition's cells, eight times over, dominate the
+count, so the partition is held to 26% of its own cells and the top to 40%
+of its own, which the west and spine paths need most. With 30,000 cells a
+partition and 25,000 placed in the top that gives
+(8 x 30,000 x 0.26 + 25,000 x 0.40) / 265,000 = 27.3%.
+
+Scan
+~~~~
+
+The partition has 8 scan chains of about 1,250 flops and the top 4 chains of
+its own, on 68 chains at the top's pins. Chains are stitched by placement,
+shift at 200 MHz, and never end on a synchronizer's first stage.
+
+Integration notes
+-----------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the neighbors' port registers must be clocked at the same
+time. The clock tree is built to the mean insertion delays below, measured
+from the top's ``core_clk`` pin to the registers of both levels. They are
+targets until the skew script, which measures every arrival flat over both
+levels, reports the mean of the routed block at each corner. A neighbor
+whose port registers are clocked more than 30 ps from that mean must take
+the difference out of its own side of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - target insertion delay
+   * - slow (SS, 0.63 V, 100 C)
+     - 450 ps
+   * - typical (TT, 0.70 V, 25 C)
+     - 300 ps
+   * - fast (FF, 0.77 V, 0 C)
+     - 220 ps
+
+The slow figure is the trunk along the spine (about 760 um to the farthest
+partition pin, about 250 ps) and a partition's own tree (about 200 ps).
+
+The decode, math-pipe and load/store neighbors must be reset by
+``core_rst_n``, and the AXI4-Lite master by ``cfg_rst_n``. The master
+samples and drives ``axi_*`` only on the ``core_clk`` edges that
+``axi_phase`` marks. The decode neighbor answers every fetch request exactly
+once, on either port and in any order. Software sets CTRL.HOLD and waits for
+STATUS.HELD before memory BIST, and launches its warps again afterwards.
+
+Verification
+------------
+
+The top's testbench drives all eight slices with models of the decode,
+math-pipe, load/store and AXI4-Lite neighbors, and checks memory against the
+reference model. Its runs are listed below. The review findings that each run
+covers are given in Broach-SM design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=mixed``
+     - prints ``FIGURE mixed_warp_ipc``, at least 1.6
+   * - ``+test=virus``
+     - every slice issuing every cycle, all threads active, the scan never
+       idle, under 50,000 cycles, PC port busy fraction
+   * - ``+test=divergence``
+     - divergence and reconvergence, the 15-cycle and 4-cycle paths
+       asserted, ops answered out of order on both ports
+   * - ``+test=barriers``
+     - convergence and thread-block barriers, exits inside barrier regions
+   * - ``+test=banks``
+     - bank conflicts, partial writes, write bursts
+   * - ``+test=loads``
+     - load rows out of order and split over both east ports
+   * - ``+test=credits``
+     - credit and ready back-pressure on every port
+   * - ``+test=core_reset``, ``+test=cfg_reset``
+     - each reset alone in mid-traffic, an access in the first cycle after it
+   * - ``+test=axi``
+     - every register, ``SLVERR``, a read and write meeting on one register
+   * - ``+test=bist``
+     - hold in mid-traffic, memory BIST over all 80 SRAMs, an injected fault
