@@ -83,7 +83,7 @@ Reset of each domain alone:
      -
 
 No port accepts a transfer while the logic behind it is in reset:
-``inst*_ready``, ``ld*_ready``, ``axi_awready``, ``axi_wready`` and
+``inst_ready0``, ``inst_ready1``, ``ld_ready0``, ``ld_ready1``, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are 0, and no credit is returned. Each ready and credit output
 comes from a register and rises no earlier than the first cycle after the last
 stage of the reset pipeline has released. The decode, math-pipe and load/store
@@ -103,17 +103,17 @@ Decoded ops
      - width
      - direction
      - description
-   * - ``inst0_valid``, ``inst1_valid``
+   * - ``inst_valid0``, ``inst_valid1``
      - 1
      - in
      - decoded op valid
-   * - ``inst0_ready``, ``inst1_ready``
+   * - ``inst_ready0``, ``inst_ready1``
      - 1
      - out
      - 1 whenever the block is out of reset and the slices are not held; an
        op is never refused otherwise, because each answers a fetch request
        that reserved its buffer entry
-   * - ``inst0_op``, ``inst1_op``
+   * - ``inst_op0``, ``inst_op1``
      - 96
      - in
      - decoded op, format below
@@ -128,15 +128,15 @@ Fetch requests
      - width
      - direction
      - description
-   * - ``fetch0_valid``, ``fetch1_valid``
+   * - ``fetch_valid0``, ``fetch_valid1``
      - 1
      - out
      - fetch request valid
-   * - ``fetch0_ready``, ``fetch1_ready``
+   * - ``fetch_ready0``, ``fetch_ready1``
      - 1
      - in
      - the decode neighbor accepts the request
-   * - ``fetch0_req``, ``fetch1_req``
+   * - ``fetch_req0``, ``fetch_req1``
      - 40
      - out
      - ``{slice[2:0], warp[2:0], entry, generation, pc[31:0]}``
@@ -333,7 +333,7 @@ executes as ``NOP``. Arithmetic is on 32-bit two's complement values.
      - a
      - dst
      - load from address a, sent through the math pipe; the data returns on
-       ``ld*_*``
+       ``ld_*``
    * - 0x29
      - ST
      - a, b
@@ -550,20 +550,20 @@ Top level, east edge
      - width
      - direction
      - description
-   * - ``ld0_valid``, ``ld1_valid``
+   * - ``ld_valid0``, ``ld_valid1``
      - 1
      - in
      - a quarter-warp of load data
-   * - ``ld0_ready``, ``ld1_ready``
+   * - ``ld_ready0``, ``ld_ready1``
      - 1
      - out
      - the port's skid buffer has room
-   * - ``ld0_tag``, ``ld1_tag``
+   * - ``ld_tag0``, ``ld_tag1``
      - 21
      - in
      - ``{slice[2:0], warp[2:0], quarter[1:0], dst[4:0], mask[7:0]}``, the
        op's tag with the slice added
-   * - ``ld0_data``, ``ld1_data``
+   * - ``ld_data0``, ``ld_data1``
      - 256
      - in
      - load data; lanes whose mask bit is 0 are not written

@@ -666,7 +666,7 @@ about 450 ps at the slow corner would take more than the time left for
      - ``core_clk``
      - 500 ps
      - 581 ps
-   * - ``ld0_*``, ``ld1_*``
+   * - ``ld_*``
      - east
      - ``core_clk``
      - 550 ps
