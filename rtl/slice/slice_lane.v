@@ -1,0 +1,102 @@
+module slice_lane (
+  input [18:0] operation,
+  input [31:0] a,
+  input [31:0] b,
+  input [31:0] c,
+  input [29:0] imm,
+  input [31:0] pc_plus_one,
+  input [31:0] tid,
+  output [31:0] result
+);
+
+  wire select_sum;
+  wire subtract;
+  wire use_imm;
+  wire select_and;
+  wire select_or;
+  wire select_xor;
+  wire select_shl;
+  wire select_shr;
+  wire select_sra;
+  wire select_slt;
+  wire select_sltu;
+  wire select_seq;
+  wire select_sel;
+  wire select_imm;
+  wire select_tid;
+  wire branch_nonzero;
+  wire branch_less;
+  wire target_c;
+  wire select_pc;
+  wire [31:0] imm_signed;
+  wire [31:0] imm_target;
+  wire [31:0] addend;
+  wire [32:0] sum;
+  wire less_signed;
+  wire less_unsigned;
+  wire equal;
+  wire taken;
+  wire [31:0] next_pc;
+  wire [31:0] selected;
+  wire [31:0] a_reversed;
+  wire [31:0] shift_input;
+  wire fill;
+  wire [31:0] shift_by_1;
+  wire [31:0] shift_by_2;
+  wire [31:0] shift_by_4;
+  wire [31:0] shift_by_8;
+  wire [31:0] shifted;
+  wire [31:0] shifted_reversed;
+
+  assign {select_sum, subtract, use_imm, select_and, select_or, select_xor, select_shl, select_shr, select_sra,
+          select_slt, select_sltu, select_seq, select_sel, select_imm, select_tid, branch_nonzero, branch_less,
+          target_c, select_pc} = operation;
+
+  assign imm_signed = {{2{imm[29]}}, imm};
+  assign imm_target = {2'b00, imm};
+
+  // adder, shared by add, subtract and the compares
+  assign addend = subtract ? ~b : (use_imm ? imm_signed : b);
+  assign sum = {1'b0, a} + {1'b0, addend} + {32'd0, subtract};
+  assign less_signed = (a[31] ^ b[31]) ? a[31] : sum[31];
+  assign less_unsigned = ~sum[32];
+  assign equal = a == b;
+
+  // next pc
+  assign taken = (branch_nonzero & (a != 32'd0)) | (branch_less & less_signed);
+  assign next_pc = taken ? (target_c ? c : imm_target) : pc_plus_one;
+
+  assign selected = c != 32'd0 ? a : b;
+
+  // one right shifter serves all three shifts, a left shift runs bit-reversed
+  genvar i;
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_reverse
+      assign a_reversed[i] = a[31 - i];
+      assign shifted_reversed[i] = shifted[31 - i];
+    end
+  endgenerate
+
+  assign shift_input = select_shl ? a_reversed : a;
+  assign fill = select_sra & a[31];
+  assign shift_by_1 = b[0] ? {fill, shift_input[31:1]} : shift_input;
+  assign shift_by_2 = b[1] ? {{2{fill}}, shift_by_1[31:2]} : shift_by_1;
+  assign shift_by_4 = b[2] ? {{4{fill}}, shift_by_2[31:4]} : shift_by_2;
+  assign shift_by_8 = b[3] ? {{8{fill}}, shift_by_4[31:8]} : shift_by_4;
+  assign shifted = b[4] ? {{16{fill}}, shift_by_8[31:16]} : shift_by_8;
+
+  assign result = ({32{select_sum}} & sum[31:0])
+                | ({32{select_and}} & (a & b))
+                | ({32{select_or}} & (a | b))
+                | ({32{select_xor}} & (a ^ b))
+                | ({32{select_shl}} & shifted_reversed)
+                | ({32{select_shr | select_sra}} & shifted)
+                | {31'd0, select_slt & less_signed}
+                | {31'd0, select_sltu & less_unsigned}
+                | {31'd0, select_seq & equal}
+                | ({32{select_sel}} & selected)
+                | ({32{select_imm}} & imm_signed)
+                | ({32{select_tid}} & tid)
+                | ({32{select_pc}} & next_pc);
+
+endmodule

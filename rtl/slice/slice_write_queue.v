@@ -1,0 +1,98 @@
+module slice_write_queue (
+  input core_clk,
+  input rst_n,
+  input scan_en,
+  input push,
+  input lane_push,
+  input reserve,
+  input pop,
+  input [255:0] push_data,
+  input [7:0] push_mask,
+  input [7:0] push_row,
+  input [1:0] push_dst_low,
+  output head_valid,
+  output [255:0] head_data,
+  output [7:0] head_mask,
+  output [7:0] head_row,
+  output [1:0] head_dst_low,
+  output forced,
+  output [2:0] occupancy,
+  output empty
+);
+
+  localparam DEPTH = 4;
+
+  reg [DEPTH-1:0] write_pointer;
+  reg [DEPTH-1:0] read_pointer;
+  reg [2:0] count;
+  reg [1:0] reserved;
+  wire [DEPTH-1:0] entry_clk;
+  wire [273:0] entry [0:DEPTH-1];
+  wire [273:0] head_term [0:DEPTH-1];
+
+  genvar e;
+  generate
+    for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+      reg [255:0] data;
+      reg [7:0] mask;
+      reg [7:0] row;
+      reg [1:0] dst_low;
+
+      clock_gate u_entry_gate (
+        .clk(core_clk),
+        .enable(push & write_pointer[e]),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk[e])
+      );
+
+      always @(posedge entry_clk[e]) begin
+        data <= push_data;
+        mask <= push_mask;
+        row <= push_row;
+        dst_low <= push_dst_low;
+      end
+
+      assign entry[e] = {data, mask, row, dst_low};
+
+      // head select on a one-hot read pointer
+      if (e == 0) begin : g_first
+        assign head_term[e] = {274{read_pointer[e]}} & entry[e];
+      end else begin : g_next
+        assign head_term[e] = head_term[e-1] | ({274{read_pointer[e]}} & entry[e]);
+      end
+    end
+  endgenerate
+
+  // pointers, fill count and lane reservations
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+      read_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+      count <= 3'd0;
+      reserved <= 2'd0;
+    end else begin
+      if (push)
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+      if (pop)
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      count <= count + {2'b00, push} - {2'b00, pop};
+      reserved <= reserved + {1'b0, reserve} - {1'b0, lane_push};
+    end
+  end
+
+  assign head_valid = count != 3'd0;
+  assign {head_data, head_mask, head_row, head_dst_low} = head_term[DEPTH-1];
+  assign forced = count == DEPTH;
+  assign occupancy = count + {1'b0, reserved};
+  assign empty = (count == 3'd0) & (reserved == 2'd0);
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == DEPTH));
+      assert (!(pop && count == 3'd0));
+      assert (!(lane_push && reserved == 2'd0));
+      assert (occupancy <= DEPTH);
+    end
+  end
+
+endmodule
