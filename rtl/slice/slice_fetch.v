@@ -1,0 +1,99 @@
+module slice_fetch (
+  input core_clk,
+  input rst_n,
+  input quiesce,
+
+  input [7:0] can_fetch,
+  input [7:0] free_any,
+  input [7:0] free_slot,
+  input [7:0] warp_gen,
+
+  input launch_valid,
+  input [2:0] launch_warp,
+  input [31:0] launch_pc,
+
+  input cap_valid,
+  input [2:0] cap_warp,
+  input [31:0] cap_pc,
+  input cap_skip,
+
+  output reg fetch_valid,
+  input fetch_ready,
+  output reg [36:0] fetch_req,
+
+  output req_valid,
+  output [2:0] req_warp,
+  output req_entry,
+  output [31:0] req_pc
+);
+
+  wire [31:0] fetch_pc [0:7];
+  reg [7:0] skip;
+  reg [2:0] last;
+
+  wire [7:0] want;
+  wire [7:0] above;
+  wire [7:0] want_above;
+  wire [7:0] pool;
+  wire [7:0] grant;
+  wire load_ok;
+
+  // round robin after the last warp served
+  assign load_ok = ~fetch_valid | fetch_ready;
+  assign want = can_fetch & free_any & ~skip & {8{load_ok & ~quiesce}};
+  assign above = ~((8'd2 << last) - 8'd1);
+  assign want_above = want & above;
+  assign pool = (|want_above) ? want_above : want;
+  assign grant = pool & ~(pool - 8'd1);
+
+  assign req_valid = |grant;
+  assign req_warp = {|grant[7:4], |(grant & 8'b11001100), |(grant & 8'b10101010)};
+  assign req_entry = free_slot[req_warp];
+  assign req_pc = fetch_pc[req_warp];
+
+  genvar w;
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_warp
+      localparam [2:0] WARP = w;
+      wire [31:0] next_pc;
+      reg [31:0] pc_value;
+
+      assign fetch_pc[w] = pc_value;
+      assign next_pc = pc_value + 32'd1;
+
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          pc_value <= 32'd0;
+          skip[w] <= 1'b0;
+        end else if (launch_valid & (launch_warp == WARP)) begin
+          pc_value <= launch_pc;
+          skip[w] <= 1'b0;
+        end else if (cap_valid & (cap_warp == WARP)) begin
+          pc_value <= cap_pc;
+          skip[w] <= cap_skip;
+        end else if (grant[w] | skip[w]) begin
+          pc_value <= next_pc;
+          skip[w] <= 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // request register at the south edge
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_req <= 37'd0;
+      last <= 3'd7;
+    end else begin
+      if (req_valid) begin
+        fetch_valid <= 1'b1;
+        fetch_req <= {req_warp, req_entry, warp_gen[req_warp], req_pc};
+        last <= req_warp;
+      end else if (fetch_ready) begin
+        fetch_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

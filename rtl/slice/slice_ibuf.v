@@ -1,0 +1,244 @@
+module slice_ibuf (
+  input core_clk,
+  input rst_n,
+  input scan_en,
+
+  input op0_valid,
+  input [95:0] op0_data,
+  input op1_valid,
+  input [95:0] op1_data,
+
+  input req_valid,
+  input [2:0] req_warp,
+  input req_entry,
+  input [31:0] req_pc,
+
+  input retire_valid,
+  input [2:0] retire_warp,
+
+  input launch_valid,
+  input [2:0] launch_warp,
+
+  input live_valid,
+  input [2:0] live_warp,
+  input live_entry,
+  input live_in,
+
+  input [7:0] warp_gen,
+
+  output [7:0] head_ready,
+  output [7:0] head,
+  output [703:0] head_op,
+  output [87:0] head_kind,
+  output [15:0] entry_reserved,
+  output [511:0] entry_pc,
+  output [7:0] free_any,
+  output [7:0] free_slot,
+  output reg [7:0] head_new,
+  output pending_any,
+
+  output [1:0] fast_valid,
+  output [5:0] fast_warp,
+  output [9:0] fast_kind,
+  output [7:0] fast_barrier
+);
+
+  localparam FREE = 2'd0;
+  localparam PENDING = 2'd1;
+  localparam FULL = 2'd2;
+
+  wire [1:0] state [0:15];
+  wire [15:0] live;
+  reg [7:0] head_pointer;
+
+  // op fields, written when the op arrives
+  wire [15:0] op_gen;
+  wire [895:0] op_bits;
+  wire [175:0] kind;
+
+  wire [10:0] port_kind [0:1];
+  wire [95:0] port_data [0:1];
+  wire [1:0] port_valid;
+  wire [15:0] write_port0;
+  wire [15:0] write_port1;
+  wire [15:0] write_request;
+  wire [7:0] head_drop;
+  wire [7:0] head_free;
+
+  assign port_data[0] = op0_data;
+  assign port_data[1] = op1_data;
+  assign port_valid = {op1_valid, op0_valid};
+
+  // decode
+  genvar p;
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : g_decode
+      slice_decode u_decode (
+        .opcode(port_data[p][55:50]),
+        .kind(port_kind[p])
+      );
+    end
+  endgenerate
+
+  // entry writes
+  genvar e;
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : g_entry
+      localparam [3:0] INDEX = e;
+      wire pc_clk;
+      wire op_clk;
+      reg [31:0] pc_value;
+      reg gen_value;
+      reg [55:0] bits_value;
+      reg [10:0] kind_value;
+
+      assign write_port0[e] = op0_valid & (op0_data[92:89] == INDEX);
+      assign write_port1[e] = op1_valid & (op1_data[92:89] == INDEX);
+      assign write_request[e] = req_valid & ({req_warp, req_entry} == INDEX);
+
+      // the request fixes the PC; the op's own PC must match it
+      clock_gate u_pc_gate (
+        .clk(core_clk),
+        .enable(write_request[e]),
+        .test_enable(scan_en),
+        .gated_clk(pc_clk)
+      );
+
+      always @(posedge pc_clk) begin
+        pc_value <= req_pc;
+      end
+
+      clock_gate u_op_gate (
+        .clk(core_clk),
+        .enable(write_port0[e] | write_port1[e]),
+        .test_enable(scan_en),
+        .gated_clk(op_clk)
+      );
+
+      always @(posedge op_clk) begin
+        gen_value <= write_port0[e] ? op0_data[88] : op1_data[88];
+        bits_value <= write_port0[e] ? op0_data[55:0] : op1_data[55:0];
+        kind_value <= write_port0[e] ? port_kind[0] : port_kind[1];
+      end
+
+      // entry state and the PC rule's live bit
+      reg [1:0] state_value;
+      reg live_value;
+
+      assign state[e] = state_value;
+      assign live[e] = live_value;
+
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          state_value <= FREE;
+          live_value <= 1'b0;
+        end else begin
+          if (write_request[e]) begin
+            state_value <= PENDING;
+          end else if (write_port0[e] | write_port1[e]) begin
+            state_value <= FULL;
+          end else if (head_free[e / 2] & (head_pointer[e / 2] == INDEX[0])) begin
+            state_value <= FREE;
+          end
+
+          if (launch_valid & (launch_warp == INDEX[3:1])) begin
+            live_value <= 1'b0;
+          end else if (write_request[e]) begin
+            live_value <= 1'b1;
+          end else if (live_valid & ({live_warp, live_entry} == INDEX)) begin
+            live_value <= live_in;
+          end
+        end
+      end
+
+      assign entry_reserved[e] = (state[e] != FREE);
+      assign entry_pc[32*e +: 32] = pc_value;
+      assign op_gen[e] = gen_value;
+      assign op_bits[56*e +: 56] = bits_value;
+      assign kind[11*e +: 11] = kind_value;
+    end
+  endgenerate
+
+  // head of each warp
+  genvar w;
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_warp
+      localparam [2:0] WARP = w;
+      wire [3:0] head_index;
+      wire [3:0] other_index;
+      wire head_full;
+      wire head_match;
+      wire other_written;
+      wire [31:0] head_pc;
+      wire [55:0] head_bits;
+
+      assign head_index = {WARP, head_pointer[w]};
+      assign other_index = {WARP, ~head_pointer[w]};
+      assign other_written = write_port0[other_index] | write_port1[other_index];
+      assign head_full = (state[head_index] == FULL);
+      assign head_match = live[head_index] & (op_gen[head_index] == warp_gen[w]);
+      assign head_pc = head_pointer[w] ? entry_pc[64*w+32 +: 32] : entry_pc[64*w +: 32];
+      assign head_bits = head_pointer[w] ? op_bits[112*w+56 +: 56] : op_bits[112*w +: 56];
+      assign head_kind[11*w +: 11] = head_pointer[w] ? kind[22*w+11 +: 11] : kind[22*w +: 11];
+      assign head_ready[w] = head_full & head_match;
+      assign head_drop[w] = head_full & ~head_match;
+      assign head_free[w] = head_drop[w] | (retire_valid & (retire_warp == WARP));
+      assign head[w] = head_pointer[w];
+      assign head_op[88*w +: 88] = {head_pc, head_bits};
+      assign free_any[w] = (state[other_index] == FREE);
+      assign free_slot[w] = (state[head_index] == FREE) ? head_pointer[w] : ~head_pointer[w];
+
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          head_pointer[w] <= 1'b0;
+          head_new[w] <= 1'b0;
+        end else begin
+          if (head_free[w]) begin
+            head_pointer[w] <= ~head_pointer[w];
+          end
+          head_new[w] <= head_free[w] ? ((state[other_index] == FULL) | other_written)
+                                      : (write_port0[head_index] | write_port1[head_index]);
+        end
+      end
+    end
+  endgenerate
+
+  integer i;
+
+  assign pending_any = (state[0] == PENDING) | (state[1] == PENDING) | (state[2] == PENDING)
+                     | (state[3] == PENDING) | (state[4] == PENDING) | (state[5] == PENDING)
+                     | (state[6] == PENDING) | (state[7] == PENDING) | (state[8] == PENDING)
+                     | (state[9] == PENDING) | (state[10] == PENDING) | (state[11] == PENDING)
+                     | (state[12] == PENDING) | (state[13] == PENDING) | (state[14] == PENDING)
+                     | (state[15] == PENDING);
+
+  // an op that lands on its warp's head and will not be dropped
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : g_fast
+      wire [2:0] op_warp;
+      wire op_entry;
+
+      assign op_warp = port_data[p][92:90];
+      assign op_entry = port_data[p][89];
+      assign fast_valid[p] = port_valid[p] & (head_pointer[op_warp] == op_entry)
+                           & live[{op_warp, op_entry}] & (port_data[p][88] == warp_gen[op_warp]);
+      assign fast_warp[3*p +: 3] = op_warp;
+      assign fast_kind[5*p +: 5] = {port_kind[p][10:7], port_kind[p][5]};
+      assign fast_barrier[4*p +: 4] = port_data[p][3:0];
+    end
+  endgenerate
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      for (i = 0; i < 16; i = i + 1) begin
+        assert (!((write_port0[i] | write_port1[i]) && state[i] != PENDING));
+        assert (!(write_request[i] && state[i] != FREE));
+      end
+      assert (!(op0_valid && op1_valid && op0_data[92:89] == op1_data[92:89]));
+      assert (!(op0_valid && op0_data[87:56] != entry_pc[32*op0_data[92:89] +: 32]));
+      assert (!(op1_valid && op1_data[87:56] != entry_pc[32*op1_data[92:89] +: 32]));
+      assert (!(retire_valid && !head_ready[retire_warp]));
+    end
+  end
+
+endmodule
