@@ -6,12 +6,12 @@ module fetch_arbiter (
   input [7:0] slice_fetch_valid,
   output [7:0] slice_fetch_ready,
   input [295:0] slice_fetch_req,
-  output fetch0_valid,
-  output fetch1_valid,
-  input fetch0_ready,
-  input fetch1_ready,
-  output [39:0] fetch0_req,
-  output [39:0] fetch1_req,
+  output fetch_valid0,
+  output fetch_valid1,
+  input fetch_ready0,
+  input fetch_ready1,
+  output [39:0] fetch_req0,
+  output [39:0] fetch_req1,
   output empty
 );
 
@@ -123,9 +123,9 @@ module fetch_arbiter (
     .in_valid(|grant0),
     .in_ready(port_free[0]),
     .in_data(egress_data0),
-    .out_valid(fetch0_valid),
-    .out_ready(fetch0_ready),
-    .out_data(fetch0_req),
+    .out_valid(fetch_valid0),
+    .out_ready(fetch_ready0),
+    .out_data(fetch_req0),
     .empty(egress_empty[0])
   );
 
@@ -139,9 +139,9 @@ module fetch_arbiter (
     .in_valid(|grant1),
     .in_ready(port_free[1]),
     .in_data(egress_data1),
-    .out_valid(fetch1_valid),
-    .out_ready(fetch1_ready),
-    .out_data(fetch1_req),
+    .out_valid(fetch_valid1),
+    .out_ready(fetch_ready1),
+    .out_data(fetch_req1),
     .empty(egress_empty[1])
   );
 

@@ -5,12 +5,12 @@ module instruction_spine (
   input [3:0] column_reset_n,
   input scan_en,
   input slices_running,
-  input inst0_valid,
-  input inst1_valid,
-  output inst0_ready,
-  output inst1_ready,
-  input [95:0] inst0_op,
-  input [95:0] inst1_op,
+  input inst_valid0,
+  input inst_valid1,
+  output inst_ready0,
+  output inst_ready1,
+  input [95:0] inst_op0,
+  input [95:0] inst_op1,
   output reg [7:0] op0_valid,
   output reg [7:0] op1_valid,
   output [383:0] op0_column_data,
@@ -41,17 +41,17 @@ module instruction_spine (
       ingress_valid <= 2'b00;
     end else begin
       ready_q <= {2{slices_running}};
-      ingress_valid <= {inst1_valid & ready_q[1], inst0_valid & ready_q[0]};
+      ingress_valid <= {inst_valid1 & ready_q[1], inst_valid0 & ready_q[0]};
     end
   end
 
   always @(posedge clk) begin
-    ingress_op0 <= inst0_op;
-    ingress_op1 <= inst1_op;
+    ingress_op0 <= inst_op0;
+    ingress_op1 <= inst_op1;
   end
 
-  assign inst0_ready = ready_q[0];
-  assign inst1_ready = ready_q[1];
+  assign inst_ready0 = ready_q[0];
+  assign inst_ready1 = ready_q[1];
 
   // mid-spine stage
   always @(posedge clk) begin

@@ -1,0 +1,88 @@
+{
+  "top": "broach_sm",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/slice/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "broach_sm_tb",
+    "files": [
+      "tb/bench_faults.sv",
+      "tb/clock_reset_gen.sv",
+      "tb/decode_model.sv",
+      "tb/math_pipe_model.sv",
+      "tb/load_store_model.sv",
+      "tb/axi_master_model.sv",
+      "tb/broach_sm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=mixed",
+      "+test=virus",
+      "+test=divergence +decode_focus=200,300 +decode_isolate=48",
+      "+test=barriers +decode_reorder",
+      "+test=banks +decode_reorder",
+      "+test=loads +ld_reverse +ld_stall=1,150,400 +decode_reorder",
+      "+test=credits +mp_take_every=2 +mp_stall=80,300 +mp_withhold=60,200 +fetch_stall=0,40",
+      "+test=exit_recheck",
+      "+test=core_reset",
+      "+test=cfg_reset +case=barriers +barrier=2",
+      "+test=axi",
+      "+test=bist"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/broach_ref.py",
+  "macros": [
+    "broach_slice",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/broach_sm/settings.mk",
+    "sdc": [
+      "constraints/broach_sm.func.sdc",
+      "constraints/broach_sm.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mixed_warp_ipc",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1385 @@
+module broach_sm_tb;
+
+  localparam int DECODE_LATENCY = 2;
+  localparam string FAULT_PATH = "broach_sm_tb.dut.u_slice3.u_control.u_convergence.u_memory.u_macro";
+
+  // clocks, resets and test pins
+  logic core_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [67:0] scan_in = 68'h0;
+  logic [67:0] scan_out;
+
+  // west
+  logic        inst_valid [2];
+  logic        inst_ready [2];
+  logic [95:0] inst_op [2];
+  logic        fetch_valid [2];
+  logic        fetch_ready [2];
+  logic [39:0] fetch_req [2];
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_phase;
+
+  // north and south
+  logic         mp_op_valid [8];
+  logic [22:0]  mp_op_tag [8];
+  logic [255:0] mp_op_a [8];
+  logic [255:0] mp_op_b [8];
+  logic [255:0] mp_op_c [8];
+  logic         mp_op_credit [8];
+  logic         mp_res_valid [8];
+  logic [17:0]  mp_res_tag [8];
+  logic [255:0] mp_res_data [8];
+  logic         mp_res_credit [8];
+
+  // east
+  logic         ld_valid [2];
+  logic         ld_ready [2];
+  logic [20:0]  ld_tag [2];
+  logic [255:0] ld_data [2];
+
+  // math pipes to the load/store unit
+  logic         mem_valid [8];
+  logic         mem_store [8];
+  logic [17:0]  mem_tag [8];
+  logic [255:0] mem_addr [8];
+  logic [255:0] mem_data [8];
+  logic         mem_release [8];
+
+  broach_sm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .inst_valid0(inst_valid[0]),
+    .inst_ready0(inst_ready[0]),
+    .inst_op0(inst_op[0]),
+    .inst_valid1(inst_valid[1]),
+    .inst_ready1(inst_ready[1]),
+    .inst_op1(inst_op[1]),
+    .fetch_valid0(fetch_valid[0]),
+    .fetch_ready0(fetch_ready[0]),
+    .fetch_req0(fetch_req[0]),
+    .fetch_valid1(fetch_valid[1]),
+    .fetch_ready1(fetch_ready[1]),
+    .fetch_req1(fetch_req[1]),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_phase(axi_phase),
+    .mp0_op_valid(mp_op_valid[0]),
+    .mp0_op_tag(mp_op_tag[0]),
+    .mp0_op_a(mp_op_a[0]),
+    .mp0_op_b(mp_op_b[0]),
+    .mp0_op_c(mp_op_c[0]),
+    .mp0_op_credit(mp_op_credit[0]),
+    .mp0_res_valid(mp_res_valid[0]),
+    .mp0_res_tag(mp_res_tag[0]),
+    .mp0_res_data(mp_res_data[0]),
+    .mp0_res_credit(mp_res_credit[0]),
+    .mp1_op_valid(mp_op_valid[1]),
+    .mp1_op_tag(mp_op_tag[1]),
+    .mp1_op_a(mp_op_a[1]),
+    .mp1_op_b(mp_op_b[1]),
+    .mp1_op_c(mp_op_c[1]),
+    .mp1_op_credit(mp_op_credit[1]),
+    .mp1_res_valid(mp_res_valid[1]),
+    .mp1_res_tag(mp_res_tag[1]),
+    .mp1_res_data(mp_res_data[1]),
+    .mp1_res_credit(mp_res_credit[1]),
+    .mp2_op_valid(mp_op_valid[2]),
+    .mp2_op_tag(mp_op_tag[2]),
+    .mp2_op_a(mp_op_a[2]),
+    .mp2_op_b(mp_op_b[2]),
+    .mp2_op_c(mp_op_c[2]),
+    .mp2_op_credit(mp_op_credit[2]),
+    .mp2_res_valid(mp_res_valid[2]),
+    .mp2_res_tag(mp_res_tag[2]),
+    .mp2_res_data(mp_res_data[2]),
+    .mp2_res_credit(mp_res_credit[2]),
+    .mp3_op_valid(mp_op_valid[3]),
+    .mp3_op_tag(mp_op_tag[3]),
+    .mp3_op_a(mp_op_a[3]),
+    .mp3_op_b(mp_op_b[3]),
+    .mp3_op_c(mp_op_c[3]),
+    .mp3_op_credit(mp_op_credit[3]),
+    .mp3_res_valid(mp_res_valid[3]),
+    .mp3_res_tag(mp_res_tag[3]),
+    .mp3_res_data(mp_res_data[3]),
+    .mp3_res_credit(mp_res_credit[3]),
+    .mp4_op_valid(mp_op_valid[4]),
+    .mp4_op_tag(mp_op_tag[4]),
+    .mp4_op_a(mp_op_a[4]),
+    .mp4_op_b(mp_op_b[4]),
+    .mp4_op_c(mp_op_c[4]),
+    .mp4_op_credit(mp_op_credit[4]),
+    .mp4_res_valid(mp_res_valid[4]),
+    .mp4_res_tag(mp_res_tag[4]),
+    .mp4_res_data(mp_res_data[4]),
+    .mp4_res_credit(mp_res_credit[4]),
+    .mp5_op_valid(mp_op_valid[5]),
+    .mp5_op_tag(mp_op_tag[5]),
+    .mp5_op_a(mp_op_a[5]),
+    .mp5_op_b(mp_op_b[5]),
+    .mp5_op_c(mp_op_c[5]),
+    .mp5_op_credit(mp_op_credit[5]),
+    .mp5_res_valid(mp_res_valid[5]),
+    .mp5_res_tag(mp_res_tag[5]),
+    .mp5_res_data(mp_res_data[5]),
+    .mp5_res_credit(mp_res_credit[5]),
+    .mp6_op_valid(mp_op_valid[6]),
+    .mp6_op_tag(mp_op_tag[6]),
+    .mp6_op_a(mp_op_a[6]),
+    .mp6_op_b(mp_op_b[6]),
+    .mp6_op_c(mp_op_c[6]),
+    .mp6_op_credit(mp_op_credit[6]),
+    .mp6_res_valid(mp_res_valid[6]),
+    .mp6_res_tag(mp_res_tag[6]),
+    .mp6_res_data(mp_res_data[6]),
+    .mp6_res_credit(mp_res_credit[6]),
+    .mp7_op_valid(mp_op_valid[7]),
+    .mp7_op_tag(mp_op_tag[7]),
+    .mp7_op_a(mp_op_a[7]),
+    .mp7_op_b(mp_op_b[7]),
+    .mp7_op_c(mp_op_c[7]),
+    .mp7_op_credit(mp_op_credit[7]),
+    .mp7_res_valid(mp_res_valid[7]),
+    .mp7_res_tag(mp_res_tag[7]),
+    .mp7_res_data(mp_res_data[7]),
+    .mp7_res_credit(mp_res_credit[7]),
+    .ld_valid0(ld_valid[0]),
+    .ld_ready0(ld_ready[0]),
+    .ld_tag0(ld_tag[0]),
+    .ld_data0(ld_data[0]),
+    .ld_valid1(ld_valid[1]),
+    .ld_ready1(ld_ready[1]),
+    .ld_tag1(ld_tag[1]),
+    .ld_data1(ld_data[1])
+  );
+
+  clock_reset_gen u_clock_reset (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n)
+  );
+
+  decode_model #(.LATENCY(DECODE_LATENCY)) u_decode (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .fetch_req(fetch_req),
+    .inst_valid(inst_valid),
+    .inst_ready(inst_ready),
+    .inst_op(inst_op)
+  );
+
+  axi_master_model u_axi (
+    .core_clk(core_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .axi_phase(axi_phase),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  load_store_model u_load_store (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .mem_valid(mem_valid),
+    .mem_store(mem_store),
+    .mem_tag(mem_tag),
+    .mem_addr(mem_addr),
+    .mem_data(mem_data),
+    .mem_release(mem_release),
+    .ld_valid(ld_valid),
+    .ld_ready(ld_ready),
+    .ld_tag(ld_tag),
+    .ld_data(ld_data)
+  );
+
+  // run state
+  longint cycle = 0;
+  string test = "";
+  string case_name = "";
+  string cases_folder = "tests/cases";
+  logic [31:0] config_words [36];
+  logic [31:0] expect_words [65536];
+  bit failing = 1'b0;
+  bit keep_going = 1'b0;
+  bit hold_requested = 1'b0;
+  bit block_live = 1'b0;
+  int core_low_cycles = 0;
+  longint launch_cycle = 0;
+  longint done_cycle = 0;
+  int errors = 0;
+  string first_error = "";
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  function automatic void error(input string text);
+    if (errors == 0)
+      first_error = text;
+    errors++;
+    $display("ERROR cycle %0d bench: %s", cycle, text);
+  endfunction
+
+  task automatic fail(input string reason);
+    failing = 1'b1;
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    forever
+      @(posedge core_clk);
+  endtask
+
+  for (genvar s = 0; s < 8; s++) begin : gen_slice
+    math_pipe_model #(.SLICE(s)) u_math_pipe (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .op_valid(mp_op_valid[s]),
+      .op_tag(mp_op_tag[s]),
+      .op_a(mp_op_a[s]),
+      .op_b(mp_op_b[s]),
+      .op_c(mp_op_c[s]),
+      .op_credit(mp_op_credit[s]),
+      .res_valid(mp_res_valid[s]),
+      .res_tag(mp_res_tag[s]),
+      .res_data(mp_res_data[s]),
+      .res_credit(mp_res_credit[s]),
+      .mem_valid(mem_valid[s]),
+      .mem_store(mem_store[s]),
+      .mem_tag(mem_tag[s]),
+      .mem_addr(mem_addr[s]),
+      .mem_data(mem_data[s]),
+      .mem_release(mem_release[s])
+    );
+
+    always @(negedge core_clk)
+      if (u_math_pipe.errors > 0 && errors == 0)
+        error(u_math_pipe.first_error);
+  end
+
+  // first error ends the run
+  always @(negedge core_clk) begin
+    if (!failing) begin
+      if (errors == 0 && u_decode.errors > 0)
+        error(u_decode.first_error);
+      if (errors == 0 && u_axi.errors > 0)
+        error(u_axi.first_error);
+      if (errors == 0 && u_load_store.errors > 0)
+        error(u_load_store.first_error);
+      if (errors > 0 && !keep_going)
+        fail(first_error);
+    end
+  end
+
+  // ports in reset, and inst ready afterwards
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_cycles <= core_low_cycles + 1;
+      block_live <= 1'b0;
+    end else begin
+      core_low_cycles <= 0;
+    end
+    if ((!core_rst_n && core_low_cycles >= 15) || (core_rst_n && core_low_cycles > 0)) begin
+      if (inst_ready[0] || inst_ready[1] || ld_ready[0] || ld_ready[1])
+        error("a ready output is high while the block is in core reset");
+      for (int s = 0; s < 8; s++) begin
+        if (mp_res_credit[s])
+          error($sformatf("mp%0d_res_credit pulses while the block is in core reset", s));
+        if (mp_op_valid[s])
+          error($sformatf("mp%0d_op_valid is high while the block is in core reset", s));
+      end
+      if (fetch_valid[0] || fetch_valid[1])
+        error("a fetch request while the block is in core reset");
+    end
+    if (core_rst_n && core_low_cycles == 0) begin
+      if (!block_live && inst_ready[0] && inst_ready[1])
+        block_live <= 1'b1;
+      if (block_live && !hold_requested && !(inst_ready[0] && inst_ready[1]))
+        error("inst ready is low while the block is out of reset and not held");
+    end
+  end
+
+  // opcode classes
+  function automatic bit is_control(input logic [5:0] opcode);
+    return (opcode >= 6'h10 && opcode <= 6'h13) || opcode == 6'h15 || opcode == 6'h16;
+  endfunction
+
+  function automatic bit is_branch(input logic [5:0] opcode);
+    return opcode >= 6'h10 && opcode <= 6'h12;
+  endfunction
+
+  function automatic bit to_math_pipe(input logic [5:0] opcode);
+    return opcode >= 6'h20 && opcode <= 6'h29;
+  endfunction
+
+  function automatic logic [2:0] sources_read(input logic [5:0] opcode);
+    if ((opcode >= 6'h01 && opcode <= 6'h0b) || opcode == 6'h11 || opcode == 6'h29)
+      return 3'b011;
+    if (opcode == 6'h0c || opcode == 6'h12 || (opcode >= 6'h20 && opcode <= 6'h27))
+      return 3'b111;
+    if (opcode == 6'h0d || opcode == 6'h10 || opcode == 6'h28)
+      return 3'b001;
+    return 3'b000;
+  endfunction
+
+  function automatic bit writes_dst(input logic [5:0] opcode);
+    return (opcode >= 6'h01 && opcode <= 6'h0f) || opcode == 6'h12 || (opcode >= 6'h20 && opcode <= 6'h28);
+  endfunction
+
+  // deliveries per slice
+  longint slice_deliveries [8];
+  longint slice_first_delivery [8];
+  longint slice_last_delivery [8];
+
+  // thread-block barrier ops, by warp 8 x slice + warp
+  logic [3:0] barrier_id = 4'h0;
+  longint barrier_delivery [64];
+
+  // rows owed to each slice by the math pipe and the load/store unit
+  int rows_owed [8];
+  longint last_math_pipe_op [8];
+
+  // west path and branch path checks
+  bit check_paths = 1'b0;
+  longint history_cycle [64][3];
+  logic [31:0] history_pc [64][3];
+  logic [5:0] history_opcode [64][3];
+  longint written [64][32];
+  longint last_delivery [64];
+  longint last_fetch [64];
+  bit west_pending [64];
+  longint west_start [64];
+  logic [31:0] west_pc [64];
+  logic [31:0] branch_pc [64];
+  bit branch_pending [64];
+  longint branch_start [64];
+  int west_checked = 0;
+  int west_discarded = 0;
+  int west_worst = 0;
+  int branch_checked = 0;
+  int branch_discarded = 0;
+  int branch_kept = 0;
+  int branch_worst = 0;
+  bit fetch_waiting [2];
+  longint fetch_stalled = -1000;
+
+  // port trace over a window of cycles, for failure analysis
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  initial begin
+    string text;
+    if ($value$plusargs("trace=%s", text))
+      void'($sscanf(text, "%d,%d", trace_from, trace_to));
+  end
+
+  always @(posedge core_clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_valid[p])
+          $display("trace %0d fetch%0d slice %0d warp %0d entry %0d gen %0d pc %0d%s", cycle, p, fetch_req[p][39:37],
+                   fetch_req[p][36:34], fetch_req[p][33], fetch_req[p][32], fetch_req[p][31:0], fetch_ready[p] ? "" : " (not ready)");
+        if (inst_valid[p])
+          $display("trace %0d inst%0d slice %0d warp %0d entry %0d pc %0d opcode %h dst %0d a %0d b %0d c %0d%s", cycle, p,
+                   inst_op[p][95:93], inst_op[p][92:90], inst_op[p][89], inst_op[p][87:56], inst_op[p][55:50],
+                   inst_op[p][49:45], inst_op[p][44:40], inst_op[p][39:35], inst_op[p][34:30], inst_ready[p] ? "" : " (not ready)");
+        if (ld_valid[p])
+          $display("trace %0d ld%0d slice %0d warp %0d quarter %0d dst %0d mask %h%s", cycle, p, ld_tag[p][20:18],
+                   ld_tag[p][17:15], ld_tag[p][14:13], ld_tag[p][12:8], ld_tag[p][7:0], ld_ready[p] ? "" : " (not ready)");
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (mp_op_valid[s])
+          $display("trace %0d mp%0d op kind %0d warp %0d quarter %0d dst %0d mask %h", cycle, s, mp_op_tag[s][22:21],
+                   mp_op_tag[s][17:15], mp_op_tag[s][14:13], mp_op_tag[s][12:8], mp_op_tag[s][7:0]);
+        if (mp_res_valid[s])
+          $display("trace %0d mp%0d result warp %0d quarter %0d dst %0d mask %h", cycle, s, mp_res_tag[s][17:15],
+                   mp_res_tag[s][14:13], mp_res_tag[s][12:8], mp_res_tag[s][7:0]);
+      end
+    end
+  end
+
+  task automatic clear_watch();
+    for (int s = 0; s < 8; s++) begin
+      slice_deliveries[s] = 0;
+      slice_first_delivery[s] = -1;
+      slice_last_delivery[s] = -1;
+      rows_owed[s] = 0;
+      last_math_pipe_op[s] = -1000;
+    end
+    for (int w = 0; w < 64; w++) begin
+      barrier_delivery[w] = -1000;
+      last_delivery[w] = -1000;
+      last_fetch[w] = -1000;
+      west_pending[w] = 1'b0;
+      branch_pending[w] = 1'b0;
+      for (int h = 0; h < 3; h++) begin
+        history_cycle[w][h] = -1000;
+        history_pc[w][h] = 32'h0;
+        history_opcode[w][h] = 6'h0;
+      end
+      for (int r = 0; r < 32; r++)
+        written[w][r] = -1000;
+    end
+    fetch_waiting[0] = 1'b0;
+    fetch_waiting[1] = 1'b0;
+  endtask
+
+  initial
+    clear_watch();
+
+  // any other warp of the slice delivered an op since the given cycle
+  function automatic bit slice_busy(input int w, input longint since);
+    for (int v = 8 * (w / 8); v < 8 * (w / 8) + 8; v++)
+      if (v != w && last_delivery[v] >= since)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // no contention: the warp is idle, its sources are written and nothing else runs in its slice
+  function automatic bit quiet(input int w, input logic [95:0] op);
+    int recent;
+    logic [2:0] reads;
+    logic [4:0] source [3];
+    recent = 0;
+    for (int h = 0; h < 3; h++)
+      if (history_cycle[w][h] >= cycle - 40)
+        recent++;
+    if (recent == 1 && !is_control(history_opcode[w][0]))
+      return 1'b0;
+    if (recent == 2 && !(is_control(history_opcode[w][1]) && history_pc[w][0] == history_pc[w][1] + 1
+                         && op[87:56] != history_pc[w][0] + 1))
+      return 1'b0;
+    if (recent > 2)
+      return 1'b0;
+    reads = sources_read(op[55:50]);
+    source[0] = op[44:40];
+    source[1] = op[39:35];
+    source[2] = op[34:30];
+    for (int i = 0; i < 3; i++) begin
+      if (reads[i] && written[w][source[i]] >= cycle - 40)
+        return 1'b0;
+
+      // two sources in one bank take two reads
+      for (int j = 0; j < i; j++)
+        if (reads[i] && reads[j] && source[i][1:0] == source[j][1:0])
+          return 1'b0;
+    end
+    if (rows_owed[w / 8] != 0 || last_math_pipe_op[w / 8] >= cycle - 12)
+      return 1'b0;
+    return !slice_busy(w, cycle - 24);
+  endfunction
+
+  function automatic void delivered(input logic [95:0] op);
+    int w;
+    int s;
+    w = int'(op[95:90]);
+    s = int'(op[95:93]);
+    slice_deliveries[s]++;
+    if (slice_first_delivery[s] < 0)
+      slice_first_delivery[s] = cycle;
+    slice_last_delivery[s] = cycle;
+    if (op[55:50] == 6'h16 && op[3:0] == barrier_id)
+      barrier_delivery[w] = cycle;
+
+    if (check_paths && quiet(w, op)) begin
+      if (to_math_pipe(op[55:50])) begin
+        west_pending[w] = 1'b1;
+        west_start[w] = cycle;
+        west_pc[w] = op[87:56];
+      end else if (is_branch(op[55:50])) begin
+        branch_pending[w] = 1'b1;
+        branch_start[w] = cycle;
+        branch_pc[w] = op[87:56];
+      end
+    end
+
+    for (int h = 2; h > 0; h--) begin
+      history_cycle[w][h] = history_cycle[w][h - 1];
+      history_pc[w][h] = history_pc[w][h - 1];
+      history_opcode[w][h] = history_opcode[w][h - 1];
+    end
+    history_cycle[w][0] = cycle;
+    history_pc[w][0] = op[87:56];
+    history_opcode[w][0] = op[55:50];
+    if (writes_dst(op[55:50]))
+      written[w][op[49:45]] = cycle;
+    last_delivery[w] = cycle;
+  endfunction
+
+  // the first quarter of a quiet math-pipe op leaves 8 cycles after its op was on the pins
+  function automatic void west_resolve(input int w, input bit seen);
+    int taken;
+    taken = int'(cycle - west_start[w]);
+    if (seen || taken > 40) begin
+      west_pending[w] = 1'b0;
+      if (slice_busy(w, west_start[w] - 24) || fetch_stalled >= west_start[w] - 24) begin
+        west_discarded++;
+      end else if (!seen) begin
+        error($sformatf("west path: op of slice %0d warp %0d on the pins in cycle %0d has not reached mp%0d_op_valid after 40 cycles",
+                        w / 8, w % 8, west_start[w], w / 8));
+      end else begin
+        west_checked++;
+        if (taken > west_worst)
+          west_worst = taken;
+        if (taken > 8)
+          error($sformatf("west path: op of slice %0d warp %0d (pc %0d) on the pins in cycle %0d, first quarter on mp%0d_op_valid in cycle %0d, expected by %0d",
+                          w / 8, w % 8, west_pc[w], west_start[w], w / 8, cycle, west_start[w] + 8));
+      end
+    end
+  endfunction
+
+  // (F2 - B) + 7 <= 15 with B = Pb + 4 + (n - 1) + 4, taking n = 4
+  function automatic void branch_resolve(input int w, input bit seen, input logic [31:0] pc);
+    int taken;
+    taken = int'(cycle - branch_start[w]);
+    if (seen || taken > 40) begin
+      branch_pending[w] = 1'b0;
+
+      // a fetch of pc + 2 follows a kept prefetch, so the next group needed no fetch
+      if (seen && pc == branch_pc[w] + 2) begin
+        branch_kept++;
+      end else if (slice_busy(w, branch_start[w] - 24) || fetch_stalled >= branch_start[w] - 24
+          || other_fetch_since(w, cycle - 3)) begin
+        if (cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d branch of warp %0d from cycle %0d set aside: slice %0d stall %0d fetch %0d", cycle, w,
+                   branch_start[w], slice_busy(w, branch_start[w] - 24), fetch_stalled >= branch_start[w] - 24,
+                   other_fetch_since(w, cycle - 3));
+        branch_discarded++;
+      end else if (!seen) begin
+        error($sformatf("branch path: branch of slice %0d warp %0d on the pins in cycle %0d was followed by no fetch request",
+                        w / 8, w % 8, branch_start[w]));
+      end else begin
+        branch_checked++;
+        if (taken > branch_worst)
+          branch_worst = taken;
+        if (taken > 19)
+          error($sformatf("branch path: branch of slice %0d warp %0d (pc %0d) on the pins in cycle %0d, next fetch request in cycle %0d, expected by %0d",
+                          w / 8, w % 8, branch_pc[w], branch_start[w], cycle, branch_start[w] + 19));
+      end
+    end
+  endfunction
+
+  function automatic bit other_fetch_since(input int w, input longint since);
+    for (int v = 0; v < 64; v++)
+      if (v != w && last_fetch[v] >= since)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int s = 0; s < 8; s++)
+        rows_owed[s] = 0;
+      for (int w = 0; w < 64; w++) begin
+        west_pending[w] = 1'b0;
+        branch_pending[w] = 1'b0;
+      end
+      fetch_waiting[0] = 1'b0;
+      fetch_waiting[1] = 1'b0;
+    end else begin
+
+      // ops on the west pins, lower PC first within a cycle
+      if (inst_valid[0] && inst_ready[0] && inst_valid[1] && inst_ready[1] && inst_op[1][87:56] < inst_op[0][87:56]) begin
+        delivered(inst_op[1]);
+        delivered(inst_op[0]);
+      end else begin
+        for (int p = 0; p < 2; p++)
+          if (inst_valid[p] && inst_ready[p])
+            delivered(inst_op[p]);
+      end
+
+      // fetch requests, each counted in its first cycle on the pins
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_valid[p] && !fetch_waiting[p]) begin
+          int w;
+          w = int'(fetch_req[p][39:34]);
+          if (branch_pending[w] && cycle > branch_start[w] + 7)
+            branch_resolve(w, 1'b1, fetch_req[p][31:0]);
+          last_fetch[w] = cycle;
+        end
+        fetch_waiting[p] = fetch_valid[p] && !fetch_ready[p];
+        if (!fetch_ready[p])
+          fetch_stalled = cycle;
+      end
+
+      // math-pipe ops and returned rows
+      for (int s = 0; s < 8; s++) begin
+        if (mp_op_valid[s]) begin
+          int w;
+          w = 8 * s + int'(mp_op_tag[s][17:15]);
+          if (mp_op_tag[s][22:21] != 2'd2)
+            rows_owed[s]++;
+          last_math_pipe_op[s] = cycle;
+          if (west_pending[w])
+            west_resolve(w, 1'b1);
+        end
+        if (mp_res_valid[s])
+          rows_owed[s]--;
+      end
+      for (int p = 0; p < 2; p++)
+        if (ld_valid[p] && ld_ready[p])
+          rows_owed[ld_tag[p][20:18]]--;
+
+      for (int w = 0; w < 64; w++) begin
+        if (west_pending[w])
+          west_resolve(w, 1'b0);
+        if (branch_pending[w])
+          branch_resolve(w, 1'b0, 32'h0);
+      end
+    end
+  end
+
+  // register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] LAUNCH_PC = 12'h008;
+  localparam logic [11:0] LAUNCH = 12'h00c;
+  localparam logic [11:0] DONE0 = 12'h010;
+  localparam logic [11:0] DONE1 = 12'h014;
+  localparam logic [11:0] ERROR = 12'h018;
+  localparam logic [11:0] TBAR_MEMBERS = 12'h080;
+  localparam logic [11:0] BIST_FAIL0 = 12'h100;
+  localparam logic [11:0] BIST_FAIL1 = 12'h104;
+  localparam logic [11:0] BIST_FAIL2 = 12'h108;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_case();
+    string folder;
+    string names [4];
+    folder = {cases_folder, "/", case_name};
+    names = '{"program.hex", "memory.hex", "expect.hex", "config.hex"};
+    foreach (names[i])
+      if (!file_exists({folder, "/", names[i]}))
+        fail({"missing file ", folder, "/", names[i]});
+    for (int i = 0; i < 36; i++)
+      config_words[i] = 32'h0;
+    for (int i = 0; i < 65536; i++)
+      expect_words[i] = 32'h0;
+    $readmemh({folder, "/config.hex"}, config_words);
+    $readmemh({folder, "/expect.hex"}, expect_words);
+    u_decode.load_program({folder, "/program.hex"});
+    u_load_store.load_memory({folder, "/memory.hex"});
+    if (config_words[34] == 0 || config_words[35] == 0)
+      fail({"config.hex of ", case_name, " gives no watchdog or no instruction count"});
+  endtask
+
+  task automatic reload_memory();
+    u_load_store.load_memory({cases_folder, "/", case_name, "/memory.hex"});
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_live(input string after);
+    for (int i = 0; i < 400 && !block_live; i++)
+      @(posedge core_clk);
+    if (!block_live)
+      fail({"inst ready did not rise within 400 cycles after ", after});
+  endtask
+
+  task automatic reset_both();
+    u_clock_reset.hold_both(20);
+    u_clock_reset.release_both();
+    wait_live("reset");
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_axi.write(address, data, 4'hf, response);
+    if (response != 2'b00)
+      fail($sformatf("axi write of %h to %h answered %b, expected OKAY", data, address, response));
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (response != 2'b00)
+      fail($sformatf("axi read of %h answered %b, expected OKAY", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic configure();
+    for (int b = 0; b < 16; b++) begin
+      axi_write(TBAR_MEMBERS + 12'(8 * b), config_words[2 + 2 * b]);
+      axi_write(TBAR_MEMBERS + 12'(8 * b + 4), config_words[3 + 2 * b]);
+    end
+    axi_write(LAUNCH_PC, config_words[0]);
+  endtask
+
+  task automatic launch();
+    axi_write(LAUNCH, config_words[1]);
+    launch_cycle = u_axi.write_cycle;
+  endtask
+
+  // every warp done, polled over AXI, with the done cycle taken from the read that first saw it
+  task automatic wait_done();
+    logic [31:0] done [2];
+    longint seen [2];
+    longint limit;
+    limit = launch_cycle + longint'(config_words[34]);
+    wait_cycles(32);
+    for (int i = 0; i < 2; i++) begin
+      done[i] = 32'h0;
+      while (done[i] != 32'hffffffff) begin
+        if (cycle > limit) begin
+          logic [31:0] other;
+          axi_read(i == 0 ? DONE1 : DONE0, other);
+          fail($sformatf("watchdog: %0d cycles after launch, DONE%0d %h DONE%0d %h", config_words[34], i, done[i],
+                         1 - i, other));
+        end
+        axi_read(i == 0 ? DONE0 : DONE1, done[i]);
+        seen[i] = u_axi.read_cycle;
+      end
+    end
+    done_cycle = seen[0] > seen[1] ? seen[0] : seen[1];
+  endtask
+
+  function automatic bit neighbors_idle();
+    if (u_load_store.outstanding() != 0 || u_decode.pending.size() != 0)
+      return 1'b0;
+    if (inst_valid[0] || inst_valid[1])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit math_pipes_idle();
+    return gen_slice[0].u_math_pipe.idle() && gen_slice[1].u_math_pipe.idle() && gen_slice[2].u_math_pipe.idle()
+           && gen_slice[3].u_math_pipe.idle() && gen_slice[4].u_math_pipe.idle() && gen_slice[5].u_math_pipe.idle()
+           && gen_slice[6].u_math_pipe.idle() && gen_slice[7].u_math_pipe.idle();
+  endfunction
+
+  function automatic bit math_pipes_busy();
+    return gen_slice[0].u_math_pipe.outstanding_results() + gen_slice[1].u_math_pipe.outstanding_results()
+           + gen_slice[2].u_math_pipe.outstanding_results() + gen_slice[3].u_math_pipe.outstanding_results()
+           + gen_slice[4].u_math_pipe.outstanding_results() + gen_slice[5].u_math_pipe.outstanding_results()
+           + gen_slice[6].u_math_pipe.outstanding_results() + gen_slice[7].u_math_pipe.outstanding_results() > 0;
+  endfunction
+
+  // every credit back and nothing owed on any port
+  task automatic drain(input string what);
+    int quiet_cycles;
+    quiet_cycles = 0;
+    for (int i = 0; i < 4000 && quiet_cycles < 32; i++) begin
+      @(posedge core_clk);
+      quiet_cycles = (neighbors_idle() && math_pipes_idle()) ? quiet_cycles + 1 : 0;
+    end
+    if (quiet_cycles < 32)
+      fail($sformatf("%s: credits or rows still outstanding 4000 cycles later (loads %0d, unanswered fetches %0d, math pipes idle %0d)",
+                     what, u_load_store.outstanding(), u_decode.pending.size(), math_pipes_idle()));
+  endtask
+
+  task automatic check_memory(input string what);
+    int mismatches;
+    int first;
+    mismatches = 0;
+    first = -1;
+    for (int a = 0; a < 65536; a++) begin
+      if (u_load_store.memory[a] !== expect_words[a]) begin
+        if (mismatches < 4)
+          $display("memory word %0d: %h, expected %h", a, u_load_store.memory[a], expect_words[a]);
+        if (first < 0)
+          first = a;
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      fail($sformatf("%s: %0d memory words differ from expect.hex, first word %0d is %h, expected %h", what, mismatches,
+                     first, u_load_store.memory[first], expect_words[first]));
+  endtask
+
+  // launch, run to done and check every word and done bit
+  task automatic run_program(input string what);
+    configure();
+    launch();
+    wait_done();
+    drain(what);
+    expect_register(DONE0, 32'hffffffff, what);
+    expect_register(DONE1, 32'hffffffff, what);
+    expect_register(ERROR, 32'h0, what);
+    check_memory(what);
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit, input string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = ~{32{value}};
+    while (status[bit_index] !== value) begin
+      if (cycle > start + limit)
+        fail($sformatf("%s: STATUS %h after %0d cycles", what, status, limit));
+      axi_read(STATUS, status);
+    end
+  endtask
+
+  task automatic test_mixed();
+    longint cycles;
+    read_case();
+    reset_both();
+    run_program("mixed");
+    cycles = done_cycle - launch_cycle;
+    $display("mixed: %0d warp instructions in %0d cycles from launch to the last done", config_words[35], cycles);
+    $display("FIGURE mixed_warp_ipc %.2f", real'(config_words[35]) / real'(cycles));
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // every op of the virus is a fully active warp instruction of four quarters, and the program
+  // runs straight through, so its control ops give the branch rows
+  task automatic test_virus();
+    longint cycles;
+    longint quarters;
+    longint rows;
+    int length;
+    int control_ops;
+    read_case();
+    length = 0;
+    control_ops = 0;
+    for (int pc = 0; pc < 4096; pc++) begin
+      if (u_decode.program_words[pc] != 56'h0)
+        length = pc + 1;
+      if (is_control(u_decode.program_words[pc][55:50]))
+        control_ops++;
+    end
+    if (64 * length != int'(config_words[35]))
+      fail("virus: the program does not run straight through, so its branch rows are unknown");
+    reset_both();
+    run_program("virus");
+    cycles = done_cycle - launch_cycle;
+    quarters = 4 * longint'(config_words[35]) / 8;
+    rows = 32 * control_ops;
+    for (int s = 0; s < 8; s++) begin
+      longint span;
+      span = slice_last_delivery[s] - slice_first_delivery[s];
+      $display("virus slice %0d: %0d quarter-warps, ops on the west pins over %0d cycles, pc_port_busy %.3f scan_busy %.3f",
+               s, quarters, span, real'(rows) / real'(cycles), real'(rows) / real'(cycles));
+      if (span > quarters + 64)
+        fail($sformatf("virus: slice %0d took %0d cycles from its first op to its last for %0d quarter-warps", s, span,
+                       quarters));
+    end
+    $display("FIGURE virus_cycles %0d", done_cycle);
+    if (done_cycle >= 50000)
+      fail($sformatf("virus: the last warp was done in testbench cycle %0d, limit 50000", done_cycle));
+  endtask
+
+  task automatic test_divergence();
+    read_case();
+    reset_both();
+    check_paths = 1'b1;
+    run_program("divergence");
+    check_paths = 1'b0;
+    $display("west path: %0d ops checked, %0d set aside for contention, longest %0d cycles (limit 8)", west_checked,
+             west_discarded, west_worst);
+    $display("branch path: %0d branches checked, %0d set aside for contention, %0d with the next group's op prefetched, longest fetch after branch %0d cycles (limit 19 with n = 4)",
+             branch_checked, branch_discarded, branch_kept, branch_worst);
+    if (west_checked == 0)
+      fail("divergence: no math-pipe op met the conditions of the west-path check");
+    if (branch_checked == 0)
+      fail("divergence: no branch met the conditions of the branch-path check");
+  endtask
+
+  task automatic test_program();
+    read_case();
+    reset_both();
+    run_program(test);
+  endtask
+
+  task automatic test_loads();
+    test_program();
+    $display("loads: %0d rows returned, port stalled for %0d cycles", u_load_store.rows_returned, u_load_store.stalled_cycles);
+    if (u_load_store.stalled_cycles == 0 || u_load_store.loads == 0)
+      fail("loads: no load met a stalled port");
+  endtask
+
+  task automatic test_credits();
+    longint starved;
+    longint withheld;
+    test_program();
+    starved = 0;
+    withheld = 0;
+    starved += gen_slice[0].u_math_pipe.starved_cycles + gen_slice[1].u_math_pipe.starved_cycles;
+    starved += gen_slice[2].u_math_pipe.starved_cycles + gen_slice[3].u_math_pipe.starved_cycles;
+    starved += gen_slice[4].u_math_pipe.starved_cycles + gen_slice[5].u_math_pipe.starved_cycles;
+    starved += gen_slice[6].u_math_pipe.starved_cycles + gen_slice[7].u_math_pipe.starved_cycles;
+    withheld += gen_slice[0].u_math_pipe.withheld_cycles + gen_slice[1].u_math_pipe.withheld_cycles;
+    withheld += gen_slice[2].u_math_pipe.withheld_cycles + gen_slice[3].u_math_pipe.withheld_cycles;
+    withheld += gen_slice[4].u_math_pipe.withheld_cycles + gen_slice[5].u_math_pipe.withheld_cycles;
+    withheld += gen_slice[6].u_math_pipe.withheld_cycles + gen_slice[7].u_math_pipe.withheld_cycles;
+    $display("credits: %0d slice cycles without an op credit, %0d with results withheld, %0d fetch stalls across a branch",
+             starved, withheld, u_decode.branch_stalls);
+    if (starved == 0 || withheld == 0 || u_decode.branch_stalls == 0)
+      fail("credits: the run put no back-pressure on one of the links");
+  endtask
+
+  task automatic test_core_reset();
+    longint start;
+    read_case();
+    reset_both();
+    configure();
+
+    // a barrier that the program never names holds a pattern through the reset
+    if (config_words[32] != 32'h0 || config_words[33] != 32'h0)
+      fail({"core_reset: case ", case_name, " uses thread-block barrier 15"});
+    axi_write(TBAR_MEMBERS + 12'h78, 32'h5aa5c33c);
+    axi_write(TBAR_MEMBERS + 12'h7c, 32'h0ff0f00f);
+    launch();
+
+    // results, loads and fetches outstanding
+    start = cycle;
+    while (!(math_pipes_busy() && u_load_store.outstanding() > 0 && u_decode.pending.size() > 0)) begin
+      if (cycle > start + 5000)
+        fail("core_reset: traffic never had results, loads and fetches outstanding at once");
+      @(posedge core_clk);
+    end
+    $display("core_reset: core_rst_n asserted in cycle %0d, %0d loads and %0d fetches outstanding", cycle,
+             u_load_store.outstanding(), u_decode.pending.size());
+    u_clock_reset.assert_core();
+    reload_memory();
+    wait_cycles(20);
+    u_clock_reset.release_core();
+
+    // nothing is owed to the block after the reset, so its first live cycle must show every port free
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+      if (cycle > start + 400)
+        fail("core_reset: inst ready did not rise within 400 cycles");
+    end while (!(inst_ready[0] && inst_ready[1]));
+    $display("core_reset: core_rst_n released in cycle %0d, block out of reset in cycle %0d", start, cycle);
+    if (!math_pipes_idle() || !neighbors_idle())
+      fail("core_reset: a neighbor still holds traffic from before the reset");
+
+    // configuration kept through the core reset
+    expect_register(LAUNCH_PC, config_words[0], "core_reset");
+    for (int b = 0; b < 15; b++) begin
+      expect_register(TBAR_MEMBERS + 12'(8 * b), config_words[2 + 2 * b], "core_reset");
+      expect_register(TBAR_MEMBERS + 12'(8 * b + 4), config_words[3 + 2 * b], "core_reset");
+    end
+    expect_register(TBAR_MEMBERS + 12'h78, 32'h5aa5c33c, "core_reset");
+    expect_register(TBAR_MEMBERS + 12'h7c, 32'h0ff0f00f, "core_reset");
+    expect_register(DONE0, 32'hffffffff, "core_reset");
+    expect_register(DONE1, 32'hffffffff, "core_reset");
+    if (!ld_ready[0] || !ld_ready[1])
+      fail("core_reset: an east port is not ready after the reset");
+
+    launch();
+    wait_done();
+    drain("core_reset");
+    expect_register(ERROR, 32'h0, "core_reset");
+    check_memory("core_reset");
+  endtask
+
+  // any fetch or op for slices 0 to 4 since the given cycle
+  function automatic bit front_slices_active(input longint since);
+    for (int w = 0; w < 40; w++)
+      if (last_fetch[w] >= since || last_delivery[w] >= since)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_cfg_reset();
+    longint start;
+    longint quiet_start;
+    longint hold_release;
+    logic [31:0] barrier_pc;
+    logic [11:0] members;
+    int value;
+    value = 0;
+    void'($value$plusargs("barrier=%d", value));
+    barrier_id = 4'(value);
+    members = TBAR_MEMBERS + 12'(8 * value);
+    read_case();
+    if (config_words[2 + 2 * value] != 32'hffffffff || config_words[3 + 2 * value] != 32'hffffffff)
+      fail($sformatf("cfg_reset: case %s does not make every warp a member of barrier %0d", case_name, value));
+    barrier_pc = 32'hffffffff;
+    for (int pc = 4095; pc >= 0; pc--)
+      if (u_decode.program_words[pc][55:50] == 6'h16 && u_decode.program_words[pc][3:0] == barrier_id)
+        barrier_pc = 32'(pc);
+    if (barrier_pc == 32'hffffffff)
+      fail($sformatf("cfg_reset: case %s has no BSYNC %0d", case_name, value));
+    reset_both();
+    configure();
+
+    // slices 5 to 7 get no op at or past the barrier until the cfg reset is over
+    u_decode.hold_slices = 8'he0;
+    u_decode.hold_pc = barrier_pc;
+    launch();
+    start = cycle;
+    wait_cycles(300);
+    while (front_slices_active(cycle - 300)) begin
+      if (cycle > start + 20000)
+        fail("cfg_reset: slices 0 to 4 never came to rest at the barrier");
+      @(posedge core_clk);
+    end
+    quiet_start = cycle;
+    $display("cfg_reset: slices 0 to 4 at rest on barrier %0d from cycle %0d", value, quiet_start);
+
+    u_clock_reset.assert_cfg();
+    wait_cycles(20);
+    u_clock_reset.release_cfg();
+    expect_register(members, 32'hffffffff, "cfg_reset, first read after the cfg reset");
+    expect_register(members + 12'h4, 32'hffffffff, "cfg_reset");
+    wait_cycles(100);
+    if (front_slices_active(quiet_start))
+      fail("cfg_reset: slices 0 to 4 woke before slices 5 to 7 reached the barrier");
+
+    // the release must follow the last arrivals
+    hold_release = cycle;
+    u_decode.hold_slices = 8'h00;
+    while (!front_slices_active(quiet_start)) begin
+      if (cycle > hold_release + 20000)
+        fail("cfg_reset: no release after the last warps reached the barrier");
+      @(posedge core_clk);
+    end
+    for (int w = 40; w < 64; w++)
+      if (barrier_delivery[w] < hold_release)
+        fail($sformatf("cfg_reset: slices 0 to 4 woke in cycle %0d before slice %0d warp %0d had its BSYNC", cycle, w / 8,
+                       w % 8));
+    $display("cfg_reset: hold released in cycle %0d, slices 0 to 4 woke in cycle %0d", hold_release, cycle);
+    wait_done();
+    drain("cfg_reset");
+    expect_register(ERROR, 32'h0, "cfg_reset");
+    check_memory("cfg_reset");
+
+    // a write during a core reset alone is kept
+    u_clock_reset.assert_core();
+    wait_cycles(4);
+    axi_write(LAUNCH_PC, 32'h00000abc);
+    axi_write(TBAR_MEMBERS + 12'h28, 32'h5a5a0f0f);
+    expect_register(LAUNCH_PC, 32'h00000abc, "cfg_reset, read during a core reset");
+    expect_register(TBAR_MEMBERS + 12'h28, 32'h5a5a0f0f, "cfg_reset, read during a core reset");
+    wait_cycles(20);
+    u_clock_reset.release_core();
+    wait_live("a core reset");
+    expect_register(LAUNCH_PC, 32'h00000abc, "cfg_reset, read after a core reset");
+    expect_register(TBAR_MEMBERS + 12'h28, 32'h5a5a0f0f, "cfg_reset, read after a core reset");
+  endtask
+
+  task automatic expect_response(input bit do_write, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [3:0] strobe, input logic [1:0] response, input string what);
+    logic [1:0] seen;
+    logic [31:0] value;
+    if (do_write) begin
+      u_axi.write(address, data, strobe, seen);
+    end else begin
+      u_axi.read(address, value, seen);
+      if (seen == 2'b10 && value != 32'h0)
+        fail($sformatf("axi: read of unmapped %h returned %h, expected 0", address, value));
+    end
+    if (seen != response)
+      fail($sformatf("axi: %s of %h answered %b, expected %b", what, address, seen, response));
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] patterns [34];
+    logic [11:0] writable [34];
+    logic [11:0] unmapped [8];
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    reset_both();
+
+    // reset values
+    expect_register(CTRL, 32'h0, "axi reset value");
+    expect_register(STATUS, 32'h0, "axi reset value");
+    expect_register(LAUNCH_PC, 32'h0, "axi reset value");
+    expect_register(LAUNCH, 32'h0, "axi reset value");
+    expect_register(DONE0, 32'hffffffff, "axi reset value");
+    expect_register(DONE1, 32'hffffffff, "axi reset value");
+    expect_register(ERROR, 32'h0, "axi reset value");
+    for (int b = 0; b < 32; b++)
+      expect_register(TBAR_MEMBERS + 12'(4 * b), 32'h0, "axi reset value");
+    expect_register(BIST_FAIL0, 32'h0, "axi reset value");
+    expect_register(BIST_FAIL1, 32'h0, "axi reset value");
+    expect_register(BIST_FAIL2, 32'h0, "axi reset value");
+
+    // every writable register holds its own pattern
+    writable[0] = LAUNCH_PC;
+    for (int b = 0; b < 32; b++)
+      writable[1 + b] = TBAR_MEMBERS + 12'(4 * b);
+    writable[33] = LAUNCH_PC;
+    for (int i = 0; i < 33; i++) begin
+      patterns[i] = {$urandom()} ^ 32'(i * 32'h01010101);
+      axi_write(writable[i], patterns[i]);
+    end
+    for (int i = 0; i < 33; i++)
+      expect_register(writable[i], patterns[i], "axi pattern");
+
+    // byte strobes
+    axi_write(LAUNCH_PC, 32'hffffffff);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_axi.write(LAUNCH_PC, 32'h0, 4'(1 << lane), write_response);
+      if (write_response != 2'b00)
+        fail("axi: strobed write not OKAY");
+    end
+    expect_register(LAUNCH_PC, 32'h0, "axi wstrb, one byte at a time");
+    u_axi.write(TBAR_MEMBERS + 12'h44, 32'h12345678, 4'b0101, write_response);
+    expect_register(TBAR_MEMBERS + 12'h44, {patterns[18][31:24], 8'h34, patterns[18][15:8], 8'h78}, "axi wstrb 0101");
+    u_axi.write(TBAR_MEMBERS + 12'h44, 32'hcafef00d, 4'b0000, write_response);
+    expect_register(TBAR_MEMBERS + 12'h44, {patterns[18][31:24], 8'h34, patterns[18][15:8], 8'h78}, "axi wstrb 0000");
+
+    // read-only registers ignore writes
+    expect_response(1'b1, STATUS, 32'hffffffff, 4'hf, 2'b00, "write");
+    expect_response(1'b1, DONE0, 32'h0, 4'hf, 2'b00, "write");
+    expect_response(1'b1, DONE1, 32'h0, 4'hf, 2'b00, "write");
+    expect_response(1'b1, ERROR, 32'hffffffff, 4'hf, 2'b00, "write");
+    expect_response(1'b1, BIST_FAIL0, 32'hffffffff, 4'hf, 2'b00, "write");
+    expect_response(1'b1, BIST_FAIL1, 32'hffffffff, 4'hf, 2'b00, "write");
+    expect_response(1'b1, BIST_FAIL2, 32'hffffffff, 4'hf, 2'b00, "write");
+    expect_register(STATUS, 32'h0, "axi write to STATUS");
+    expect_register(DONE0, 32'hffffffff, "axi write to DONE0");
+    expect_register(DONE1, 32'hffffffff, "axi write to DONE1");
+    expect_register(ERROR, 32'h0, "axi write to ERROR");
+    expect_register(BIST_FAIL0, 32'h0, "axi write to BIST_FAIL0");
+    expect_register(BIST_FAIL1, 32'h0, "axi write to BIST_FAIL1");
+    expect_register(BIST_FAIL2, 32'h0, "axi write to BIST_FAIL2");
+
+    // BIST_START is ignored while the slices are not held, and reads 0
+    axi_write(CTRL, 32'h2);
+    wait_cycles(40);
+    expect_register(CTRL, 32'h0, "axi BIST_START while not held");
+    expect_register(STATUS, 32'h0, "axi BIST_START while not held");
+
+    // an empty launch changes nothing
+    axi_write(LAUNCH, 32'h0);
+    wait_cycles(20);
+    expect_register(DONE0, 32'hffffffff, "axi empty launch");
+    expect_register(LAUNCH, 32'h0, "axi LAUNCH reads 0");
+
+    // HOLD on an idle block
+    hold_requested = 1'b1;
+    axi_write(CTRL, 32'h1);
+    expect_register(CTRL, 32'h1, "axi HOLD");
+    wait_status(0, 1'b1, 2000, "axi HOLD on an idle block");
+    if (inst_ready[0] || inst_ready[1])
+      fail("axi: inst ready high while STATUS.HELD reads 1");
+    axi_write(CTRL, 32'h0);
+    wait_status(0, 1'b0, 2000, "axi HOLD cleared");
+    wait_inst_ready("HOLD cleared");
+    hold_requested = 1'b0;
+
+    // unmapped addresses
+    unmapped = '{12'h01c, 12'h020, 12'h07c, 12'h10c, 12'h180, 12'h200, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      expect_response(1'b0, unmapped[i], 32'h0, 4'h0, 2'b10, "read");
+      expect_response(1'b1, unmapped[i], 32'hffffffff, 4'hf, 2'b10, "write");
+    end
+    expect_register(LAUNCH_PC, 32'h0, "axi after unmapped writes");
+    for (int b = 1; b < 32; b++)
+      if (b != 17)
+        expect_register(TBAR_MEMBERS + 12'(4 * b), patterns[1 + b], "axi after unmapped writes");
+
+    // a read in the same cycle as a write to the same register returns the old value
+    axi_write(LAUNCH_PC, 32'h11111111);
+    u_axi.access(1'b1, LAUNCH_PC, 32'h22222222, 4'hf, 1'b1, LAUNCH_PC, write_response, data, read_response);
+    if (write_response != 2'b00 || read_response != 2'b00)
+      fail("axi: same-cycle write and read not OKAY");
+    if (data != 32'h11111111)
+      fail($sformatf("axi: read in the cycle of a write to LAUNCH_PC returned %h, expected the old value 11111111", data));
+    expect_register(LAUNCH_PC, 32'h22222222, "axi after the same-cycle write");
+    u_axi.access(1'b1, TBAR_MEMBERS + 12'h78, 32'h33333333, 4'hf, 1'b1, TBAR_MEMBERS + 12'h7c, write_response, data,
+                 read_response);
+    if (data != patterns[32])
+      fail($sformatf("axi: read beside a write returned %h, expected %h", data, patterns[32]));
+    expect_register(TBAR_MEMBERS + 12'h78, 32'h33333333, "axi after the write beside a read");
+    u_axi.access(1'b1, 12'h040, 32'h44444444, 4'hf, 1'b1, LAUNCH_PC, write_response, data, read_response);
+    if (write_response != 2'b10 || read_response != 2'b00 || data != 32'h22222222)
+      fail("axi: unmapped write beside a read answered wrongly");
+  endtask
+
+  task automatic wait_inst_ready(input string what);
+    longint start;
+    start = cycle;
+    while (!(inst_ready[0] && inst_ready[1])) begin
+      if (cycle > start + 200)
+        fail({"inst ready did not return after ", what});
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_bist(input string what);
+    axi_write(CTRL, 32'h3);
+    wait_cycles(16);
+    wait_status(2, 1'b1, 40000, what);
+    expect_register(CTRL, 32'h1, {what, ", BIST_START reads 0"});
+  endtask
+
+  task automatic test_bist();
+    longint start;
+    logic [31:0] status;
+    string fault_path;
+    read_case();
+    reset_both();
+    configure();
+    launch();
+
+    // math ops and loads outstanding when HOLD is set
+    start = cycle;
+    while (!(math_pipes_busy() && u_load_store.outstanding() > 0)) begin
+      if (cycle > start + 5000)
+        fail("bist: traffic never had math ops and loads outstanding at once");
+      @(posedge core_clk);
+    end
+    hold_requested = 1'b1;
+    axi_write(CTRL, 32'h1);
+    $display("bist: HOLD written in cycle %0d with %0d loads outstanding", cycle, u_load_store.outstanding());
+    wait_status(0, 1'b1, 20000, "bist, waiting for STATUS.HELD");
+    if (!math_pipes_idle())
+      fail("bist: STATUS.HELD reads 1 while a math pipe holds ops, results or credits");
+    if (u_load_store.outstanding() != 0)
+      fail("bist: STATUS.HELD reads 1 while loads are outstanding");
+    if (u_decode.pending.size() != 0)
+      fail("bist: STATUS.HELD reads 1 while fetch requests await their ops");
+    if (inst_ready[0] || inst_ready[1])
+      fail("bist: inst ready high while STATUS.HELD reads 1");
+
+    // clean pass over all 80 memories
+    run_bist("bist, clean pass");
+    axi_read(STATUS, status);
+    if (status[3] !== 1'b0)
+      fail($sformatf("bist: clean pass, STATUS %h", status));
+    expect_register(BIST_FAIL0, 32'h0, "bist, clean pass");
+    expect_register(BIST_FAIL1, 32'h0, "bist, clean pass");
+    expect_register(BIST_FAIL2, 32'h0, "bist, clean pass");
+
+    // stuck bit in row 40 of the PC memory of slice 3, memory 38 in all
+    fault_path = FAULT_PATH;
+    void'($value$plusargs("fault_path=%s", fault_path));
+    bench_faults::fault_instance = fault_path;
+    bench_faults::fault_row = 40;
+    bench_faults::fault_bit = 77;
+    run_bist("bist, fault pass");
+    axi_read(STATUS, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("bist: fault pass, STATUS %h", status));
+    expect_register(BIST_FAIL0, 32'h0, "bist, fault in memory 38");
+    expect_register(BIST_FAIL1, 32'h40, "bist, fault in memory 38");
+    expect_register(BIST_FAIL2, 32'h0, "bist, fault in memory 38");
+    bench_faults::fault_instance = "";
+    bench_faults::fault_row = -1;
+
+    // release, then a full run: no credit was lost by the hold
+    axi_write(CTRL, 32'h0);
+    wait_status(0, 1'b0, 2000, "bist, HOLD cleared");
+    wait_inst_ready("HOLD cleared");
+    hold_requested = 1'b0;
+    expect_register(DONE0, 32'hffffffff, "bist, after the hold");
+    expect_register(DONE1, 32'hffffffff, "bist, after the hold");
+    reload_memory();
+    run_program("bist, launch after the hold");
+  endtask
+
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait_cycles(int'(limit));
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test, limit));
+  end
+
+  initial begin
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("test=%s", test))
+      test = "mixed";
+    case (test)
+      "core_reset", "bist": case_name = "mixed";
+      "credits": case_name = "mixed";
+      "cfg_reset": case_name = "barriers";
+      default: case_name = test;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_folder));
+    $display("run %s on case %s", test, case_name);
+    case (test)
+      "mixed": test_mixed();
+      "virus": test_virus();
+      "divergence": test_divergence();
+      "barriers", "banks", "exit_recheck": test_program();
+      "loads": test_loads();
+      "credits": test_credits();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "axi": test_axi();
+      "bist": test_bist();
+      default: fail({"unknown test ", test});
+    endcase
+    wait_cycles(4);
+    if (errors > 0)
+      fail($sformatf("%s (%0d errors)", first_error, errors));
+    if (!failing) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+
+endmodule
