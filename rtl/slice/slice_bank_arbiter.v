@@ -46,7 +46,11 @@ module slice_bank_arbiter #(
   wire [3:0] new_choose_c;
   wire [3:0] new_request;
   wire [3:0] new_grant;
-  wire [2:0] new_served_leader;
+  wire [3:0] bank_open;
+  wire [2:0] new_open;
+  wire same_ab;
+  wire same_ac;
+  wire same_bc;
   wire [3:0] reads_allowed;
   wire [3:0] old_request;
   wire [3:0] any_read;
@@ -66,6 +70,7 @@ module slice_bank_arbiter #(
   genvar k;
   genvar c;
   genvar j;
+  genvar bit_index;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_bank
       wire [N-1:0] requesters;
@@ -85,7 +90,7 @@ module slice_bank_arbiter #(
       assign new_choose_a[k] = new_leader[0] & new_bank[k];
       assign new_choose_b[k] = new_leader[1] & new_bank[4 + k] & ~new_choose_a[k];
       assign new_choose_c[k] = new_leader[2] & new_bank[8 + k] & ~new_choose_a[k] & ~new_choose_b[k];
-      assign new_request[k] = new_choose_a[k] | new_choose_b[k] | new_choose_c[k];
+      assign new_request[k] = |(new_read & {new_bank[8 + k], new_bank[4 + k], new_bank[k]});
       assign new_register = ({3{new_choose_a[k]}} & iss_src_a[4:2]) | ({3{new_choose_b[k]}} & iss_src_b[4:2]) | ({3{new_choose_c[k]}} & iss_src_c[4:2]);
       assign new_row = {iss_warp, iss_quarter, new_register};
 
@@ -109,7 +114,8 @@ module slice_bank_arbiter #(
 
       // a forced or pending merge write takes the bank ahead of every read
       assign reads_allowed[k] = ~rmw_write[k] & ~queue_forced[k];
-      assign new_grant[k] = new_request[k] & ~old_request[k] & reads_allowed[k];
+      assign bank_open[k] = ~old_request[k] & reads_allowed[k];
+      assign new_grant[k] = new_request[k] & bank_open[k];
 
       // a half with mixed mask bits is read and merged first
       assign mask_low = queue_mask[8*k +: 4];
@@ -125,27 +131,31 @@ module slice_bank_arbiter #(
       assign bank_merge[k] = rmw_write[k];
       assign queue_pop[k] = bank_write[k];
 
-      // row address
-      for (c = 0; c < N; c = c + 1) begin : g_row
-        wire [7:0] term;
-        if (c == 0) begin : g_first
-          assign term = {8{granted[c]}} & col_request_row[32*c + 8*k +: 8];
-        end else begin : g_next
-          assign term = g_row[c-1].term | ({8{granted[c]}} & col_request_row[32*c + 8*k +: 8]);
+      // row address, an or-tree over the one-hot grant
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_row_bit
+        wire [N-1:0] row_bit;
+        for (c = 0; c < N; c = c + 1) begin : g_collector
+          assign row_bit[c] = col_request_row[32*c + 8*k + bit_index];
         end
+        assign old_row[bit_index] = |(granted & row_bit);
       end
-      assign old_row = g_row[N-1].term;
       assign head_row = queue_row[8*k +: 8];
       assign bank_address[8*k +: 8] = old_row | ({8{new_grant[k]}} & new_row) | ({8{rmw_write[k] | write_start[k]}} & head_row);
     end
   endgenerate
 
-  assign new_served_leader[0] = |(new_grant & new_choose_a);
-  assign new_served_leader[1] = |(new_grant & new_choose_b);
-  assign new_served_leader[2] = |(new_grant & new_choose_c);
-  assign new_served[0] = new_served_leader[0];
-  assign new_served[1] = new_served_leader[1] | (new_duplicate[0] & new_served_leader[0]);
-  assign new_served[2] = new_served_leader[2] | (new_duplicate[1] & new_served_leader[0]) | (new_duplicate[2] & new_served_leader[1]);
+  // sources of the new op read now: its bank is open and no earlier source
+  // holds that bank for another register; a repeated source rides along
+  assign new_open[0] = |(bank_open & new_bank[3:0]);
+  assign new_open[1] = |(bank_open & new_bank[7:4]);
+  assign new_open[2] = |(bank_open & new_bank[11:8]);
+  assign same_ab = iss_src_a[1:0] == iss_src_b[1:0];
+  assign same_ac = iss_src_a[1:0] == iss_src_c[1:0];
+  assign same_bc = iss_src_b[1:0] == iss_src_c[1:0];
+  assign new_served[0] = new_read[0] & new_open[0];
+  assign new_served[1] = new_read[1] & new_open[1] & (new_duplicate[0] | ~(new_read[0] & same_ab));
+  assign new_served[2] = new_read[2] & new_open[2]
+                       & (new_duplicate[1] | (~(new_read[0] & same_ac) & (new_duplicate[2] | ~(new_read[1] & same_bc))));
 
   // second cycle of a read-modify-write
   always @(posedge core_clk) begin

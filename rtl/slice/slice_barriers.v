@@ -5,6 +5,7 @@ module slice_barriers (
   input start_valid,
   input [1:0] start_kind,
   input [2:0] start_warp,
+  input [7:0] start_hot,
   input [3:0] start_barrier,
   input [31:0] start_active,
   input [31:0] start_exited,
@@ -68,6 +69,11 @@ module slice_barriers (
   reg [3:0] data_barrier;
   wire [31:0] memory_rdata;
 
+  // read data registered after the macro, with its tag one stage on
+  reg [31:0] read_data;
+  reg [1:0] read_tag;
+  reg [3:0] read_barrier;
+
   wire [31:0] effective_participation;
   wire [31:0] effective_arrived;
   wire [31:0] arrived_next;
@@ -90,6 +96,20 @@ module slice_barriers (
     end
   endgenerate
 
+  // the starting warp's set vector, selected one-hot
+  reg [15:0] start_set;
+  wire [15:0] start_barrier_hot;
+  integer s;
+
+  always @(*) begin
+    start_set = 16'd0;
+    for (s = 0; s < 8; s = s + 1) begin
+      start_set = start_set | ({16{start_hot[s]}} & set[s]);
+    end
+  end
+
+  assign start_barrier_hot = 16'd1 << start_barrier;
+
   // lowest barrier left to recheck
   assign list_any = |list;
   assign list_first = list[0] ? 4'd0 : list[1] ? 4'd1 : list[2] ? 4'd2 : list[3] ? 4'd3
@@ -99,19 +119,20 @@ module slice_barriers (
 
   // release rules
   assign effective_participation = was_set ? participation : 32'd0;
-  assign effective_arrived = was_set ? memory_rdata : 32'd0;
+  assign effective_arrived = was_set ? read_data : 32'd0;
   assign arrived_next = effective_arrived | (active & effective_participation);
   assign release_wait = ~|(effective_participation & ~exited & ~arrived_next);
-  assign release_check = ~|(participation & ~exited & ~memory_rdata);
+  assign release_check = ~|(participation & ~exited & ~read_data);
 
-  assign wait_decide = running & (kind == WAIT) & (data_tag == ARRIVED) & ~aborted;
-  assign check_decide = running & (kind == RECHECK) & (data_tag == ARRIVED) & ~aborted;
-  assign check_finish = running & (kind == RECHECK) & ~list_any & ~step[0] & (access_tag == NONE) & ~aborted;
+  assign wait_decide = running & (kind == WAIT) & (read_tag == ARRIVED) & ~aborted;
+  assign check_decide = running & (kind == RECHECK) & (read_tag == ARRIVED) & ~aborted;
+  assign check_finish = running & (kind == RECHECK) & ~list_any & ~step[0] & (access_tag == NONE)
+                      & (data_tag == NONE) & ~aborted;
 
   assign effect_valid = wait_decide | (check_decide & release_check);
   assign effect_warp = warp;
   assign effect_park = (wait_decide & ~release_wait) ? (active & effective_participation) : 32'd0;
-  assign effect_unpark = check_decide ? memory_rdata : (release_wait ? effective_arrived : 32'd0);
+  assign effect_unpark = check_decide ? read_data : (release_wait ? effective_arrived : 32'd0);
 
   assign recheck_done = check_finish;
   assign recheck_warp = warp;
@@ -138,6 +159,9 @@ module slice_barriers (
       access_barrier <= 4'd0;
       data_tag <= NONE;
       data_barrier <= 4'd0;
+      read_data <= 32'd0;
+      read_tag <= NONE;
+      read_barrier <= 4'd0;
       error <= 1'b0;
     end else begin
       memory_ce <= 1'b0;
@@ -145,12 +169,15 @@ module slice_barriers (
       access_tag <= NONE;
       data_tag <= aborted ? NONE : access_tag;
       data_barrier <= access_barrier;
+      read_data <= memory_rdata;
+      read_tag <= aborted ? NONE : data_tag;
+      read_barrier <= data_barrier;
 
-      if (data_tag == PARTICIPATION) begin
-        participation <= memory_rdata;
+      if (read_tag == PARTICIPATION) begin
+        participation <= read_data;
       end
 
-      if ((data_tag == SET_CHECK) & was_set & (|memory_rdata)) begin
+      if ((read_tag == SET_CHECK) & was_set & (|read_data)) begin
         error <= 1'b1;
       end
 
@@ -167,10 +194,10 @@ module slice_barriers (
           kind <= start_kind;
           warp <= start_warp;
           barrier <= start_barrier;
-          was_set <= set[start_warp][start_barrier];
+          was_set <= |(start_set & start_barrier_hot);
           active <= start_active;
           exited <= start_exited;
-          list <= set[start_warp];
+          list <= start_set;
           released <= 1'b0;
           if (start_kind != RECHECK) begin
             memory_ce <= 1'b1;
@@ -220,7 +247,7 @@ module slice_barriers (
             end
           end
 
-          // two reads for every set barrier, the decision as the second returns
+          // two reads for every set barrier, the decision a cycle after the second returns
           default: begin
             if (~step[0]) begin
               if (list_any) begin
@@ -259,9 +286,9 @@ module slice_barriers (
 
       assign set[w] = set_value;
       assign launch_here = launch_valid & (launch_warp == WARP);
-      assign set_bit = (~running & start_valid & (start_kind == SET) & (start_warp == WARP)) ? (16'd1 << start_barrier) : 16'd0;
+      assign set_bit = (~running & start_valid & (start_kind == SET) & start_hot[w]) ? start_barrier_hot : 16'd0;
       assign clear_bit = ((wait_decide & release_wait & (warp == WARP)) ? (16'd1 << barrier) : 16'd0)
-                       | ((check_decide & release_check & (warp == WARP)) ? (16'd1 << data_barrier) : 16'd0);
+                       | ((check_decide & release_check & (warp == WARP)) ? (16'd1 << read_barrier) : 16'd0);
 
       always @(posedge core_clk) begin
         if (!rst_n | launch_here) begin

@@ -15,7 +15,7 @@ module slice_collector (
   input iss_write,
   input iss_to_mp,
   input [29:0] iss_imm,
-  input [31:0] iss_pc,
+  input [31:0] iss_link,
   input [11:0] new_bank,
   input [2:0] new_duplicate,
   input [2:0] new_served,
@@ -39,9 +39,9 @@ module slice_collector (
   output reg write,
   output reg to_mp,
   output reg [29:0] imm,
-  output reg [31:0] pc,
+  output reg [31:0] link,
   output lane_write,
-  output [1:0] dst_bank
+  output reg [3:0] dst_bank
 );
 
   reg [4:0] src_a;
@@ -84,14 +84,14 @@ module slice_collector (
     write <= iss_write;
     to_mp <= iss_to_mp;
     imm <= iss_imm;
-    pc <= iss_pc;
+    link <= iss_link;
     slot_bank <= new_bank;
     duplicate <= new_duplicate;
+    dst_bank <= 4'b0001 << (iss_dst[1:0] + iss_warp[1:0] + iss_quarter);
   end
 
   assign src = {src_c, src_b, src_a};
   assign lane_write = write & ~to_mp;
-  assign dst_bank = dst[1:0] + warp[1:0] + quarter;
 
   // read requests, one leader slot per bank
   assign leader = {~(duplicate[1] | duplicate[2]), ~duplicate[0], 1'b1};
@@ -104,7 +104,7 @@ module slice_collector (
       assign choose_a[k] = live[0] & slot_bank[k];
       assign choose_b[k] = live[1] & slot_bank[4 + k] & ~choose_a[k];
       assign choose_c[k] = live[2] & slot_bank[8 + k] & ~choose_a[k] & ~choose_b[k];
-      assign request[k] = choose_a[k] | choose_b[k] | choose_c[k];
+      assign request[k] = |(live & {slot_bank[8 + k], slot_bank[4 + k], slot_bank[k]});
       assign row_register = ({3{choose_a[k]}} & src_a[4:2]) | ({3{choose_b[k]}} & src_b[4:2]) | ({3{choose_c[k]}} & src_c[4:2]);
       assign request_row[8*k +: 8] = {warp, quarter, row_register};
     end

@@ -8,7 +8,7 @@ module slice_collector_control #(
   input [NUM_COLLECTORS-1:0] col_ready_next,
   input [NUM_COLLECTORS-1:0] col_to_mp,
   input [NUM_COLLECTORS-1:0] col_lane_write,
-  input [2*NUM_COLLECTORS-1:0] col_dst_bank,
+  input [4*NUM_COLLECTORS-1:0] col_dst_bank,
   input [3:0] queue_room,
   output [NUM_COLLECTORS-1:0] allocate,
   output [NUM_COLLECTORS*NUM_COLLECTORS-1:0] older,
@@ -80,7 +80,7 @@ module slice_collector_control #(
           assign older_candidate[j] = candidate[j] & age[N*j + c];
         end
       end
-      assign room = ~col_lane_write[c] | queue_room[col_dst_bank[2*c +: 2]];
+      assign room = ~col_lane_write[c] | |(queue_room & col_dst_bank[4*c +: 4]);
       assign candidate[c] = col_ready_next[c] & (col_to_mp[c] ? ~|older_mp : room);
       assign select[c] = candidate[c] & ~|older_candidate;
     end
@@ -90,7 +90,7 @@ module slice_collector_control #(
     for (c = 0; c < 4; c = c + 1) begin : g_reserve
       wire [N-1:0] hit;
       for (j = 0; j < N; j = j + 1) begin : g_collector
-        assign hit[j] = select[j] & col_lane_write[j] & (col_dst_bank[2*j +: 2] == c);
+        assign hit[j] = select[j] & col_lane_write[j] & col_dst_bank[4*j + c];
       end
       assign reserve_next[c] = |hit;
     end

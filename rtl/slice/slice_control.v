@@ -104,10 +104,6 @@ module slice_control #(
   wire [7:0] free_slot;
   wire [7:0] head_new;
   wire pending_any;
-  wire [1:0] fast_valid;
-  wire [5:0] fast_warp;
-  wire [9:0] fast_kind;
-  wire [7:0] fast_barrier;
   wire live_valid;
   wire [2:0] live_warp;
   wire live_entry;
@@ -146,6 +142,7 @@ module slice_control #(
   wire sequencer_start;
   wire [1:0] sequencer_kind;
   wire [2:0] sequencer_warp;
+  wire [7:0] sequencer_hot;
   wire [3:0] sequencer_barrier;
   wire [31:0] sequencer_active;
   wire [31:0] sequencer_exited;
@@ -200,11 +197,7 @@ module slice_control #(
     .free_any(free_any),
     .free_slot(free_slot),
     .head_new(head_new),
-    .pending_any(pending_any),
-    .fast_valid(fast_valid),
-    .fast_warp(fast_warp),
-    .fast_kind(fast_kind),
-    .fast_barrier(fast_barrier)
+    .pending_any(pending_any)
   );
 
   slice_fetch u_fetch (
@@ -324,10 +317,6 @@ module slice_control #(
     .head_kind(head_kind),
     .entry_reserved(entry_reserved),
     .entry_pc(entry_pc),
-    .fast_valid(fast_valid),
-    .fast_warp(fast_warp),
-    .fast_kind(fast_kind),
-    .fast_barrier(fast_barrier),
     .pc_valid(pc_valid),
     .pc_warp(pc_warp),
     .pc_quarter(pc_quarter),
@@ -355,6 +344,7 @@ module slice_control #(
     .sequencer_start(sequencer_start),
     .sequencer_kind(sequencer_kind),
     .sequencer_warp(sequencer_warp),
+    .sequencer_hot(sequencer_hot),
     .sequencer_barrier(sequencer_barrier),
     .sequencer_active(sequencer_active),
     .sequencer_exited(sequencer_exited),
@@ -385,6 +375,7 @@ module slice_control #(
     .start_valid(sequencer_start),
     .start_kind(sequencer_kind),
     .start_warp(sequencer_warp),
+    .start_hot(sequencer_hot),
     .start_barrier(sequencer_barrier),
     .start_active(sequencer_active),
     .start_exited(sequencer_exited),

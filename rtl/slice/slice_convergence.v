@@ -28,10 +28,6 @@ module slice_convergence (
   input [87:0] head_kind,
   input [15:0] entry_reserved,
   input [511:0] entry_pc,
-  input [1:0] fast_valid,
-  input [5:0] fast_warp,
-  input [9:0] fast_kind,
-  input [7:0] fast_barrier,
 
   input pc_valid,
   input [2:0] pc_warp,
@@ -64,6 +60,7 @@ module slice_convergence (
   output sequencer_start,
   output [1:0] sequencer_kind,
   output [2:0] sequencer_warp,
+  output [7:0] sequencer_hot,
   output [3:0] sequencer_barrier,
   output [31:0] sequencer_active,
   output [31:0] sequencer_exited,
@@ -143,6 +140,7 @@ module slice_convergence (
   reg [3:0] job_partial;
   reg [3:0] job_skipped;
   reg job_first;
+  reg [1:0] job_wait;
   reg [3:0] hold_reserved;
   reg [3:0] hold_full;
   wire [1023:0] hold_data;
@@ -172,6 +170,7 @@ module slice_convergence (
   wire job_free;
 
   genvar w;
+  genvar n;
   generate
     for (w = 0; w < 8; w = w + 1) begin : g_state
       wire control;
@@ -210,48 +209,35 @@ module slice_convergence (
   assign waiting = waiting_state;
   assign done = done_state;
 
-  // claims: a scan, an op at its head, or an op landing on its head
-  wire [1:0] fast_claim;
-  wire claim_valid;
-  wire claim_scan;
+  // claims: a scan first, then an op at its head
+  // An op is claimed only from the buffer, never from the ports in its arrival cycle, so a control
+  // op that needs the PC port or the sequencer issues one cycle after it could otherwise.
+  wire [7:0] scan_first;
+  wire [7:0] head_first;
+  wire [7:0] grant_hot;
+  wire [7:0] claim_hot;
+  wire [7:0] launch_hot;
+  wire scan_any;
   wire [2:0] claim_warp;
   wire [4:0] claim_kind;
   wire [3:0] claim_barrier;
   wire claim_job;
   wire claim_sequencer;
-  wire [7:0] scan_first;
-  wire [7:0] head_first;
-  wire [2:0] scan_warp;
-  wire [2:0] head_warp;
 
   generate
-    genvar p;
-    for (p = 0; p < 2; p = p + 1) begin : g_fast
-      wire [2:0] fw;
-      wire [3:0] fk;
-      wire fast_job;
-      wire fast_sequencer;
-
-      assign fw = fast_warp[3*p +: 3];
-      assign fk = fast_kind[5*p +: 4];
-      assign fast_job = fk[0] & ~&quarter_full[fw];
-      assign fast_sequencer = fk[1] | fk[2] | (fk[3] & set_any[fw]);
-      assign fast_claim[p] = fast_valid[p] & (fast_job | fast_sequencer) & can_start[fw]
-                           & ~waiting_state[fw] & ~granted[fw] & ~(fk[0] & flush[fw])
-                           & (~fast_job | job_free) & (~fast_sequencer | ~sequencer_busy);
+    for (w = 0; w < 8; w = w + 1) begin : g_launch
+      localparam [2:0] WARP = w;
+      assign launch_hot[w] = launch_valid & (launch_warp == WARP);
     end
   endgenerate
 
   assign scan_first = scan_claim & ~(scan_claim - 8'd1);
   assign head_first = head_claim & ~(head_claim - 8'd1);
-  assign scan_warp = {|scan_first[7:4], |(scan_first & 8'b11001100), |(scan_first & 8'b10101010)};
-  assign head_warp = {|head_first[7:4], |(head_first & 8'b11001100), |(head_first & 8'b10101010)};
+  assign scan_any = |scan_claim;
+  assign grant_hot = scan_any ? scan_first : head_first;
+  assign claim_hot = grant_hot & ~launch_hot & {8{~quiesce}};
 
-  assign claim_valid = ~quiesce & ((|scan_claim) | (|head_claim) | (|fast_claim));
-  assign claim_scan = |scan_claim;
-  assign claim_warp = (|scan_claim) ? scan_warp
-                    : (|head_claim) ? head_warp
-                    : fast_claim[0] ? fast_warp[2:0] : fast_warp[5:3];
+  assign claim_warp = {|grant_hot[7:4], |(grant_hot & 8'b11001100), |(grant_hot & 8'b10101010)};
   reg [4:0] head_claim_kind;
   reg [3:0] head_claim_barrier;
   integer h;
@@ -265,39 +251,54 @@ module slice_convergence (
     end
   end
 
-  assign claim_kind = (|head_claim) ? head_claim_kind
-                    : fast_claim[0] ? fast_kind[4:0] : fast_kind[9:5];
-  assign claim_barrier = (|head_claim) ? head_claim_barrier
-                       : fast_claim[0] ? fast_barrier[3:0] : fast_barrier[7:4];
-  assign claim_job = claim_kind[0] & ~&quarter_full[claim_warp];
-  assign claim_sequencer = claim_kind[1] | claim_kind[2] | (claim_kind[3] & set_any[claim_warp]);
+  assign claim_kind = head_claim_kind;
+  assign claim_barrier = head_claim_barrier;
+  assign claim_job = claim_kind[0] & |(grant_hot & ~{&quarter_full[7], &quarter_full[6], &quarter_full[5],
+                                                     &quarter_full[4], &quarter_full[3], &quarter_full[2],
+                                                     &quarter_full[1], &quarter_full[0]});
+  assign claim_sequencer = claim_kind[1] | claim_kind[2] | (claim_kind[3] & |(grant_hot & set_any));
 
   wire op_claim;
-  assign op_claim = claim_valid & ~claim_scan & ~(launch_valid & (launch_warp == claim_warp));
+  wire [7:0] op_hot;
+  assign op_hot = claim_hot & {8{~scan_any}};
+  assign op_claim = |op_hot;
 
   assign sequencer_start = op_claim & claim_sequencer;
   assign sequencer_kind = claim_kind[1] ? SET : claim_kind[2] ? WAIT : RECHECK;
   assign sequencer_warp = claim_warp;
+  assign sequencer_hot = grant_hot;
   assign sequencer_barrier = claim_barrier;
 
-  wire [7:0] claim_hot;
   wire [31:0] claim_active;
   wire [31:0] claim_exited;
 
-  assign claim_hot = 8'd1 << claim_warp;
-  assign claim_active = pick(active_bus, claim_hot);
-  assign claim_exited = pick(exited_bus, claim_hot);
+  assign claim_active = pick(active_bus, grant_hot);
+  assign claim_exited = pick(exited_bus, grant_hot);
   assign sequencer_active = claim_active;
   assign sequencer_exited = claim_kind[3] ? (claim_exited | claim_active) : claim_exited;
 
   // the op or scan that owns the PC port reads
   wire job_start;
+  wire [7:0] scan_hot;
   wire [3:0] start_partial;
   wire [3:0] start_skipped;
+  reg [3:0] claim_partial;
+  reg [3:0] claim_skipped;
+  integer c;
 
-  assign job_start = claim_valid & ~(launch_valid & (launch_warp == claim_warp)) & (claim_scan | claim_job);
-  assign start_partial = claim_scan ? 4'b0000 : (quarter_any[claim_warp] & ~quarter_full[claim_warp]);
-  assign start_skipped = claim_scan ? 4'b1111 : ~quarter_any[claim_warp];
+  always @(*) begin
+    claim_partial = 4'd0;
+    claim_skipped = 4'd0;
+    for (c = 0; c < 8; c = c + 1) begin
+      claim_partial = claim_partial | ({4{grant_hot[c]}} & quarter_any[c] & ~quarter_full[c]);
+      claim_skipped = claim_skipped | ({4{grant_hot[c]}} & ~quarter_any[c]);
+    end
+  end
+
+  assign scan_hot = claim_hot & {8{scan_any}};
+  assign job_start = (|claim_hot) & (scan_any | claim_job);
+  assign start_partial = scan_any ? 4'b0000 : claim_partial;
+  assign start_skipped = scan_any ? 4'b1111 : claim_skipped;
 
   assign control_any = (iss_valid & iss_control) | (|{inflight[0], inflight[1], inflight[2], inflight[3],
                                                        inflight[4], inflight[5], inflight[6], inflight[7]});
@@ -330,12 +331,13 @@ module slice_convergence (
   wire old_bypass;
 
   assign write_go = pc_valid & ~flush[pc_warp];
-  // Old rows for merging go first. A row for the minimum is not read in the job's first cycle,
-  // so that a wait's barrier decision has reached the exclusion masks before that row's second stage.
+  // Old rows for merging go first. A row for the minimum is not read in the job's first cycle, nor
+  // in its second for a wait, so that the wait's barrier decision has reached the exclusion masks
+  // before that row's second stage.
   assign read_partial_first = job_partial & ~(job_partial - 4'd1);
   assign read_skipped_first = job_skipped & ~(job_skipped - 4'd1);
   assign read_pick_hold = |job_partial;
-  assign read_pick = read_pick_hold ? read_partial_first : (job_first ? 4'd0 : read_skipped_first);
+  assign read_pick = read_pick_hold ? read_partial_first : ((job_first | job_wait[1]) ? 4'd0 : read_skipped_first);
   assign read_pick_quarter = {read_pick[3] | read_pick[2], read_pick[3] | read_pick[1]};
   assign read_go = job_valid & (|read_pick) & ~write_go;
 
@@ -390,6 +392,7 @@ module slice_convergence (
       job_partial <= 4'd0;
       job_skipped <= 4'd0;
       job_first <= 1'b0;
+      job_wait <= 2'b00;
       hold_reserved <= 4'd0;
       hold_full <= 4'd0;
       read_valid <= 1'b0;
@@ -402,6 +405,7 @@ module slice_convergence (
       read_warp <= job_warp;
       read_quarter <= read_pick_quarter;
       job_first <= job_start;
+      job_wait <= {job_wait[0], job_start & ~scan_any & claim_kind[2]};
 
       if (job_start) begin
         job_valid <= 1'b1;
@@ -664,9 +668,11 @@ module slice_convergence (
       wire now_sync;
       wire [3:0] now_barrier;
       wire [31:0] parked_next;
+      wire [31:0] master_carry;
+      wire [31:0] master_next;
 
       assign launch_here = launch_valid & (launch_warp == WARP);
-      assign claim_here = op_claim & (claim_warp == WARP);
+      assign claim_here = op_hot[w];
       assign first_here = select_valid & (select_warp == WARP) & select_first & select_control;
       assign no_claim_first = first_here & ~granted[w];
       assign retire_here = select_valid & (select_warp == WARP) & select_retire;
@@ -691,6 +697,13 @@ module slice_convergence (
                          | (sync_now ? active[w] : 32'd0);
 
       assign master[w] = master_value;
+
+      // increment with a carry tree per bit
+      assign master_carry[0] = 1'b1;
+      for (n = 1; n < 32; n = n + 1) begin : g_carry
+        assign master_carry[n] = &master_value[n-1:0];
+      end
+      assign master_next = master_value ^ master_carry;
       assign active[w] = active_value;
       assign parked[w] = parked_value;
       assign exited[w] = exited_value;
@@ -736,7 +749,7 @@ module slice_convergence (
           capture_pending[w] <= 1'b0;
         end else begin
           if (advance_here) begin
-            master_value <= master[w] + 32'd1;
+            master_value <= master_next;
           end else if (capture_here) begin
             master_value <= cap_min;
           end
@@ -773,7 +786,7 @@ module slice_convergence (
 
           if (claim_here | no_claim_first) begin
             prefetch_entry[w] <= ~head[w];
-          end else if (job_start & claim_scan & (claim_warp == WARP)) begin
+          end else if (scan_hot[w]) begin
             prefetch_entry[w] <= head[w];
           end
 
@@ -794,7 +807,7 @@ module slice_convergence (
           if ((check_here & held[w] & recheck_released) | (fold_here & fold_rescan)
               | (released_here & ~waiting_state[w] & ~|active[w]) | (capture_here & cap_rescan)) begin
             scan_pending[w] <= 1'b1;
-          end else if (job_start & claim_scan & (claim_warp == WARP)) begin
+          end else if (scan_hot[w]) begin
             scan_pending[w] <= 1'b0;
           end
 
@@ -825,7 +838,7 @@ module slice_convergence (
             flush[w] <= 1'b0;
           end
 
-          if (launch_here | (capture_here & ~fold_here) | (job_start & claim_scan & (claim_warp == WARP))
+          if (launch_here | (capture_here & ~fold_here) | (scan_hot[w])
               | (check_here & held[w] & recheck_released)) begin
             fold_min_value <= 32'hFFFFFFFF;
             fold_mask_value <= 32'd0;

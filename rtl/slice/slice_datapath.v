@@ -83,9 +83,9 @@ module slice_datapath #(
   wire [N-1:0] col_write;
   wire [N-1:0] col_to_mp;
   wire [30*N-1:0] col_imm;
-  wire [32*N-1:0] col_pc;
+  wire [32*N-1:0] col_link;
   wire [N-1:0] col_lane_write;
-  wire [2*N-1:0] col_dst_bank;
+  wire [4*N-1:0] col_dst_bank;
   wire [N*N-1:0] older;
   wire [N-1:0] dispatch_select;
   wire [3:0] reserve;
@@ -117,7 +117,7 @@ module slice_datapath #(
   wire [31:0] queue_row;
   wire [7:0] queue_dst_low;
   wire [3:0] queue_forced;
-  wire [11:0] queue_occupancy;
+  wire [11:0] queue_level;
   wire [3:0] queue_empty;
   wire [3:0] queue_room;
 
@@ -132,8 +132,10 @@ module slice_datapath #(
   wire [2:0] dispatch_read;
   wire dispatch_write;
   wire [29:0] dispatch_imm;
-  wire [31:0] dispatch_pc;
+  wire [31:0] dispatch_link;
   wire [767:0] dispatch_operand;
+  wire dispatch_subtract;
+  wire dispatch_add_immediate;
 
   // lanes
   wire lane_write;
@@ -147,17 +149,19 @@ module slice_datapath #(
 
   // math results and loads
   wire result_pop;
-  wire result_valid;
   wire [17:0] result_tag;
   wire [255:0] result_data;
-  wire [1:0] result_bank;
+  wire [3:0] result_target;
   wire mathpipe_idle;
   wire load_pop;
-  wire load_valid;
   wire [17:0] load_tag;
   wire [255:0] load_data;
-  wire [1:0] load_bank;
+  wire [3:0] load_target;
   wire load_idle;
+
+  // collectors hold pc + 1, the only form of the pc that the lanes use
+  wire [31:0] iss_link;
+  assign iss_link = iss_pc + 32'd1;
 
   // operand collectors
   genvar c;
@@ -180,7 +184,7 @@ module slice_datapath #(
         .iss_write(iss_write),
         .iss_to_mp(iss_to_mp),
         .iss_imm(iss_imm),
-        .iss_pc(iss_pc),
+        .iss_link(iss_link),
         .new_bank(new_bank),
         .new_duplicate(new_duplicate),
         .new_served(new_served),
@@ -204,9 +208,9 @@ module slice_datapath #(
         .write(col_write[c]),
         .to_mp(col_to_mp[c]),
         .imm(col_imm[30*c +: 30]),
-        .pc(col_pc[32*c +: 32]),
+        .link(col_link[32*c +: 32]),
         .lane_write(col_lane_write[c]),
-        .dst_bank(col_dst_bank[2*c +: 2])
+        .dst_bank(col_dst_bank[4*c +: 4])
       );
     end
   endgenerate
@@ -307,7 +311,7 @@ module slice_datapath #(
         .head_row(queue_row[8*k +: 8]),
         .head_dst_low(queue_dst_low[2*k +: 2]),
         .forced(queue_forced[k]),
-        .occupancy(queue_occupancy[3*k +: 3]),
+        .level(queue_level[3*k +: 3]),
         .empty(queue_empty[k])
       );
     end
@@ -335,7 +339,7 @@ module slice_datapath #(
     .col_write(col_write),
     .col_to_mp(col_to_mp),
     .col_imm(col_imm),
-    .col_pc(col_pc),
+    .col_link(col_link),
     .col_operand(col_operand),
     .lane_dispatch(lane_dispatch),
     .mp_dispatch(mp_dispatch),
@@ -347,8 +351,10 @@ module slice_datapath #(
     .read(dispatch_read),
     .write(dispatch_write),
     .imm(dispatch_imm),
-    .pc(dispatch_pc),
-    .operand(dispatch_operand)
+    .link(dispatch_link),
+    .operand(dispatch_operand),
+    .subtract(dispatch_subtract),
+    .add_immediate(dispatch_add_immediate)
   );
 
   slice_lanes u_lanes (
@@ -364,8 +370,10 @@ module slice_datapath #(
     .dispatch_mask(dispatch_mask),
     .dispatch_write(dispatch_write),
     .dispatch_imm(dispatch_imm),
-    .dispatch_pc(dispatch_pc),
+    .dispatch_link(dispatch_link),
     .dispatch_operand(dispatch_operand),
+    .dispatch_subtract(dispatch_subtract),
+    .dispatch_add_immediate(dispatch_add_immediate),
     .out_write(lane_write),
     .out_warp(lane_warp),
     .out_quarter(lane_quarter),
@@ -406,10 +414,9 @@ module slice_datapath #(
     .mp_res_data(mp_res_data),
     .mp_res_credit(mp_res_credit),
     .result_pop(result_pop),
-    .result_valid(result_valid),
     .result_tag(result_tag),
     .result_data(result_data),
-    .result_bank(result_bank),
+    .result_target(result_target),
     .idle(mathpipe_idle)
   );
 
@@ -422,10 +429,9 @@ module slice_datapath #(
     .ld_data(ld_data),
     .ld_credit(ld_credit),
     .load_pop(load_pop),
-    .load_valid(load_valid),
     .load_tag(load_tag),
     .load_data(load_data),
-    .load_bank(load_bank),
+    .load_target(load_target),
     .idle(load_idle)
   );
 
@@ -438,15 +444,13 @@ module slice_datapath #(
     .lane_dst(lane_dst),
     .lane_mask(lane_mask),
     .lane_data(lane_data),
-    .result_valid(result_valid),
-    .result_bank(result_bank),
+    .result_target(result_target),
     .result_tag(result_tag),
     .result_data(result_data),
-    .load_valid(load_valid),
-    .load_bank(load_bank),
+    .load_target(load_target),
     .load_tag(load_tag),
     .load_data(load_data),
-    .queue_occupancy(queue_occupancy),
+    .queue_level(queue_level),
     .reserve(reserve),
     .push(queue_push),
     .lane_push(queue_lane_push),

@@ -35,31 +35,42 @@ module slice_fetch (
   wire [7:0] above;
   wire [7:0] want_above;
   wire [7:0] pool;
+  wire [7:0] pick;
   wire [7:0] grant;
   wire load_ok;
 
   // round robin after the last warp served
+  // The ready input only gates the winner, so it stays off the arbitration path.
   assign load_ok = ~fetch_valid | fetch_ready;
-  assign want = can_fetch & free_any & ~skip & {8{load_ok & ~quiesce}};
+  assign want = can_fetch & free_any & ~skip & {8{~quiesce}};
   assign above = ~((8'd2 << last) - 8'd1);
   assign want_above = want & above;
   assign pool = (|want_above) ? want_above : want;
-  assign grant = pool & ~(pool - 8'd1);
+  assign pick = pool & ~(pool - 8'd1);
+  assign grant = pick & {8{load_ok}};
 
   assign req_valid = |grant;
-  assign req_warp = {|grant[7:4], |(grant & 8'b11001100), |(grant & 8'b10101010)};
+  assign req_warp = {|pick[7:4], |(pick & 8'b11001100), |(pick & 8'b10101010)};
   assign req_entry = free_slot[req_warp];
   assign req_pc = fetch_pc[req_warp];
 
   genvar w;
+  genvar b;
   generate
     for (w = 0; w < 8; w = w + 1) begin : g_warp
       localparam [2:0] WARP = w;
       wire [31:0] next_pc;
+      wire [31:0] carry;
       reg [31:0] pc_value;
 
       assign fetch_pc[w] = pc_value;
-      assign next_pc = pc_value + 32'd1;
+
+      // increment with a carry tree per bit, never a ripple
+      assign carry[0] = 1'b1;
+      for (b = 1; b < 32; b = b + 1) begin : g_carry
+        assign carry[b] = &pc_value[b-1:0];
+      end
+      assign next_pc = pc_value ^ carry;
 
       always @(posedge core_clk) begin
         if (!rst_n) begin

@@ -35,12 +35,7 @@ module slice_ibuf (
   output [7:0] free_any,
   output [7:0] free_slot,
   output reg [7:0] head_new,
-  output pending_any,
-
-  output [1:0] fast_valid,
-  output [5:0] fast_warp,
-  output [9:0] fast_kind,
-  output [7:0] fast_barrier
+  output pending_any
 );
 
   localparam FREE = 2'd0;
@@ -58,7 +53,6 @@ module slice_ibuf (
 
   wire [10:0] port_kind [0:1];
   wire [95:0] port_data [0:1];
-  wire [1:0] port_valid;
   wire [15:0] write_port0;
   wire [15:0] write_port1;
   wire [15:0] write_request;
@@ -67,7 +61,6 @@ module slice_ibuf (
 
   assign port_data[0] = op0_data;
   assign port_data[1] = op1_data;
-  assign port_valid = {op1_valid, op0_valid};
 
   // decode
   genvar p;
@@ -211,22 +204,6 @@ module slice_ibuf (
                      | (state[9] == PENDING) | (state[10] == PENDING) | (state[11] == PENDING)
                      | (state[12] == PENDING) | (state[13] == PENDING) | (state[14] == PENDING)
                      | (state[15] == PENDING);
-
-  // an op that lands on its warp's head and will not be dropped
-  generate
-    for (p = 0; p < 2; p = p + 1) begin : g_fast
-      wire [2:0] op_warp;
-      wire op_entry;
-
-      assign op_warp = port_data[p][92:90];
-      assign op_entry = port_data[p][89];
-      assign fast_valid[p] = port_valid[p] & (head_pointer[op_warp] == op_entry)
-                           & live[{op_warp, op_entry}] & (port_data[p][88] == warp_gen[op_warp]);
-      assign fast_warp[3*p +: 3] = op_warp;
-      assign fast_kind[5*p +: 5] = {port_kind[p][10:7], port_kind[p][5]};
-      assign fast_barrier[4*p +: 4] = port_data[p][3:0];
-    end
-  endgenerate
 
   always @(posedge core_clk) begin
     if (rst_n) begin

@@ -6,6 +6,10 @@ module slice_lane (
   input [29:0] imm,
   input [31:0] pc_plus_one,
   input [31:0] tid,
+  input [3:0] block_generate,
+  input [3:0] block_propagate,
+  input top_generate,
+  input top_propagate,
   output [31:0] result
 );
 
@@ -31,6 +35,8 @@ module slice_lane (
   wire [31:0] imm_signed;
   wire [31:0] imm_target;
   wire [31:0] addend;
+  wire [31:0] bit_propagate;
+  wire [32:0] carry;
   wire [32:0] sum;
   wire less_signed;
   wire less_unsigned;
@@ -57,7 +63,43 @@ module slice_lane (
 
   // adder, shared by add, subtract and the compares
   assign addend = subtract ? ~b : (use_imm ? imm_signed : b);
-  assign sum = {1'b0, a} + {1'b0, addend} + {32'd0, subtract};
+  assign bit_propagate = a ^ addend;
+
+  // the byte carries were formed in the dispatch cycle, only the carries
+  // inside each byte are left for this one; bit 31 takes its carry from
+  // the span of bits 24 to 30, also formed ahead, for the compares
+  genvar block;
+  genvar position;
+  generate
+    for (block = 0; block < 4; block = block + 1) begin : g_block
+      wire [7:0] block_carry;
+      if (block == 0) begin : g_first
+        assign block_carry[0] = subtract;
+      end else begin : g_next
+        assign block_carry[0] = block_generate[block-1] | (block_propagate[block-1] & g_block[block-1].block_carry[0]);
+      end
+      if (block < 3) begin : g_inside
+        wire [6:0] bit_generate;
+        assign bit_generate = a[8*block +: 7] & addend[8*block +: 7];
+        for (position = 0; position < 7; position = position + 1) begin : g_position
+          assign block_carry[position+1] = bit_generate[position]
+                                         | (bit_propagate[8*block + position] & block_carry[position]);
+        end
+      end else begin : g_top
+        wire [5:0] bit_generate;
+        assign bit_generate = a[8*block +: 6] & addend[8*block +: 6];
+        for (position = 0; position < 6; position = position + 1) begin : g_position
+          assign block_carry[position+1] = bit_generate[position]
+                                         | (bit_propagate[8*block + position] & block_carry[position]);
+        end
+        assign block_carry[7] = top_generate | (top_propagate & block_carry[0]);
+      end
+      assign carry[8*block +: 8] = block_carry;
+    end
+  endgenerate
+
+  assign carry[32] = block_generate[3] | (block_propagate[3] & g_block[3].block_carry[0]);
+  assign sum = {carry[32], bit_propagate ^ carry[31:0]};
   assign less_signed = (a[31] ^ b[31]) ? a[31] : sum[31];
   assign less_unsigned = ~sum[32];
   assign equal = a == b;

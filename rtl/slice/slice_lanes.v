@@ -11,14 +11,16 @@ module slice_lanes (
   input [7:0] dispatch_mask,
   input dispatch_write,
   input [29:0] dispatch_imm,
-  input [31:0] dispatch_pc,
+  input [31:0] dispatch_link,
   input [767:0] dispatch_operand,
+  input dispatch_subtract,
+  input dispatch_add_immediate,
   output out_write,
   output reg [2:0] out_warp,
   output reg [1:0] out_quarter,
   output reg [4:0] out_dst,
   output reg [7:0] out_mask,
-  output [1:0] out_bank,
+  output reg [1:0] out_bank,
   output [255:0] out_data,
   output pc_valid,
   output [2:0] pc_warp,
@@ -32,20 +34,28 @@ module slice_lanes (
   wire control_op;
   wire input_clk;
   wire output_clk;
-  wire [31:0] pc_plus_one;
   wire [255:0] result;
+  wire [31:0] block_generate;
+  wire [31:0] block_propagate;
+  wire [7:0] top_generate;
+  wire [7:0] top_propagate;
 
   reg in_valid;
   reg [18:0] in_operation;
+  reg [31:0] in_block_generate;
+  reg [31:0] in_block_propagate;
+  reg [7:0] in_top_generate;
+  reg [7:0] in_top_propagate;
   reg in_control;
   reg in_jump;
   reg in_write;
   reg [2:0] in_warp;
   reg [1:0] in_quarter;
   reg [4:0] in_dst;
+  reg [1:0] in_bank;
   reg [7:0] in_mask;
   reg [29:0] in_imm;
-  reg [31:0] in_pc;
+  reg [31:0] in_link;
   reg [767:0] in_operand;
 
   reg out_valid;
@@ -80,6 +90,34 @@ module slice_lanes (
   };
   assign control_op = (op == 6'h10) | (op == 6'h11) | (op == 6'h12) | (op == 6'h13) | (op == 6'h15) | (op == 6'h16);
 
+  // byte carries of each lane's adder, formed a cycle ahead
+  genvar t;
+  genvar block;
+  genvar position;
+  generate
+    for (t = 0; t < 8; t = t + 1) begin : g_ahead
+      wire [31:0] b;
+      wire [31:0] addend;
+      wire [31:0] bit_generate;
+      wire [31:0] bit_propagate;
+      assign b = dispatch_operand[256 + 32*t +: 32];
+      assign addend = dispatch_subtract ? ~b : (dispatch_add_immediate ? {{2{dispatch_imm[29]}}, dispatch_imm} : b);
+      assign bit_generate = dispatch_operand[32*t +: 32] & addend;
+      assign bit_propagate = dispatch_operand[32*t +: 32] ^ addend;
+      for (block = 0; block < 4; block = block + 1) begin : g_block
+        wire [7:0] span;
+        assign span[0] = bit_generate[8*block];
+        for (position = 1; position < 8; position = position + 1) begin : g_position
+          assign span[position] = bit_generate[8*block + position] | (bit_propagate[8*block + position] & span[position-1]);
+        end
+        assign block_generate[4*t + block] = span[7];
+        assign block_propagate[4*t + block] = &bit_propagate[8*block +: 8];
+      end
+      assign top_generate[t] = g_block[3].span[6];
+      assign top_propagate[t] = &bit_propagate[30:24];
+    end
+  endgenerate
+
   // lane input register
   clock_gate u_input_gate (
     .clk(core_clk),
@@ -90,15 +128,20 @@ module slice_lanes (
 
   always @(posedge input_clk) begin
     in_operation <= operation;
+    in_block_generate <= block_generate;
+    in_block_propagate <= block_propagate;
+    in_top_generate <= top_generate;
+    in_top_propagate <= top_propagate;
     in_control <= control_op;
     in_jump <= op == 6'h12;
     in_write <= dispatch_write;
     in_warp <= dispatch_warp;
     in_quarter <= dispatch_quarter;
     in_dst <= dispatch_dst;
+    in_bank <= dispatch_dst[1:0] + dispatch_warp[1:0] + dispatch_quarter;
     in_mask <= dispatch_mask;
     in_imm <= dispatch_imm;
-    in_pc <= dispatch_pc;
+    in_link <= dispatch_link;
     in_operand <= dispatch_operand;
   end
 
@@ -110,9 +153,6 @@ module slice_lanes (
   end
 
   // eight lanes
-  assign pc_plus_one = in_pc + 32'd1;
-
-  genvar t;
   generate
     for (t = 0; t < 8; t = t + 1) begin : g_lane
       wire [31:0] tid;
@@ -123,8 +163,12 @@ module slice_lanes (
         .b(in_operand[256 + 32*t +: 32]),
         .c(in_operand[512 + 32*t +: 32]),
         .imm(in_imm),
-        .pc_plus_one(pc_plus_one),
+        .pc_plus_one(in_link),
         .tid(tid),
+        .block_generate(in_block_generate[4*t +: 4]),
+        .block_propagate(in_block_propagate[4*t +: 4]),
+        .top_generate(in_top_generate[t]),
+        .top_propagate(in_top_propagate[t]),
         .result(result[32*t +: 32])
       );
     end
@@ -145,9 +189,10 @@ module slice_lanes (
     out_warp <= in_warp;
     out_quarter <= in_quarter;
     out_dst <= in_dst;
+    out_bank <= in_bank;
     out_mask <= in_mask;
     out_result <= result;
-    out_link <= pc_plus_one;
+    out_link <= in_link;
   end
 
   always @(posedge core_clk) begin
@@ -159,7 +204,6 @@ module slice_lanes (
 
   // JLT writes its link and reports its next PCs
   assign out_write = out_valid & out_write_enable;
-  assign out_bank = out_dst[1:0] + out_warp[1:0] + out_quarter;
   assign out_data = out_jump ? {8{out_link}} : out_result;
 
   assign pc_valid = out_valid & out_control;

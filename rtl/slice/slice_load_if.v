@@ -7,10 +7,9 @@ module slice_load_if (
   input [255:0] ld_data,
   output ld_credit,
   input load_pop,
-  output load_valid,
   output [17:0] load_tag,
   output [255:0] load_data,
-  output [1:0] load_bank,
+  output [3:0] load_target,
   output idle
 );
 
@@ -25,10 +24,9 @@ module slice_load_if (
     .in_tag(ld_tag),
     .in_data(ld_data),
     .pop(load_pop),
-    .head_valid(load_valid),
     .head_tag(load_tag),
     .head_data(load_data),
-    .head_bank(load_bank),
+    .head_target(load_target),
     .credit(ld_credit),
     .empty(idle)
   );

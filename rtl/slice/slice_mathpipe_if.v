@@ -24,10 +24,9 @@ module slice_mathpipe_if (
   input [255:0] mp_res_data,
   output mp_res_credit,
   input result_pop,
-  output result_valid,
   output [17:0] result_tag,
   output [255:0] result_data,
-  output [1:0] result_bank,
+  output [3:0] result_target,
   output idle
 );
 
@@ -41,6 +40,10 @@ module slice_mathpipe_if (
   wire [255:0] lane_b;
   wire [255:0] lane_c;
   wire result_empty;
+  wire [3:0] op_credit_kept;
+  wire [3:0] op_credit_spent;
+  wire [3:0] unreserved_kept;
+  wire [3:0] unreserved_spent;
 
   // kind 1 load, 2 store, 0 math
   assign kind = (dispatch_opcode == 6'h28) ? 2'd1 : (dispatch_opcode == 6'h29) ? 2'd2 : 2'd0;
@@ -78,16 +81,21 @@ module slice_mathpipe_if (
       mp_op_valid <= dispatch;
   end
 
-  // op credits held, and those not yet promised to an issued op
+  // op credits held, and those not yet promised to an issued op; both
+  // counts are ready before mp_op_credit, which selects late
   assign issue_to_mp = iss_valid & iss_to_mp;
+  assign op_credit_kept = mp_op_valid ? op_credit : op_credit + 4'd1;
+  assign op_credit_spent = mp_op_valid ? op_credit - 4'd1 : op_credit;
+  assign unreserved_kept = issue_to_mp ? unreserved : unreserved + 4'd1;
+  assign unreserved_spent = issue_to_mp ? unreserved - 4'd1 : unreserved;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       op_credit <= 4'd8;
       unreserved <= 4'd8;
     end else begin
-      op_credit <= op_credit + {3'b000, mp_op_credit} - {3'b000, mp_op_valid};
-      unreserved <= unreserved + {3'b000, mp_op_credit} - {3'b000, issue_to_mp};
+      op_credit <= mp_op_credit ? op_credit_kept : op_credit_spent;
+      unreserved <= mp_op_credit ? unreserved_kept : unreserved_spent;
     end
   end
 
@@ -115,10 +123,9 @@ module slice_mathpipe_if (
     .in_tag(mp_res_tag),
     .in_data(mp_res_data),
     .pop(result_pop),
-    .head_valid(result_valid),
     .head_tag(result_tag),
     .head_data(result_data),
-    .head_bank(result_bank),
+    .head_target(result_target),
     .credit(mp_res_credit),
     .empty(result_empty)
   );

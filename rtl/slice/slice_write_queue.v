@@ -16,7 +16,7 @@ module slice_write_queue (
   output [7:0] head_row,
   output [1:0] head_dst_low,
   output forced,
-  output [2:0] occupancy,
+  output [2:0] level,
   output empty
 );
 
@@ -24,8 +24,12 @@ module slice_write_queue (
 
   reg [DEPTH-1:0] write_pointer;
   reg [DEPTH-1:0] read_pointer;
-  reg [2:0] count;
+  reg [DEPTH-1:0] filled;
+  reg [DEPTH-1:0] claimed;
   reg [1:0] reserved;
+  wire further;
+  wire [DEPTH-1:0] claimed_hold;
+  wire [DEPTH-1:0] claimed_pop;
   wire [DEPTH-1:0] entry_clk;
   wire [273:0] entry [0:DEPTH-1];
   wire [273:0] head_term [0:DEPTH-1];
@@ -63,35 +67,52 @@ module slice_write_queue (
     end
   endgenerate
 
-  // pointers, fill count and lane reservations
+  // pointers, and fill levels as thermometer codes: filled counts queued
+  // rows, claimed adds the lane reservations
+  assign further = push & ~lane_push;
+  assign claimed_hold = (reserve & further) ? {claimed[DEPTH-3:0], 2'b11}
+                      : (reserve | further) ? {claimed[DEPTH-2:0], 1'b1}
+                      : claimed;
+  assign claimed_pop = (reserve & further) ? {claimed[DEPTH-2:0], 1'b1}
+                     : (reserve | further) ? claimed
+                     : {1'b0, claimed[DEPTH-1:1]};
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
       read_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
-      count <= 3'd0;
+      filled <= {DEPTH{1'b0}};
+      claimed <= {DEPTH{1'b0}};
       reserved <= 2'd0;
     end else begin
       if (push)
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       if (pop)
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
-      count <= count + {2'b00, push} - {2'b00, pop};
+      if (push & ~pop)
+        filled <= {filled[DEPTH-2:0], 1'b1};
+      else if (pop & ~push)
+        filled <= {1'b0, filled[DEPTH-1:1]};
+      claimed <= pop ? claimed_pop : claimed_hold;
       reserved <= reserved + {1'b0, reserve} - {1'b0, lane_push};
     end
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = filled[0];
   assign {head_data, head_mask, head_row, head_dst_low} = head_term[DEPTH-1];
-  assign forced = count == DEPTH;
-  assign occupancy = count + {1'b0, reserved};
-  assign empty = (count == 3'd0) & (reserved == 2'd0);
+  assign forced = filled[DEPTH-1];
+  assign level = claimed[DEPTH-1:1];
+  assign empty = ~claimed[0];
 
   always @(posedge core_clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && count == DEPTH));
-      assert (!(pop && count == 3'd0));
+      assert (!(push && !pop && filled[DEPTH-1]));
+      assert (!(pop && !filled[0]));
       assert (!(lane_push && reserved == 2'd0));
-      assert (occupancy <= DEPTH);
+      assert (!(claimed[DEPTH-1] && (reserve | further) && !pop));
+      assert (!(claimed[DEPTH-2] && reserve && further && !pop));
+      assert (!(claimed[DEPTH-1] && reserve && further));
+      assert ((filled & ~claimed) == {DEPTH{1'b0}});
     end
   end
 

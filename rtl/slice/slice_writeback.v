@@ -6,15 +6,13 @@ module slice_writeback (
   input [4:0] lane_dst,
   input [7:0] lane_mask,
   input [255:0] lane_data,
-  input result_valid,
-  input [1:0] result_bank,
+  input [3:0] result_target,
   input [17:0] result_tag,
   input [255:0] result_data,
-  input load_valid,
-  input [1:0] load_bank,
+  input [3:0] load_target,
   input [17:0] load_tag,
   input [255:0] load_data,
-  input [11:0] queue_occupancy,
+  input [11:0] queue_level,
   input [3:0] reserve,
   output [3:0] push,
   output [3:0] lane_push,
@@ -39,16 +37,18 @@ module slice_writeback (
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_bank
-      wire [2:0] occupancy;
+      wire [2:0] level;
       wire lane_hit;
       wire free;
+      wire further;
       wire [17:0] tag;
 
-      assign occupancy = queue_occupancy[3*k +: 3];
-      assign free = (occupancy + {2'b00, reserve[k]}) < 3'd4;
+      // fill and reservations as a thermometer code, bit 0 set from two rows up
+      assign level = queue_level[3*k +: 3];
+      assign free = ~level[2] & ~(level[1] & reserve[k]);
       assign lane_hit = lane_valid & (lane_bank == k);
-      assign result_push[k] = result_valid & (result_bank == k) & ~lane_hit & free;
-      assign load_push[k] = load_valid & (load_bank == k) & ~lane_hit & ~result_push[k] & free;
+      assign result_push[k] = result_target[k] & ~lane_hit & free;
+      assign load_push[k] = load_target[k] & ~result_target[k] & ~lane_hit & free;
       assign push[k] = lane_hit | result_push[k] | load_push[k];
       assign lane_push[k] = lane_hit;
 
@@ -63,7 +63,8 @@ module slice_writeback (
       assign push_dst_low[2*k +: 2] = tag[9:8];
 
       // upper bound of next cycle's fill, for the dispatch chosen now
-      assign queue_room[k] = (occupancy + {2'b00, reserve[k]} + {2'b00, result_push[k] | load_push[k]}) < 3'd4;
+      assign further = (result_target[k] | load_target[k]) & ~lane_hit & free;
+      assign queue_room[k] = ~level[2] & ~(level[1] & (reserve[k] | further)) & ~(level[0] & reserve[k] & further);
     end
   endgenerate
 
