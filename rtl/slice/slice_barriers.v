@@ -90,11 +90,6 @@ module slice_barriers (
   assign busy = running;
 
   genvar w;
-  generate
-    for (w = 0; w < 8; w = w + 1) begin : g_set_any
-      assign set_any[w] = |set[w];
-    end
-  endgenerate
 
   // the starting warp's set vector, selected one-hot
   reg [15:0] start_set;
@@ -280,11 +275,13 @@ module slice_barriers (
     for (w = 0; w < 8; w = w + 1) begin : g_set
       localparam [2:0] WARP = w;
       reg [15:0] set_value;
+      reg any_value;
       wire launch_here;
       wire [15:0] set_bit;
       wire [15:0] clear_bit;
 
       assign set[w] = set_value;
+      assign set_any[w] = any_value;
       assign launch_here = launch_valid & (launch_warp == WARP);
       assign set_bit = (~running & start_valid & (start_kind == SET) & start_hot[w]) ? start_barrier_hot : 16'd0;
       assign clear_bit = ((wait_decide & release_wait & (warp == WARP)) ? (16'd1 << barrier) : 16'd0)
@@ -293,16 +290,23 @@ module slice_barriers (
       always @(posedge core_clk) begin
         if (!rst_n | launch_here) begin
           set_value <= 16'd0;
+          any_value <= 1'b0;
         end else begin
           set_value <= (set_value | set_bit) & ~clear_bit;
+          any_value <= (|set_bit) | (|(set_value & ~clear_bit));
         end
       end
     end
   endgenerate
 
+  integer k;
+
   always @(posedge core_clk) begin
     if (rst_n) begin
       assert (!(start_valid && running));
+      for (k = 0; k < 8; k = k + 1) begin
+        assert (set_any[k] == |set[k]);
+      end
     end
   end
 

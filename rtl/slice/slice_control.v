@@ -111,8 +111,6 @@ module slice_control #(
   wire [7:0] warp_gen;
 
   // scheduler
-  wire select_valid;
-  wire [2:0] select_warp;
   wire select_first;
   wire select_last;
   wire select_control;
@@ -122,7 +120,8 @@ module slice_control #(
   wire [3:0] select_barrier;
   wire [7:0] started;
   wire iss_control;
-  wire retire_valid;
+  wire [7:0] select_hot;
+  wire [7:0] retire_hot;
 
   // warp state
   wire [255:0] warp_active;
@@ -155,17 +154,14 @@ module slice_control #(
   wire recheck_done;
   wire [2:0] recheck_warp;
   wire recheck_released;
-  wire arrive_valid;
-  wire [2:0] arrive_warp;
-  wire [3:0] arrive_id;
+  wire [7:0] arrive_hot;
+  wire [31:0] arrive_ids;
   wire release_valid;
   wire [3:0] release_id;
   wire tbar_idle;
 
   wire [255:0] busy;
   wire scoreboard_clear;
-
-  assign retire_valid = select_valid & select_last;
 
   slice_ibuf u_ibuf (
     .core_clk(core_clk),
@@ -179,8 +175,7 @@ module slice_control #(
     .req_warp(req_warp),
     .req_entry(req_entry),
     .req_pc(req_pc),
-    .retire_valid(retire_valid),
-    .retire_warp(select_warp),
+    .retire_hot(retire_hot),
     .launch_valid(launch_valid),
     .launch_warp(launch_warp),
     .live_valid(live_valid),
@@ -264,8 +259,6 @@ module slice_control #(
     .iss_imm(iss_imm),
     .iss_pc(iss_pc),
     .iss_control(iss_control),
-    .select_valid(select_valid),
-    .select_warp(select_warp),
     .select_first(select_first),
     .select_last(select_last),
     .select_control(select_control),
@@ -273,6 +266,8 @@ module slice_control #(
     .select_exit(select_exit),
     .select_sync(select_sync),
     .select_barrier(select_barrier),
+    .select_hot(select_hot),
+    .retire_hot(retire_hot),
     .started(started)
   );
 
@@ -298,8 +293,6 @@ module slice_control #(
     .launch_valid(launch_valid),
     .launch_warp(launch_warp),
     .launch_pc(launch_pc),
-    .select_valid(select_valid),
-    .select_warp(select_warp),
     .select_first(select_first),
     .select_last(select_last),
     .select_control(select_control),
@@ -307,6 +300,7 @@ module slice_control #(
     .select_exit(select_exit),
     .select_sync(select_sync),
     .select_barrier(select_barrier),
+    .select_hot(select_hot),
     .started(started),
     .iss_valid(iss_valid),
     .iss_warp(iss_warp),
@@ -356,9 +350,8 @@ module slice_control #(
     .live_warp(live_warp),
     .live_entry(live_entry),
     .live_value(live_value),
-    .arrive_valid(arrive_valid),
-    .arrive_warp(arrive_warp),
-    .arrive_id(arrive_id),
+    .arrive_hot(arrive_hot),
+    .arrive_ids(arrive_ids),
     .idle(convergence_idle),
     .bist_active(bist_active),
     .bist_addr(bist_addr),
@@ -403,9 +396,8 @@ module slice_control #(
   slice_tbar u_tbar (
     .core_clk(core_clk),
     .rst_n(rst_n),
-    .arrive_valid(arrive_valid),
-    .arrive_warp(arrive_warp),
-    .arrive_id(arrive_id),
+    .arrive_hot(arrive_hot),
+    .arrive_ids(arrive_ids),
     .launch_valid(launch_valid),
     .launch_warp(launch_warp),
     .tbar_release_valid(tbar_release_valid),

@@ -8,8 +8,6 @@ module slice_convergence (
   input [2:0] launch_warp,
   input [31:0] launch_pc,
 
-  input select_valid,
-  input [2:0] select_warp,
   input select_first,
   input select_last,
   input select_control,
@@ -17,6 +15,7 @@ module slice_convergence (
   input select_exit,
   input select_sync,
   input [3:0] select_barrier,
+  input [7:0] select_hot,
   input [7:0] started,
   input iss_valid,
   input [2:0] iss_warp,
@@ -75,9 +74,8 @@ module slice_convergence (
   output live_entry,
   output live_value,
 
-  output arrive_valid,
-  output [2:0] arrive_warp,
-  output [3:0] arrive_id,
+  output [7:0] arrive_hot,
+  output [31:0] arrive_ids,
 
   output idle,
 
@@ -117,10 +115,19 @@ module slice_convergence (
   reg [7:0] waiting_state;
   reg [7:0] granted;
   reg [7:0] done_state;
+  reg [7:0] active_any;
   reg [7:0] generation;
   reg [7:0] flush;
   wire [2:0] inflight [0:7];
+  reg [7:0] inflight_any;
   reg [7:0] prefetch_entry;
+
+  // effects of a control op issued without a claim, applied a cycle after its first quarter
+  reg [7:0] unclaimed_first;
+  reg [7:0] unclaimed_entry;
+  reg unclaimed_exit;
+  reg unclaimed_sync;
+  reg [3:0] unclaimed_barrier;
 
   // running minimum of each warp
   wire [31:0] fold_min [0:7];
@@ -162,10 +169,11 @@ module slice_convergence (
   wire [255:0] exclude;
   wire [255:0] active_bus;
   wire [255:0] exited_bus;
-  wire [255:0] parked_bus;
-  wire [255:0] block_parked_bus;
+  wire [7:0] arrive_ready;
+  wire [7:0] all_stopped;
   wire [255:0] fold_min_bus;
   wire [255:0] fold_mask_bus;
+  wire [7:0] fold_mask_any;
   wire control_any;
   wire job_free;
 
@@ -186,20 +194,22 @@ module slice_convergence (
       assign quarter_full[w] = {&active[w][31:24], &active[w][23:16], &active[w][15:8], &active[w][7:0]};
       assign need_job[w] = control & ~&quarter_full[w];
       assign need_sequencer[w] = set_op | wait_op | (exit_op & set_any[w]);
-      assign can_start[w] = ~done_state[w] & (|active[w]);
+      assign can_start[w] = ~done_state[w] & active_any[w];
       assign claim_ok[w] = granted[w] | ~(need_job[w] | need_sequencer[w]);
       assign can_fetch[w] = can_start[w] & ~waiting_state[w] & ~granted[w];
       assign head_claim[w] = head_ready[w] & can_start[w] & ~waiting_state[w] & ~started[w] & ~granted[w]
                            & (need_job[w] | need_sequencer[w]) & ~(control & flush[w])
                            & (~need_job[w] | job_free) & (~need_sequencer[w] | ~sequencer_busy);
-      assign scan_claim[w] = scan_pending[w] & ~suppress[w] & (inflight[w] == 3'd0) & job_free;
+      assign scan_claim[w] = scan_pending[w] & ~suppress[w] & ~inflight_any[w] & job_free;
       assign exclude[32*w +: 32] = parked[w] | exited[w];
       assign active_bus[32*w +: 32] = active[w];
       assign exited_bus[32*w +: 32] = exited[w];
-      assign parked_bus[32*w +: 32] = parked[w];
-      assign block_parked_bus[32*w +: 32] = block_parked[w];
+      assign arrive_ready[w] = (|block_parked[w]) & (&(block_parked[w] | exited[w]));
+      assign all_stopped[w] = &(parked[w] | exited[w]);
+      assign arrive_ids[4*w +: 4] = block_id[w];
       assign fold_min_bus[32*w +: 32] = fold_min[w];
       assign fold_mask_bus[32*w +: 32] = fold_mask[w];
+      assign fold_mask_any[w] = |fold_mask[w];
       assign warp_active[32*w +: 32] = active[w];
       assign warp_master[32*w +: 32] = master[w];
     end
@@ -300,8 +310,7 @@ module slice_convergence (
   assign start_partial = scan_any ? 4'b0000 : claim_partial;
   assign start_skipped = scan_any ? 4'b1111 : claim_skipped;
 
-  assign control_any = (iss_valid & iss_control) | (|{inflight[0], inflight[1], inflight[2], inflight[3],
-                                                       inflight[4], inflight[5], inflight[6], inflight[7]});
+  assign control_any = (iss_valid & iss_control) | (|inflight_any);
   assign job_free = ~job_valid & ~|hold_reserved & ~control_any & ~spill_valid;
 
   // Other warps' control ops wait while a job still has reads to make, so no lane row takes
@@ -341,16 +350,24 @@ module slice_convergence (
   assign read_pick_quarter = {read_pick[3] | read_pick[2], read_pick[3] | read_pick[1]};
   assign read_go = job_valid & (|read_pick) & ~write_go;
 
-  wire [31:0] pc_warp_active;
   wire [255:0] hold_row_selected;
   wire [3:0] pc_quarter_hot;
+  wire [31:0] pc_row_hot;
+  reg [7:0] row_active;
+  integer r;
 
+  // the lane row's active byte, one flat select over warp and quarter
   assign pc_quarter_hot = 4'd1 << pc_quarter;
-  assign pc_warp_active = pick(active_bus, 8'd1 << pc_warp);
-  assign quarter_active = (pc_warp_active[7:0] & {8{pc_quarter_hot[0]}})
-                        | (pc_warp_active[15:8] & {8{pc_quarter_hot[1]}})
-                        | (pc_warp_active[23:16] & {8{pc_quarter_hot[2]}})
-                        | (pc_warp_active[31:24] & {8{pc_quarter_hot[3]}});
+  assign pc_row_hot = 32'd1 << {pc_warp, pc_quarter};
+
+  always @(*) begin
+    row_active = 8'd0;
+    for (r = 0; r < 32; r = r + 1) begin
+      row_active = row_active | (active_bus[8*r +: 8] & {8{pc_row_hot[r]}});
+    end
+  end
+
+  assign quarter_active = row_active;
   assign hold_row_selected = (hold_data[255:0] & {256{pc_quarter_hot[0]}})
                            | (hold_data[511:256] & {256{pc_quarter_hot[1]}})
                            | (hold_data[767:512] & {256{pc_quarter_hot[2]}})
@@ -474,6 +491,8 @@ module slice_convergence (
   wire [2:0] row_warp;
   wire [1:0] row_quarter;
   wire [255:0] row_data;
+  wire [255:0] row_base;
+  wire [7:0] lane_take;
   wire read_to_row;
   wire spill_load;
   wire spill_clk;
@@ -483,9 +502,18 @@ module slice_convergence (
   assign row_valid = write_go | spill_valid | read_to_row;
   assign row_warp = write_go ? pc_warp : spill_valid ? spill_warp : read_warp;
   assign row_quarter = write_go ? pc_quarter : spill_valid ? spill_quarter : read_quarter;
-  assign row_data = (merged_row & {256{write_go}})
+
+  // the lane's active threads are chosen last, so the warp select is off the other rows' path
+  assign row_base = (old_row & {256{write_go}})
                   | (spill_data & {256{~write_go & spill_valid}})
                   | (memory_rdata & {256{~write_go & ~spill_valid}});
+  assign lane_take = quarter_active & {8{write_go}};
+
+  generate
+    for (t = 0; t < 8; t = t + 1) begin : g_row
+      assign row_data[32*t +: 32] = lane_take[t] ? pc_next[32*t +: 32] : row_base[32*t +: 32];
+    end
+  endgenerate
 
   clock_gate u_spill_gate (
     .clk(core_clk),
@@ -599,14 +627,11 @@ module slice_convergence (
   wire [2:0] cap_warp;
   wire [31:0] cap_min;
   wire [31:0] cap_mask;
+  wire cap_any;
   wire cap_prefetch;
   wire cap_valid;
-  wire cap_arrive;
   wire cap_rescan;
   wire [7:0] cap_hot;
-  wire [31:0] cap_block_parked;
-  wire [31:0] cap_exited;
-  wire [31:0] cap_parked;
 
   assign late_first = capture_pending & ~(capture_pending - 8'd1);
   assign late_warp = {|late_first[7:4], |(late_first & 8'b11001100), |(late_first & 8'b10101010)};
@@ -616,24 +641,22 @@ module slice_convergence (
   assign cap_hot = fold_capture ? min_hot : late_first;
   assign cap_min = fold_capture ? fold_min_next : pick(fold_min_bus, late_first);
   assign cap_mask = fold_capture ? fold_mask_next : pick(fold_mask_bus, late_first);
-  assign cap_prefetch = fold_capture ? fold_prefetch_next : |(fold_prefetch & late_first);
-  assign cap_block_parked = pick(block_parked_bus, cap_hot);
-  assign cap_exited = pick(exited_bus, cap_hot);
-  assign cap_parked = pick(parked_bus, cap_hot);
-  assign cap_arrive = cap_valid & (cap_mask == 32'd0) & (|cap_block_parked) & (&(cap_block_parked | cap_exited));
-  assign cap_rescan = cap_valid & (cap_mask == 32'd0) & ~&(cap_parked | cap_exited);
 
-  assign capture_valid = cap_valid & (cap_mask != 32'd0);
+  // A running mask is empty only while its minimum is all ones, so a fold with any eligible
+  // thread leaves it nonempty. Deciding that without the compare keeps the fetch off its path.
+  assign cap_any = fold_capture ? (fold_has | |(fold_mask_any & min_hot)) : |(fold_mask_any & late_first);
+  assign cap_prefetch = fold_capture ? fold_prefetch_next : |(fold_prefetch & late_first);
+  assign cap_rescan = cap_valid & ~cap_any & ~|(cap_hot & all_stopped);
+
+  assign capture_valid = cap_valid & cap_any;
   assign capture_warp = cap_warp;
   assign capture_pc = cap_min;
   assign capture_skip = cap_prefetch & entry_reserved[{cap_warp, prefetch_entry[cap_warp]}];
   assign live_valid = cap_valid;
   assign live_warp = cap_warp;
   assign live_entry = prefetch_entry[cap_warp];
-  assign live_value = cap_prefetch & (cap_mask != 32'd0);
-  assign arrive_valid = cap_arrive;
-  assign arrive_warp = cap_warp;
-  assign arrive_id = block_id[cap_warp];
+  assign live_value = cap_prefetch & cap_any;
+  assign arrive_hot = cap_hot & arrive_ready & {8{cap_valid & ~cap_any}};
 
   // per-warp updates
   generate
@@ -646,6 +669,7 @@ module slice_convergence (
       reg [31:0] block_parked_value;
       reg [3:0] block_id_value;
       reg [2:0] inflight_value;
+      wire [2:0] inflight_next;
       reg [31:0] fold_min_value;
       reg [31:0] fold_mask_value;
       reg [1:0] fold_count_value;
@@ -673,10 +697,10 @@ module slice_convergence (
 
       assign launch_here = launch_valid & (launch_warp == WARP);
       assign claim_here = op_hot[w];
-      assign first_here = select_valid & (select_warp == WARP) & select_first & select_control;
+      assign first_here = select_hot[w] & select_first & select_control;
       assign no_claim_first = first_here & ~granted[w];
-      assign retire_here = select_valid & (select_warp == WARP) & select_retire;
-      assign advance_here = select_valid & (select_warp == WARP) & select_last & ~select_control;
+      assign retire_here = select_hot[w] & select_retire;
+      assign advance_here = select_hot[w] & select_last & ~select_control;
       assign effect_here = effect_valid & (effect_warp == WARP);
       assign released_here = release_valid & (|block_parked[w]) & (block_id[w] == release_id);
       assign fold_here = min_valid & (min_warp == WARP);
@@ -685,12 +709,12 @@ module slice_convergence (
       assign count_up = iss_valid & iss_control & (iss_warp == WARP);
       assign count_down = pc_valid & (pc_warp == WARP);
 
-      // exit and thread-block effects at the claim, or at issue when nothing was claimed
-      assign now_exit = claim_here ? claim_kind[3] : select_exit;
-      assign now_sync = claim_here ? claim_kind[4] : select_sync;
-      assign now_barrier = claim_here ? claim_barrier : select_barrier;
-      assign exit_now = (claim_here | no_claim_first) & now_exit;
-      assign sync_now = (claim_here | no_claim_first) & now_sync;
+      // exit and thread-block effects at the claim, or a cycle after issue when nothing was claimed
+      assign now_exit = claim_here ? claim_kind[3] : unclaimed_exit;
+      assign now_sync = claim_here ? claim_kind[4] : unclaimed_sync;
+      assign now_barrier = claim_here ? claim_barrier : unclaimed_barrier;
+      assign exit_now = (claim_here | unclaimed_first[w]) & now_exit;
+      assign sync_now = (claim_here | unclaimed_first[w]) & now_sync;
 
       assign parked_next = ((parked[w] | (effect_here ? effect_park : 32'd0)) & ~(effect_here ? effect_unpark : 32'd0)
                             & ~(released_here ? block_parked[w] : 32'd0))
@@ -710,6 +734,7 @@ module slice_convergence (
       assign block_parked[w] = block_parked_value;
       assign block_id[w] = block_id_value;
       assign inflight[w] = inflight_value;
+      assign inflight_next = inflight[w] + {2'b00, count_up} - {2'b00, count_down};
       assign fold_min[w] = fold_min_value;
       assign fold_mask[w] = fold_mask_value;
       assign fold_count[w] = fold_count_value;
@@ -725,6 +750,7 @@ module slice_convergence (
           waiting_state[w] <= 1'b0;
           granted[w] <= 1'b0;
           done_state[w] <= 1'b1;
+          active_any[w] <= 1'b0;
           generation[w] <= 1'b0;
           prefetch_entry[w] <= 1'b0;
           suppress[w] <= 1'b0;
@@ -735,6 +761,7 @@ module slice_convergence (
         end else if (launch_here) begin
           master_value <= launch_pc;
           active_value <= 32'hFFFFFFFF;
+          active_any[w] <= 1'b1;
           parked_value <= 32'd0;
           exited_value <= 32'd0;
           block_parked_value <= 32'd0;
@@ -756,6 +783,7 @@ module slice_convergence (
 
           if (capture_here) begin
             active_value <= cap_mask;
+            active_any[w] <= cap_any;
             done_state[w] <= &exited[w];
           end
 
@@ -784,8 +812,10 @@ module slice_convergence (
             granted[w] <= 1'b0;
           end
 
-          if (claim_here | no_claim_first) begin
+          if (claim_here) begin
             prefetch_entry[w] <= ~head[w];
+          end else if (unclaimed_first[w]) begin
+            prefetch_entry[w] <= unclaimed_entry[w];
           end else if (scan_hot[w]) begin
             prefetch_entry[w] <= head[w];
           end
@@ -828,12 +858,19 @@ module slice_convergence (
           fold_prefetch[w] <= 1'b0;
           held[w] <= 1'b0;
           inflight_value <= 3'd0;
+          inflight_any[w] <= 1'b0;
           flush[w] <= 1'b0;
+          unclaimed_first[w] <= 1'b0;
+          unclaimed_entry[w] <= 1'b0;
         end else begin
-          inflight_value <= inflight[w] + {2'b00, count_up} - {2'b00, count_down};
+          unclaimed_first[w] <= no_claim_first & ~launch_here;
+          unclaimed_entry[w] <= ~head[w];
+
+          inflight_value <= inflight_next;
+          inflight_any[w] <= (inflight_next != 3'd0);
 
           if (launch_here) begin
-            flush[w] <= (inflight[w] != 3'd0) | count_up | (select_valid & (select_warp == WARP) & select_control);
+            flush[w] <= (inflight[w] != 3'd0) | count_up | (select_hot[w] & select_control);
           end else if (~count_up & ((inflight[w] == 3'd0) | ((inflight[w] == 3'd1) & count_down))) begin
             flush[w] <= 1'b0;
           end
@@ -867,7 +904,19 @@ module slice_convergence (
     end
   endgenerate
 
-  assign idle = ~job_valid & ~|hold_reserved & ~control_any & ~spill_valid & ~read_valid & ~min_busy
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      unclaimed_exit <= 1'b0;
+      unclaimed_sync <= 1'b0;
+      unclaimed_barrier <= 4'd0;
+    end else begin
+      unclaimed_exit <= select_exit;
+      unclaimed_sync <= select_sync;
+      unclaimed_barrier <= select_barrier;
+    end
+  end
+
+  assign idle = ~job_valid & ~|hold_reserved & ~control_any & ~spill_valid & ~read_valid & ~min_busy & ~|unclaimed_first
               & ~|capture_pending & ~|scan_pending & ~|held;
 
   integer k;
@@ -877,10 +926,12 @@ module slice_convergence (
       assert (!(write_go && !(&quarter_active) && !hold_reserved[pc_quarter]));
       assert (!(spill_valid && read_to_row && !write_go));
       assert (!(spill_valid && spill_load));
+      assert (!(cap_valid && (cap_any != (cap_mask != 32'd0))));
       assert (!(job_start && (job_valid || |hold_reserved)));
       for (k = 0; k < 8; k = k + 1) begin
         assert (!(inflight[k] == 3'd0 && pc_valid && pc_warp == k[2:0]));
         assert (inflight[k] <= 3'd4);
+        assert (active_any[k] == |active[k]);
       end
     end
   end

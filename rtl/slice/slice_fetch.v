@@ -29,30 +29,55 @@ module slice_fetch (
 
   wire [31:0] fetch_pc [0:7];
   reg [7:0] skip;
-  reg [2:0] last;
+  reg [7:0] above;
 
   wire [7:0] want;
-  wire [7:0] above;
   wire [7:0] want_above;
-  wire [7:0] pool;
+  wire [7:0] first_above;
+  wire [7:0] first_any;
   wire [7:0] pick;
   wire [7:0] grant;
+  wire [7:0] above_next;
   wire load_ok;
+  reg [31:0] pick_pc;
 
-  // round robin after the last warp served
+  // round robin over the warps above the last one served
   // The ready input only gates the winner, so it stays off the arbitration path.
   assign load_ok = ~fetch_valid | fetch_ready;
   assign want = can_fetch & free_any & ~skip & {8{~quiesce}};
-  assign above = ~((8'd2 << last) - 8'd1);
   assign want_above = want & above;
-  assign pool = (|want_above) ? want_above : want;
-  assign pick = pool & ~(pool - 8'd1);
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_first
+      if (i == 0) begin : g_lowest
+        assign first_above[i] = want_above[i];
+        assign first_any[i] = want[i];
+        assign above_next[i] = 1'b0;
+      end else begin : g_higher
+        assign first_above[i] = want_above[i] & ~|want_above[i-1:0];
+        assign first_any[i] = want[i] & ~|want[i-1:0];
+        assign above_next[i] = |pick[i-1:0];
+      end
+    end
+  endgenerate
+
+  assign pick = (|want_above) ? first_above : first_any;
   assign grant = pick & {8{load_ok}};
+
+  integer k;
+
+  always @(*) begin
+    pick_pc = 32'd0;
+    for (k = 0; k < 8; k = k + 1) begin
+      pick_pc = pick_pc | (fetch_pc[k] & {32{pick[k]}});
+    end
+  end
 
   assign req_valid = |grant;
   assign req_warp = {|pick[7:4], |(pick & 8'b11001100), |(pick & 8'b10101010)};
-  assign req_entry = free_slot[req_warp];
-  assign req_pc = fetch_pc[req_warp];
+  assign req_entry = |(pick & free_slot);
+  assign req_pc = pick_pc;
 
   genvar w;
   genvar b;
@@ -65,7 +90,7 @@ module slice_fetch (
 
       assign fetch_pc[w] = pc_value;
 
-      // increment with a carry tree per bit, never a ripple
+      // increment with a carry tree per bit
       assign carry[0] = 1'b1;
       for (b = 1; b < 32; b = b + 1) begin : g_carry
         assign carry[b] = &pc_value[b-1:0];
@@ -95,12 +120,12 @@ module slice_fetch (
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_req <= 37'd0;
-      last <= 3'd7;
+      above <= 8'd0;
     end else begin
       if (req_valid) begin
         fetch_valid <= 1'b1;
-        fetch_req <= {req_warp, req_entry, warp_gen[req_warp], req_pc};
-        last <= req_warp;
+        fetch_req <= {req_warp, req_entry, |(pick & warp_gen), req_pc};
+        above <= above_next;
       end else if (fetch_ready) begin
         fetch_valid <= 1'b0;
       end

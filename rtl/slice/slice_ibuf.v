@@ -13,8 +13,7 @@ module slice_ibuf (
   input req_entry,
   input [31:0] req_pc,
 
-  input retire_valid,
-  input [2:0] retire_warp,
+  input [7:0] retire_hot,
 
   input launch_valid,
   input [2:0] launch_warp,
@@ -45,6 +44,7 @@ module slice_ibuf (
   wire [1:0] state [0:15];
   wire [15:0] live;
   reg [7:0] head_pointer;
+  reg [7:0] field_pointer;
 
   // op fields, written when the op arrives
   wire [15:0] op_gen;
@@ -164,18 +164,27 @@ module slice_ibuf (
       wire other_written;
       wire [31:0] head_pc;
       wire [55:0] head_bits;
+      wire [55:0] even_bits;
+      wire [55:0] odd_bits;
 
       assign head_index = {WARP, head_pointer[w]};
       assign other_index = {WARP, ~head_pointer[w]};
       assign other_written = write_port0[other_index] | write_port1[other_index];
       assign head_full = (state[head_index] == FULL);
       assign head_match = live[head_index] & (op_gen[head_index] == warp_gen[w]);
-      assign head_pc = head_pointer[w] ? entry_pc[64*w+32 +: 32] : entry_pc[64*w +: 32];
-      assign head_bits = head_pointer[w] ? op_bits[112*w+56 +: 56] : op_bits[112*w +: 56];
+      // The register and barrier fields feed the issue checks and take the head pointer. The other
+      // fields only reach the issue register and take a copy, which halves the pointer's load.
+      assign head_pc = field_pointer[w] ? entry_pc[64*w+32 +: 32] : entry_pc[64*w +: 32];
+      assign even_bits = op_bits[112*w +: 56];
+      assign odd_bits = op_bits[112*w+56 +: 56];
+      assign head_bits[55:50] = field_pointer[w] ? odd_bits[55:50] : even_bits[55:50];
+      assign head_bits[49:30] = head_pointer[w] ? odd_bits[49:30] : even_bits[49:30];
+      assign head_bits[29:4] = field_pointer[w] ? odd_bits[29:4] : even_bits[29:4];
+      assign head_bits[3:0] = head_pointer[w] ? odd_bits[3:0] : even_bits[3:0];
       assign head_kind[11*w +: 11] = head_pointer[w] ? kind[22*w+11 +: 11] : kind[22*w +: 11];
       assign head_ready[w] = head_full & head_match;
       assign head_drop[w] = head_full & ~head_match;
-      assign head_free[w] = head_drop[w] | (retire_valid & (retire_warp == WARP));
+      assign head_free[w] = head_drop[w] | retire_hot[w];
       assign head[w] = head_pointer[w];
       assign head_op[88*w +: 88] = {head_pc, head_bits};
       assign free_any[w] = (state[other_index] == FREE);
@@ -184,10 +193,12 @@ module slice_ibuf (
       always @(posedge core_clk) begin
         if (!rst_n) begin
           head_pointer[w] <= 1'b0;
+          field_pointer[w] <= 1'b0;
           head_new[w] <= 1'b0;
         end else begin
           if (head_free[w]) begin
             head_pointer[w] <= ~head_pointer[w];
+            field_pointer[w] <= ~field_pointer[w];
           end
           head_new[w] <= head_free[w] ? ((state[other_index] == FULL) | other_written)
                                       : (write_port0[head_index] | write_port1[head_index]);
@@ -214,7 +225,8 @@ module slice_ibuf (
       assert (!(op0_valid && op1_valid && op0_data[92:89] == op1_data[92:89]));
       assert (!(op0_valid && op0_data[87:56] != entry_pc[32*op0_data[92:89] +: 32]));
       assert (!(op1_valid && op1_data[87:56] != entry_pc[32*op1_data[92:89] +: 32]));
-      assert (!(retire_valid && !head_ready[retire_warp]));
+      assert ((retire_hot & ~head_ready) == 8'd0);
+      assert (field_pointer == head_pointer);
     end
   end
 

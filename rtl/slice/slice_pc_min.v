@@ -28,13 +28,15 @@ module slice_pc_min (
   reg [2:0] first_warp;
   reg [1:0] first_quarter;
   reg [255:0] first_value;
-  reg [27:0] first_less;
-  reg [27:0] first_same;
+  reg [55:0] first_less;
+  reg [55:0] first_same;
   reg [7:0] first_prefetch;
 
   wire value_clk;
-  wire [27:0] less;
-  wire [27:0] same;
+  wire [55:0] less;
+  wire [55:0] same;
+  wire [27:0] pair_less;
+  wire [27:0] pair_same;
   wire [7:0] prefetch;
   wire [7:0] excluded;
   wire [7:0] win;
@@ -46,7 +48,9 @@ module slice_pc_min (
 
   assign busy = first_valid | out_valid;
 
-  // stage 1: every pair compared
+  // stage 1: every pair compared, each half on its own
+  // The halves are joined in stage 2, beside the exclusion select, to keep the lane row's
+  // active-mask select and a full 32-bit compare out of one cycle.
   genvar i;
   genvar j;
   generate
@@ -54,8 +58,10 @@ module slice_pc_min (
       assign prefetch[i] = (in_row[32*i +: 32] == in_prefetch_pc);
       for (j = i + 1; j < 8; j = j + 1) begin : g_pair
         localparam integer PAIR = i * 7 - (i * (i - 1)) / 2 + (j - i - 1);
-        assign less[PAIR] = (in_row[32*i +: 32] < in_row[32*j +: 32]);
-        assign same[PAIR] = (in_row[32*i +: 32] == in_row[32*j +: 32]);
+        assign less[2*PAIR] = (in_row[32*i +: 16] < in_row[32*j +: 16]);
+        assign less[2*PAIR+1] = (in_row[32*i+16 +: 16] < in_row[32*j+16 +: 16]);
+        assign same[2*PAIR] = (in_row[32*i +: 16] == in_row[32*j +: 16]);
+        assign same[2*PAIR+1] = (in_row[32*i+16 +: 16] == in_row[32*j+16 +: 16]);
       end
     end
   endgenerate
@@ -85,6 +91,13 @@ module slice_pc_min (
   end
 
   // stage 2: excluded threads drop out, the lowest index wins a tie
+  generate
+    for (i = 0; i < 28; i = i + 1) begin : g_join
+      assign pair_less[i] = first_less[2*i+1] | (first_same[2*i+1] & first_less[2*i]);
+      assign pair_same[i] = first_same[2*i+1] & first_same[2*i];
+    end
+  endgenerate
+
   wire [31:0] excluded_warp;
 
   reg [31:0] excluded_pick;
@@ -112,12 +125,12 @@ module slice_pc_min (
           assign tie[j] = 1'b1;
         end else if (j > i) begin : g_above
           localparam integer PAIR = i * 7 - (i * (i - 1)) / 2 + (j - i - 1);
-          assign beat[j] = excluded[j] | first_less[PAIR] | first_same[PAIR];
-          assign tie[j] = first_same[PAIR];
+          assign beat[j] = excluded[j] | pair_less[PAIR] | pair_same[PAIR];
+          assign tie[j] = pair_same[PAIR];
         end else begin : g_below
           localparam integer PAIR = j * 7 - (j * (j - 1)) / 2 + (i - j - 1);
-          assign beat[j] = excluded[j] | ~(first_less[PAIR] | first_same[PAIR]);
-          assign tie[j] = first_same[PAIR];
+          assign beat[j] = excluded[j] | ~(pair_less[PAIR] | pair_same[PAIR]);
+          assign tie[j] = pair_same[PAIR];
         end
       end
       assign win[i] = ~excluded[i] & (&beat);

@@ -44,8 +44,6 @@ module slice_scheduler #(
   output reg [31:0] iss_pc,
   output reg iss_control,
 
-  output select_valid,
-  output [2:0] select_warp,
   output select_first,
   output select_last,
   output select_control,
@@ -53,6 +51,8 @@ module slice_scheduler #(
   output select_exit,
   output select_sync,
   output [3:0] select_barrier,
+  output [7:0] select_hot,
+  output [7:0] retire_hot,
   output reg [7:0] started
 );
 
@@ -183,6 +183,8 @@ module slice_scheduler #(
   endgenerate
 
   // selected warp, one-hot
+  wire select_valid;
+  wire [2:0] select_warp;
   reg [87:0] select_op;
   reg [10:0] select_all;
   reg [1:0] select_quarter;
@@ -209,6 +211,8 @@ module slice_scheduler #(
   end
 
   assign select_valid = |grant;
+  assign select_hot = grant;
+  assign retire_hot = grant & last;
   assign select_warp = {|grant[7:4], |(grant & 8'b11001100), |(grant & 8'b10101010)};
   assign select_first = ~select_started;
   assign select_last = select_end;

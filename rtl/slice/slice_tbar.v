@@ -2,9 +2,8 @@ module slice_tbar (
   input core_clk,
   input rst_n,
 
-  input arrive_valid,
-  input [2:0] arrive_warp,
-  input [3:0] arrive_id,
+  input [7:0] arrive_hot,
+  input [31:0] arrive_ids,
 
   input launch_valid,
   input [2:0] launch_warp,
@@ -50,9 +49,9 @@ module slice_tbar (
           id_value <= 4'd0;
         end else if (launch_valid & (launch_warp == WARP)) begin
           pending[w] <= 1'b0;
-        end else if (arrive_valid & (arrive_warp == WARP)) begin
+        end else if (arrive_hot[w]) begin
           pending[w] <= 1'b1;
-          id_value <= arrive_id;
+          id_value <= arrive_ids[4*w +: 4];
         end else if (first[w] | released[w]) begin
           pending[w] <= 1'b0;
         end
