@@ -1,5 +1,5 @@
 module broach_slice #(
-  parameter NUM_COLLECTORS = 4
+  parameter NUM_COLLECTORS = 3
 ) (
   input core_clk,
   input rst_n,
