@@ -86,8 +86,40 @@ module slice_barriers (
   wire aborted;
   wire check_finish;
 
+  // start, registered a cycle after the claim
+  // The claim is decided late in its cycle, so the sequencer takes it one cycle on. Busy covers
+  // that cycle, so no second claim can meet it.
+  reg pending;
+  reg [1:0] pending_kind;
+  reg [2:0] pending_warp;
+  reg [7:0] pending_hot;
+  reg [3:0] pending_barrier;
+  reg [31:0] pending_active;
+  reg [31:0] pending_exited;
+  wire pending_go;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= start_valid;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (start_valid) begin
+      pending_kind <= start_kind;
+      pending_warp <= start_warp;
+      pending_hot <= start_hot;
+      pending_barrier <= start_barrier;
+      pending_active <= start_active;
+      pending_exited <= start_exited;
+    end
+  end
+
+  assign pending_go = pending & ~(launch_valid & (launch_warp == pending_warp));
   assign aborted = launch_valid & (launch_warp == warp) & running;
-  assign busy = running;
+  assign busy = running | pending;
 
   genvar w;
 
@@ -99,11 +131,11 @@ module slice_barriers (
   always @(*) begin
     start_set = 16'd0;
     for (s = 0; s < 8; s = s + 1) begin
-      start_set = start_set | ({16{start_hot[s]}} & set[s]);
+      start_set = start_set | ({16{pending_hot[s]}} & set[s]);
     end
   end
 
-  assign start_barrier_hot = 16'd1 << start_barrier;
+  assign start_barrier_hot = 16'd1 << pending_barrier;
 
   // lowest barrier left to recheck
   assign list_any = |list;
@@ -183,22 +215,22 @@ module slice_barriers (
       if (aborted) begin
         running <= 1'b0;
       end else if (~running) begin
-        if (start_valid) begin
+        if (pending_go) begin
           running <= 1'b1;
           step <= 2'd0;
-          kind <= start_kind;
-          warp <= start_warp;
-          barrier <= start_barrier;
+          kind <= pending_kind;
+          warp <= pending_warp;
+          barrier <= pending_barrier;
           was_set <= |(start_set & start_barrier_hot);
-          active <= start_active;
-          exited <= start_exited;
+          active <= pending_active;
+          exited <= pending_exited;
           list <= start_set;
           released <= 1'b0;
-          if (start_kind != RECHECK) begin
+          if (pending_kind != RECHECK) begin
             memory_ce <= 1'b1;
-            memory_addr <= {start_warp, start_barrier, start_kind == SET};
-            access_tag <= (start_kind == SET) ? SET_CHECK : PARTICIPATION;
-            access_barrier <= start_barrier;
+            memory_addr <= {pending_warp, pending_barrier, pending_kind == SET};
+            access_tag <= (pending_kind == SET) ? SET_CHECK : PARTICIPATION;
+            access_barrier <= pending_barrier;
           end
         end
       end else begin
@@ -283,7 +315,7 @@ module slice_barriers (
       assign set[w] = set_value;
       assign set_any[w] = any_value;
       assign launch_here = launch_valid & (launch_warp == WARP);
-      assign set_bit = (~running & start_valid & (start_kind == SET) & start_hot[w]) ? start_barrier_hot : 16'd0;
+      assign set_bit = (~running & pending_go & (pending_kind == SET) & pending_hot[w]) ? start_barrier_hot : 16'd0;
       assign clear_bit = ((wait_decide & release_wait & (warp == WARP)) ? (16'd1 << barrier) : 16'd0)
                        | ((check_decide & release_check & (warp == WARP)) ? (16'd1 << read_barrier) : 16'd0);
 
@@ -303,7 +335,8 @@ module slice_barriers (
 
   always @(posedge core_clk) begin
     if (rst_n) begin
-      assert (!(start_valid && running));
+      assert (!(start_valid && busy));
+      assert (!(pending && running));
       for (k = 0; k < 8; k = k + 1) begin
         assert (set_any[k] == |set[k]);
       end

@@ -134,6 +134,7 @@ module slice_control #(
   wire capture_valid;
   wire [2:0] capture_warp;
   wire [31:0] capture_pc;
+  wire capture_low_ones;
   wire capture_skip;
   wire convergence_idle;
 
@@ -209,6 +210,7 @@ module slice_control #(
     .cap_valid(capture_valid),
     .cap_warp(capture_warp),
     .cap_pc(capture_pc),
+    .cap_low_ones(capture_low_ones),
     .cap_skip(capture_skip),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
@@ -345,6 +347,7 @@ module slice_control #(
     .capture_valid(capture_valid),
     .capture_warp(capture_warp),
     .capture_pc(capture_pc),
+    .capture_low_ones(capture_low_ones),
     .capture_skip(capture_skip),
     .live_valid(live_valid),
     .live_warp(live_warp),

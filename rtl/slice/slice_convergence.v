@@ -67,6 +67,7 @@ module slice_convergence (
   output capture_valid,
   output [2:0] capture_warp,
   output [31:0] capture_pc,
+  output capture_low_ones,
   output capture_skip,
 
   output live_valid,
@@ -102,6 +103,44 @@ module slice_convergence (
       for (k = 0; k < 8; k = k + 1) begin
         pick = pick | (bus[32*k +: 32] & {32{hot[k]}});
       end
+    end
+  endfunction
+
+  // unsigned compare and equality as a balanced tree; a subtractor here is mapped as a ripple chain
+  function [1:0] compare32;
+    input [31:0] a;
+    input [31:0] b;
+    reg [31:0] lt1;
+    reg [31:0] eq1;
+    reg [15:0] lt2;
+    reg [15:0] eq2;
+    reg [7:0] lt3;
+    reg [7:0] eq3;
+    reg [3:0] lt4;
+    reg [3:0] eq4;
+    reg [1:0] lt5;
+    reg [1:0] eq5;
+    integer i;
+    begin
+      lt1 = ~a & b;
+      eq1 = ~(a ^ b);
+      for (i = 0; i < 16; i = i + 1) begin
+        lt2[i] = lt1[2*i+1] | (eq1[2*i+1] & lt1[2*i]);
+        eq2[i] = eq1[2*i+1] & eq1[2*i];
+      end
+      for (i = 0; i < 8; i = i + 1) begin
+        lt3[i] = lt2[2*i+1] | (eq2[2*i+1] & lt2[2*i]);
+        eq3[i] = eq2[2*i+1] & eq2[2*i];
+      end
+      for (i = 0; i < 4; i = i + 1) begin
+        lt4[i] = lt3[2*i+1] | (eq3[2*i+1] & lt3[2*i]);
+        eq4[i] = eq3[2*i+1] & eq3[2*i];
+      end
+      for (i = 0; i < 2; i = i + 1) begin
+        lt5[i] = lt4[2*i+1] | (eq4[2*i+1] & lt4[2*i]);
+        eq5[i] = eq4[2*i+1] & eq4[2*i];
+      end
+      compare32 = {lt5[1] | (eq5[1] & lt5[0]), eq5[1] & eq5[0]};
     end
   endfunction
 
@@ -144,10 +183,11 @@ module slice_convergence (
   // PC memory reads
   reg job_valid;
   reg [2:0] job_warp;
+  reg [31:0] job_active;
   reg [3:0] job_partial;
   reg [3:0] job_skipped;
   reg job_first;
-  reg [1:0] job_wait;
+  reg [2:0] job_wait;
   reg [3:0] hold_reserved;
   reg [3:0] hold_full;
   wire [1023:0] hold_data;
@@ -341,23 +381,33 @@ module slice_convergence (
 
   assign write_go = pc_valid & ~flush[pc_warp];
   // Old rows for merging go first. A row for the minimum is not read in the job's first cycle, nor
-  // in its second for a wait, so that the wait's barrier decision has reached the exclusion masks
-  // before that row's second stage.
+  // in its second and third for a wait, so that the wait's barrier decision has reached the
+  // exclusion masks before that row's second stage.
   assign read_partial_first = job_partial & ~(job_partial - 4'd1);
   assign read_skipped_first = job_skipped & ~(job_skipped - 4'd1);
   assign read_pick_hold = |job_partial;
-  assign read_pick = read_pick_hold ? read_partial_first : ((job_first | job_wait[1]) ? 4'd0 : read_skipped_first);
+  assign read_pick = read_pick_hold ? read_partial_first : ((job_first | |job_wait[2:1]) ? 4'd0 : read_skipped_first);
   assign read_pick_quarter = {read_pick[3] | read_pick[2], read_pick[3] | read_pick[1]};
   assign read_go = job_valid & (|read_pick) & ~write_go;
 
   wire [255:0] hold_row_selected;
   wire [3:0] pc_quarter_hot;
+  wire [7:0] job_active_byte;
   wire [31:0] pc_row_hot;
   reg [7:0] row_active;
   integer r;
 
-  // the lane row's active byte, one flat select over warp and quarter
+  // the lane row's active byte
+  // Only the warp that owns the hold slots has partial rows in flight, and a slot stays reserved
+  // until that row is written. Its byte comes from the active mask kept at the job's start, so the
+  // lane warp selects nothing here, and every other row is fully active.
   assign pc_quarter_hot = 4'd1 << pc_quarter;
+  assign job_active_byte = (job_active[7:0] & {8{pc_quarter_hot[0]}})
+                         | (job_active[15:8] & {8{pc_quarter_hot[1]}})
+                         | (job_active[23:16] & {8{pc_quarter_hot[2]}})
+                         | (job_active[31:24] & {8{pc_quarter_hot[3]}});
+  assign quarter_active = (|(hold_reserved & pc_quarter_hot) & (pc_warp == job_warp)) ? job_active_byte : 8'hFF;
+
   assign pc_row_hot = 32'd1 << {pc_warp, pc_quarter};
 
   always @(*) begin
@@ -367,7 +417,6 @@ module slice_convergence (
     end
   end
 
-  assign quarter_active = row_active;
   assign hold_row_selected = (hold_data[255:0] & {256{pc_quarter_hot[0]}})
                            | (hold_data[511:256] & {256{pc_quarter_hot[1]}})
                            | (hold_data[767:512] & {256{pc_quarter_hot[2]}})
@@ -406,10 +455,11 @@ module slice_convergence (
     if (!rst_n) begin
       job_valid <= 1'b0;
       job_warp <= 3'd0;
+      job_active <= 32'd0;
       job_partial <= 4'd0;
       job_skipped <= 4'd0;
       job_first <= 1'b0;
-      job_wait <= 2'b00;
+      job_wait <= 3'b000;
       hold_reserved <= 4'd0;
       hold_full <= 4'd0;
       read_valid <= 1'b0;
@@ -422,11 +472,12 @@ module slice_convergence (
       read_warp <= job_warp;
       read_quarter <= read_pick_quarter;
       job_first <= job_start;
-      job_wait <= {job_wait[0], job_start & ~scan_any & claim_kind[2]};
+      job_wait <= {job_wait[1:0], job_start & ~scan_any & claim_kind[2]};
 
       if (job_start) begin
         job_valid <= 1'b1;
         job_warp <= claim_warp;
+        job_active <= claim_active;
         job_partial <= start_partial;
         job_skipped <= start_skipped;
         hold_reserved <= start_partial;
@@ -545,6 +596,7 @@ module slice_convergence (
   wire [31:0] min_value;
   wire [7:0] min_equal;
   wire min_prefetch;
+  wire [2:0] stage_warp;
   wire min_busy;
 
   generate
@@ -571,6 +623,7 @@ module slice_convergence (
     .out_min(min_value),
     .out_equal(min_equal),
     .out_prefetch(min_prefetch),
+    .stage_warp(stage_warp),
     .busy(min_busy)
   );
 
@@ -581,6 +634,7 @@ module slice_convergence (
   wire fold_has;
   wire [31:0] fold_placed;
   wire [31:0] fold_min_next;
+  wire fold_low_ones;
   wire [31:0] fold_mask_next;
   wire fold_prefetch_next;
   wire fold_last;
@@ -589,23 +643,56 @@ module slice_convergence (
   wire fold_rescan;
   wire [7:0] min_hot;
   wire [31:0] fold_mask_in;
+  wire [255:0] fold_min_rest_bus;
+  wire [255:0] fold_mask_rest_bus;
+  wire [7:0] fold_prefetch_rest;
+  wire [7:0] fold_reset_hot;
+  wire [7:0] stage_hot;
+  wire ahead_same;
+  wire fold_empty_min;
+  wire [31:0] fold_min_rest;
+  wire [31:0] fold_mask_rest;
+  reg [31:0] fold_min_ahead;
+  reg [31:0] fold_mask_ahead;
+  reg fold_prefetch_ahead;
+
+  // The running values that a row will fold into are taken a cycle ahead, while the row is in the
+  // minimum's second stage, from the next state of its warp's registers. A row that follows one of
+  // its own warp takes the fold's result directly, so the warp select stays off the compare.
+  assign stage_hot = 8'd1 << stage_warp;
+  assign ahead_same = min_valid & (min_warp == stage_warp);
+  assign fold_empty_min = |(fold_reset_hot & min_hot) | (fold_last & ~fold_held);
+  assign fold_min_rest = pick(fold_min_rest_bus, stage_hot);
+  assign fold_mask_rest = pick(fold_mask_rest_bus, stage_hot);
+
+  always @(posedge core_clk) begin
+    if (ahead_same) begin
+      fold_min_ahead <= fold_empty_min ? 32'hFFFFFFFF : fold_min_next;
+      fold_mask_ahead <= fold_empty_min ? 32'd0 : fold_mask_next;
+      fold_prefetch_ahead <= ~fold_empty_min & fold_prefetch_next;
+    end else begin
+      fold_min_ahead <= fold_min_rest;
+      fold_mask_ahead <= fold_mask_rest;
+      fold_prefetch_ahead <= |(fold_prefetch_rest & stage_hot);
+    end
+  end
 
   assign min_hot = 8'd1 << min_warp;
-  assign fold_in = pick(fold_min_bus, min_hot);
-  assign fold_mask_in = pick(fold_mask_bus, min_hot);
-  assign fold_lower = min_value < fold_in;
-  assign fold_same = min_value == fold_in;
+  assign fold_in = fold_min_ahead;
+  assign fold_mask_in = fold_mask_ahead;
+  assign {fold_lower, fold_same} = compare32(min_value, fold_in);
   assign fold_has = |min_equal;
   assign fold_placed = {24'd0, min_equal} << (8 * min_quarter);
   assign fold_min_next = (fold_has & fold_lower) ? min_value : fold_in;
+  assign fold_low_ones = (fold_has & fold_lower) ? &min_value[15:0] : &fold_in[15:0];
   assign fold_mask_next = ~fold_has ? fold_mask_in
                         : fold_lower ? fold_placed
                         : fold_same ? (fold_mask_in | fold_placed)
                         : fold_mask_in;
-  assign fold_prefetch_next = ~fold_has ? fold_prefetch[min_warp]
+  assign fold_prefetch_next = ~fold_has ? fold_prefetch_ahead
                             : fold_lower ? min_prefetch
-                            : fold_same ? (fold_prefetch[min_warp] | min_prefetch)
-                            : fold_prefetch[min_warp];
+                            : fold_same ? (fold_prefetch_ahead | min_prefetch)
+                            : fold_prefetch_ahead;
 
   // the recheck may end in the same cycle as the exit's last row
   wire check_now;
@@ -626,6 +713,7 @@ module slice_convergence (
   wire [2:0] late_warp;
   wire [2:0] cap_warp;
   wire [31:0] cap_min;
+  wire [31:0] late_min;
   wire [31:0] cap_mask;
   wire cap_any;
   wire cap_prefetch;
@@ -639,7 +727,8 @@ module slice_convergence (
   assign cap_valid = fold_capture | late_capture;
   assign cap_warp = fold_capture ? min_warp : late_warp;
   assign cap_hot = fold_capture ? min_hot : late_first;
-  assign cap_min = fold_capture ? fold_min_next : pick(fold_min_bus, late_first);
+  assign late_min = pick(fold_min_bus, late_first);
+  assign cap_min = fold_capture ? fold_min_next : late_min;
   assign cap_mask = fold_capture ? fold_mask_next : pick(fold_mask_bus, late_first);
 
   // A running mask is empty only while its minimum is all ones, so a fold with any eligible
@@ -651,6 +740,7 @@ module slice_convergence (
   assign capture_valid = cap_valid & cap_any;
   assign capture_warp = cap_warp;
   assign capture_pc = cap_min;
+  assign capture_low_ones = fold_capture ? fold_low_ones : &late_min[15:0];
   assign capture_skip = cap_prefetch & entry_reserved[{cap_warp, prefetch_entry[cap_warp]}];
   assign live_valid = cap_valid;
   assign live_warp = cap_warp;
@@ -694,6 +784,11 @@ module slice_convergence (
       wire [31:0] parked_next;
       wire [31:0] master_carry;
       wire [31:0] master_next;
+      wire fold_reset;
+      wire fold_empty;
+      wire [31:0] fold_min_d;
+      wire [31:0] fold_mask_d;
+      wire fold_prefetch_d;
 
       assign launch_here = launch_valid & (launch_warp == WARP);
       assign claim_here = op_hot[w];
@@ -738,6 +833,18 @@ module slice_convergence (
       assign fold_min[w] = fold_min_value;
       assign fold_mask[w] = fold_mask_value;
       assign fold_count[w] = fold_count_value;
+
+      // next running minimum, mask and prefetch hit, and the same without this cycle's fold
+      assign fold_reset = launch_here | (capture_here & ~fold_here) | scan_hot[w]
+                        | (check_here & held[w] & recheck_released);
+      assign fold_empty = fold_reset | (fold_here & fold_last & ~fold_held);
+      assign fold_min_d = fold_empty ? 32'hFFFFFFFF : fold_here ? fold_min_next : fold_min_value;
+      assign fold_mask_d = fold_empty ? 32'd0 : fold_here ? fold_mask_next : fold_mask_value;
+      assign fold_prefetch_d = fold_empty ? 1'b0 : fold_here ? fold_prefetch_next : fold_prefetch[w];
+      assign fold_reset_hot[w] = fold_reset;
+      assign fold_min_rest_bus[32*w +: 32] = fold_reset ? 32'hFFFFFFFF : fold_min_value;
+      assign fold_mask_rest_bus[32*w +: 32] = fold_reset ? 32'd0 : fold_mask_value;
+      assign fold_prefetch_rest[w] = ~fold_reset & fold_prefetch[w];
 
       always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -875,30 +982,19 @@ module slice_convergence (
             flush[w] <= 1'b0;
           end
 
-          if (launch_here | (capture_here & ~fold_here) | (scan_hot[w])
-              | (check_here & held[w] & recheck_released)) begin
-            fold_min_value <= 32'hFFFFFFFF;
-            fold_mask_value <= 32'd0;
+          if (fold_reset) begin
             fold_count_value <= 2'd0;
-            fold_prefetch[w] <= 1'b0;
             held[w] <= 1'b0;
           end else if (fold_here) begin
             fold_count_value <= fold_count[w] + 2'd1;
             if (fold_held) begin
-              fold_min_value <= fold_min_next;
-              fold_mask_value <= fold_mask_next;
-              fold_prefetch[w] <= fold_prefetch_next;
               held[w] <= 1'b1;
-            end else if (fold_last) begin
-              fold_min_value <= 32'hFFFFFFFF;
-              fold_mask_value <= 32'd0;
-              fold_prefetch[w] <= 1'b0;
-            end else begin
-              fold_min_value <= fold_min_next;
-              fold_mask_value <= fold_mask_next;
-              fold_prefetch[w] <= fold_prefetch_next;
             end
           end
+
+          fold_min_value <= fold_min_d;
+          fold_mask_value <= fold_mask_d;
+          fold_prefetch[w] <= fold_prefetch_d;
         end
       end
     end
@@ -919,9 +1015,20 @@ module slice_convergence (
   assign idle = ~job_valid & ~|hold_reserved & ~control_any & ~spill_valid & ~read_valid & ~min_busy & ~|unclaimed_first
               & ~|capture_pending & ~|scan_pending & ~|held;
 
+  wire [31:0] fold_min_check;
+  wire [31:0] fold_mask_check;
+
+  assign fold_min_check = pick(fold_min_bus, min_hot);
+  assign fold_mask_check = pick(fold_mask_bus, min_hot);
+
   integer k;
   always @(posedge core_clk) begin
     if (rst_n) begin
+      assert (!(write_go && quarter_active != row_active));
+      assert (!(min_valid && fold_min_ahead != fold_min_check));
+      assert (!(min_valid && fold_mask_ahead != fold_mask_check));
+      assert (!(cap_valid && capture_low_ones != &cap_min[15:0]));
+      assert (!(min_valid && fold_prefetch_ahead != |(fold_prefetch & min_hot)));
       assert (!(write_go && !(&quarter_active) && !hold_full[pc_quarter] && !old_bypass));
       assert (!(write_go && !(&quarter_active) && !hold_reserved[pc_quarter]));
       assert (!(spill_valid && read_to_row && !write_go));

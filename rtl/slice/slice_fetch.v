@@ -15,6 +15,7 @@ module slice_fetch (
   input cap_valid,
   input [2:0] cap_warp,
   input [31:0] cap_pc,
+  input cap_low_ones,
   input cap_skip,
 
   output reg fetch_valid,
@@ -87,29 +88,46 @@ module slice_fetch (
       wire [31:0] next_pc;
       wire [31:0] carry;
       reg [31:0] pc_value;
+      reg low_ones;
 
       assign fetch_pc[w] = pc_value;
 
-      // increment with a carry tree per bit
+      // increment in two halves, the upper half's carry in taken from a register
+      // The low half's all-ones flag is loaded with the PC itself, so the upper half never waits
+      // for the lower half's carry tree.
       assign carry[0] = 1'b1;
-      for (b = 1; b < 32; b = b + 1) begin : g_carry
+      for (b = 1; b < 16; b = b + 1) begin : g_low
         assign carry[b] = &pc_value[b-1:0];
+      end
+      assign carry[16] = low_ones;
+      for (b = 17; b < 32; b = b + 1) begin : g_high
+        assign carry[b] = low_ones & (&pc_value[b-1:16]);
       end
       assign next_pc = pc_value ^ carry;
 
       always @(posedge core_clk) begin
         if (!rst_n) begin
           pc_value <= 32'd0;
+          low_ones <= 1'b0;
           skip[w] <= 1'b0;
         end else if (launch_valid & (launch_warp == WARP)) begin
           pc_value <= launch_pc;
+          low_ones <= &launch_pc[15:0];
           skip[w] <= 1'b0;
         end else if (cap_valid & (cap_warp == WARP)) begin
           pc_value <= cap_pc;
+          low_ones <= cap_low_ones;
           skip[w] <= cap_skip;
         end else if (grant[w] | skip[w]) begin
           pc_value <= next_pc;
+          low_ones <= (pc_value[15:0] == 16'hFFFE);
           skip[w] <= 1'b0;
+        end
+      end
+
+      always @(posedge core_clk) begin
+        if (rst_n) begin
+          assert (low_ones == &pc_value[15:0]);
         end
       end
     end

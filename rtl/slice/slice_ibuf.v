@@ -45,6 +45,8 @@ module slice_ibuf (
   wire [15:0] live;
   reg [7:0] head_pointer;
   reg [7:0] field_pointer;
+  reg [7:0] kind_pointer;
+  reg [7:0] register_pointer;
 
   // op fields, written when the op arrives
   wire [15:0] op_gen;
@@ -158,6 +160,7 @@ module slice_ibuf (
     for (w = 0; w < 8; w = w + 1) begin : g_warp
       localparam [2:0] WARP = w;
       wire [3:0] head_index;
+      wire [3:0] ready_index;
       wire [3:0] other_index;
       wire head_full;
       wire head_match;
@@ -168,20 +171,22 @@ module slice_ibuf (
       wire [55:0] odd_bits;
 
       assign head_index = {WARP, head_pointer[w]};
+      assign ready_index = {WARP, kind_pointer[w]};
       assign other_index = {WARP, ~head_pointer[w]};
       assign other_written = write_port0[other_index] | write_port1[other_index];
-      assign head_full = (state[head_index] == FULL);
-      assign head_match = live[head_index] & (op_gen[head_index] == warp_gen[w]);
-      // The register and barrier fields feed the issue checks and take the head pointer. The other
-      // fields only reach the issue register and take a copy, which halves the pointer's load.
+      assign head_full = (state[ready_index] == FULL);
+      assign head_match = live[ready_index] & (op_gen[ready_index] == warp_gen[w]);
+      // The head pointer is kept in four copies of equal value. The kind and readiness, the register
+      // and barrier fields, and the fields that only reach the issue register each take their own,
+      // so that no copy drives more than a few dozen loads at the head of the issue checks.
       assign head_pc = field_pointer[w] ? entry_pc[64*w+32 +: 32] : entry_pc[64*w +: 32];
       assign even_bits = op_bits[112*w +: 56];
       assign odd_bits = op_bits[112*w+56 +: 56];
       assign head_bits[55:50] = field_pointer[w] ? odd_bits[55:50] : even_bits[55:50];
-      assign head_bits[49:30] = head_pointer[w] ? odd_bits[49:30] : even_bits[49:30];
+      assign head_bits[49:30] = register_pointer[w] ? odd_bits[49:30] : even_bits[49:30];
       assign head_bits[29:4] = field_pointer[w] ? odd_bits[29:4] : even_bits[29:4];
-      assign head_bits[3:0] = head_pointer[w] ? odd_bits[3:0] : even_bits[3:0];
-      assign head_kind[11*w +: 11] = head_pointer[w] ? kind[22*w+11 +: 11] : kind[22*w +: 11];
+      assign head_bits[3:0] = register_pointer[w] ? odd_bits[3:0] : even_bits[3:0];
+      assign head_kind[11*w +: 11] = kind_pointer[w] ? kind[22*w+11 +: 11] : kind[22*w +: 11];
       assign head_ready[w] = head_full & head_match;
       assign head_drop[w] = head_full & ~head_match;
       assign head_free[w] = head_drop[w] | retire_hot[w];
@@ -194,11 +199,15 @@ module slice_ibuf (
         if (!rst_n) begin
           head_pointer[w] <= 1'b0;
           field_pointer[w] <= 1'b0;
+          kind_pointer[w] <= 1'b0;
+          register_pointer[w] <= 1'b0;
           head_new[w] <= 1'b0;
         end else begin
           if (head_free[w]) begin
             head_pointer[w] <= ~head_pointer[w];
             field_pointer[w] <= ~field_pointer[w];
+            kind_pointer[w] <= ~kind_pointer[w];
+            register_pointer[w] <= ~register_pointer[w];
           end
           head_new[w] <= head_free[w] ? ((state[other_index] == FULL) | other_written)
                                       : (write_port0[head_index] | write_port1[head_index]);
@@ -227,6 +236,8 @@ module slice_ibuf (
       assert (!(op1_valid && op1_data[87:56] != entry_pc[32*op1_data[92:89] +: 32]));
       assert ((retire_hot & ~head_ready) == 8'd0);
       assert (field_pointer == head_pointer);
+      assert (kind_pointer == head_pointer);
+      assert (register_pointer == head_pointer);
     end
   end
 

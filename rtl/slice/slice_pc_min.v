@@ -21,6 +21,7 @@ module slice_pc_min (
   output reg [7:0] out_equal,
   output reg out_prefetch,
 
+  output [2:0] stage_warp,
   output busy
 );
 
@@ -46,7 +47,40 @@ module slice_pc_min (
   wire [7:0] row_equal;
   wire [31:0] row_min;
 
+  // unsigned compare and equality as a balanced tree; a subtractor here is mapped as a ripple chain
+  function [1:0] compare16;
+    input [15:0] a;
+    input [15:0] b;
+    reg [15:0] lt1;
+    reg [15:0] eq1;
+    reg [7:0] lt2;
+    reg [7:0] eq2;
+    reg [3:0] lt3;
+    reg [3:0] eq3;
+    reg [1:0] lt4;
+    reg [1:0] eq4;
+    integer i;
+    begin
+      lt1 = ~a & b;
+      eq1 = ~(a ^ b);
+      for (i = 0; i < 8; i = i + 1) begin
+        lt2[i] = lt1[2*i+1] | (eq1[2*i+1] & lt1[2*i]);
+        eq2[i] = eq1[2*i+1] & eq1[2*i];
+      end
+      for (i = 0; i < 4; i = i + 1) begin
+        lt3[i] = lt2[2*i+1] | (eq2[2*i+1] & lt2[2*i]);
+        eq3[i] = eq2[2*i+1] & eq2[2*i];
+      end
+      for (i = 0; i < 2; i = i + 1) begin
+        lt4[i] = lt3[2*i+1] | (eq3[2*i+1] & lt3[2*i]);
+        eq4[i] = eq3[2*i+1] & eq3[2*i];
+      end
+      compare16 = {lt4[1] | (eq4[1] & lt4[0]), eq4[1] & eq4[0]};
+    end
+  endfunction
+
   assign busy = first_valid | out_valid;
+  assign stage_warp = first_warp;
 
   // stage 1: every pair compared, each half on its own
   // The halves are joined in stage 2, beside the exclusion select, to keep the lane row's
@@ -58,10 +92,8 @@ module slice_pc_min (
       assign prefetch[i] = (in_row[32*i +: 32] == in_prefetch_pc);
       for (j = i + 1; j < 8; j = j + 1) begin : g_pair
         localparam integer PAIR = i * 7 - (i * (i - 1)) / 2 + (j - i - 1);
-        assign less[2*PAIR] = (in_row[32*i +: 16] < in_row[32*j +: 16]);
-        assign less[2*PAIR+1] = (in_row[32*i+16 +: 16] < in_row[32*j+16 +: 16]);
-        assign same[2*PAIR] = (in_row[32*i +: 16] == in_row[32*j +: 16]);
-        assign same[2*PAIR+1] = (in_row[32*i+16 +: 16] == in_row[32*j+16 +: 16]);
+        assign {less[2*PAIR], same[2*PAIR]} = compare16(in_row[32*i +: 16], in_row[32*j +: 16]);
+        assign {less[2*PAIR+1], same[2*PAIR+1]} = compare16(in_row[32*i+16 +: 16], in_row[32*j+16 +: 16]);
       end
     end
   endgenerate
