@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from broach_ref import (ADD, AND, BARRIERS, BLT, FULL, Machine, ModelError, OR, SEQ, SHL, SHR,
-                        SLT, SLTU, SUB, WORDS, XOR, Assembler, decode, operands, write_hex)
+                        SLT, SLTU, SRA, SUB, WORDS, XOR, Assembler, decode, operands, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -318,7 +318,7 @@ def divergence_case():
 
 # power virus
 
-def virus_case(branches=760):
+def virus_case(branches=320):
     # a straight run of JLT ops that are never taken: a link is written four or more ops
     # before it is compared, so the newer link is the larger and every thread falls through
     pool = list(range(8, 32))
@@ -371,8 +371,12 @@ def barriers_case():
     p.alu(SEQ, cond, warp_number, constant)
     p.bnz(cond, "leave")
 
-    # phase 1: the lower half stores and parks while the upper half is still working
-    p.alu(SHR, cond, lane, four)
+    # phase 1: in even warps lanes 0 to 3 of every eight store and park while lanes 4 to 7 are
+    # still working, in odd warps the other way round
+    p.movi(constant, 2)
+    p.alu(SHR, cond, lane, constant)
+    p.alu(XOR, cond, cond, warp_number)
+    p.alu(AND, cond, cond, one)
     p.bnz(cond, "lagging")
     p.math(1, value, tid, tid, one)
     p.addi(address, tid, region(1))
@@ -454,16 +458,47 @@ def barriers_case():
     p.ld(loaded, partner)
     p.addi(address, tid, region(7))
     p.st(address, loaded)
+
+    # phase 4: warp w of every slice on barrier 3 + w, three rounds, so that arrivals and
+    # releases of different barriers meet in one cycle
+    zero, double, target, link, scratch = 16, 14, 15, 17, 18
+    p.movi(constant, 7)
+    p.alu(AND, cond, warp_number, constant)
+    p.alu(ADD, double, cond, cond)
+    p.addi(target, double, "sync_table")
+    p.movi(zero, 0)
+    p.movi(mask, 2047)
+    for round_number in range(3):
+        p.math(1, value, tid, tid, cond)
+        p.addi(value, value, round_number)
+        p.addi(address, tid, region(8 + round_number))
+        p.st(address, value)
+        p.jlt(link, zero, one, target)
+        p.addi(partner, tid, 8 * 32)
+        p.alu(AND, partner, partner, mask)
+        p.addi(partner, partner, region(8 + round_number))
+        p.ld(loaded, partner)
+        p.addi(address, tid, region(12 + round_number))
+        p.st(address, loaded)
     p.label("leave")
     p.exit()
+
+    # one BSYNC per warp number, each followed by a return to the link
+    p.label("sync_table")
+    for warp in range(8):
+        p.bsync(3 + warp)
+        p.jlt(scratch, zero, one, link)
 
     members = [0] * BARRIERS
     members[0] = 0xF
     members[1] = 0xF0 << 32
     members[2] = (1 << 64) - 1
+    for warp in range(8):
+        members[3 + warp] = sum(1 << (8 * s + warp) for s in range(8))
     return Case("barriers", p, ALL_WARPS, members=members, salt=5, coverage={
         "block_wait_partial_group": 64, "block_release_0": 1, "block_release_1": 1,
-        "block_release_2": 2, "block_release_with_done_member": 2, "partial_exit": 1})
+        "block_release_2": 2, "block_release_with_done_member": 6, "partial_exit": 1,
+        **{"block_release_%d" % (3 + warp): 3 for warp in range(8)}})
 
 
 # bank conflicts and partial writes
@@ -667,12 +702,156 @@ def exit_recheck_case():
     p.addi(10, tid, region(1))
     p.st(10, counter)
     p.exit()
-    return Case("exit_recheck", p, 0x8121, salt=8, coverage={"exit_recheck_release": 4})
+    return Case("exit_recheck", p, 0xFF25, salt=8, coverage={"exit_recheck_release": 24})
+
+
+# random operands, a long-latency chain through every register, and close hazards
+
+RANDOM_MULTIPLIER = 0x1E3779B1
+CHAIN_FUNCTIONS = [1, 7, 1, 5, 1, 6, 1, 4]
+
+
+def alu_case(spins=5):
+    tid, lane, one = 0, 1, 2
+    multiplier, counter, trips, cond, accumulator = 30, 3, 4, 5, 31
+    p = Assembler()
+    p.tid(tid)
+    p.movi(one, 1)
+    p.movi(6, 31)
+    p.alu(AND, lane, tid, 6)
+    p.alu(AND, cond, lane, one)
+    p.movi(counter, 0)
+    p.movi(trips, spins)
+    p.movi(8, 3)
+    p.alu(SHR, 7, lane, 8)
+    p.bnz(7, "main")
+
+    # quarter 0 alone spins on branches and barrier steps, with nothing sent to the math pipe,
+    # so that a warp can be launched again here without results in flight
+    p.label("spin")
+    p.bset(3)
+    p.bnz(cond, "spin_odd")
+    p.alu(ADD, 9, counter, lane)
+    p.bnz(one, "spin_join")
+    p.label("spin_odd")
+    p.alu(XOR, 9, counter, lane)
+    p.label("spin_join")
+    p.bwait(3)
+    p.addi(counter, counter, 1)
+    p.blt(counter, trips, "spin")
+
+    # every register written by the math pipe and read by the next op, in all four quarters
+    p.label("main")
+    p.movi(10, 31)
+    p.alu(AND, lane, tid, 10)
+    p.movi(multiplier, RANDOM_MULTIPLIER)
+    p.math(1, 3, tid, multiplier, tid)
+    chain = list(range(4, 30)) + [31, multiplier, lane, one, tid]
+    previous, older = 3, tid
+    for k, register in enumerate(chain):
+        p.math(CHAIN_FUNCTIONS[k % len(CHAIN_FUNCTIONS)], register, previous, multiplier, older)
+        previous, older = register, previous
+    p.tid(lane)
+    p.addi(lane, lane, region(1))
+    p.st(lane, tid)
+    p.tid(tid)
+    p.movi(one, 1)
+    p.movi(10, 31)
+    p.alu(AND, lane, tid, 10)
+    p.movi(multiplier, RANDOM_MULTIPLIER)
+
+    # one quarter of each warp, quarter = warp mod 4, works on the random values
+    p.movi(10, 3)
+    p.alu(SHR, cond, lane, 10)
+    p.movi(10, 5)
+    p.alu(SHR, 11, tid, 10)
+    p.movi(10, 3)
+    p.alu(AND, 11, 11, 10)
+    p.alu(XOR, cond, cond, 11)
+    p.bset(5)
+    p.bnz(cond, "quarter_join")
+
+    x, y, z = 3, 4, 5
+
+    # every result is folded in at once, as a*k + result with k odd, so no bit of it is lost
+    def fold(register):
+        p.math(1, accumulator, accumulator, multiplier, register)
+
+    def result(opcode, dst, a, b):
+        p.alu(opcode, dst, a, b)
+        fold(dst)
+
+    for opcode in (ADD, SUB, AND, OR, XOR, SHL, SHR, SRA, SLT, SLTU, SEQ):
+        result(opcode, 6, x, y)
+    for opcode in (ADD, SUB, SLT, SLTU):
+        result(opcode, 7, y, z)
+    result(SLTU, 8, x, x)
+    result(SLT, 8, y, y)
+    result(SEQ, 8, z, z)
+    p.alu(XOR, 9, x, lane)
+    result(SLTU, 8, x, 9)
+    result(SLTU, 8, 9, x)
+    result(SLT, 8, x, 9)
+    p.sel(6, x, y, z)
+    fold(6)
+    p.sel(6, x, y, lane)
+    fold(6)
+    p.addi(6, x, -123457)
+    fold(6)
+
+    # carries across every bit
+    p.movi(9, -1)
+    result(ADD, 6, 9, one)
+    result(SLTU, 6, 9, one)
+    result(SLTU, 6, one, 9)
+    p.movi(12, 0)
+    result(SUB, 13, 12, x)
+    result(ADD, 6, x, 13)
+    result(SLTU, 6, 13, x)
+    p.alu(XOR, 14, x, 9)
+    result(ADD, 6, x, 14)
+    result(SUB, 6, x, 14)
+    p.movi(15, 0x7FFF)
+    p.movi(16, 16)
+    p.alu(SHL, 15, 15, 16)
+    p.addi(15, 15, 0x8000)
+    p.movi(17, 0x8000)
+    result(ADD, 6, 15, 17)
+    result(SLT, 6, 15, 17)
+    result(SLTU, 6, 17, 15)
+    result(SUB, 6, 17, 15)
+
+    # a long-latency write followed at once by a write or a read of the same register
+    p.math(0, 18, x, y, z)
+    p.addi(18, z, 99)
+    fold(18)
+    p.math(1, 19, x, y, z)
+    result(ADD, 20, 19, x)
+    p.movi(21, 2047)
+    p.alu(AND, 21, x, 21)
+    p.addi(21, 21, region(20))
+    p.ld(22, 21)
+    p.addi(22, y, 5)
+    fold(22)
+    p.ld(23, 21)
+    result(XOR, 24, 23, x)
+    p.math(7, 25, x, y, z)
+    p.math(5, 25, y, z, x)
+    fold(25)
+
+    p.addi(26, tid, region(2))
+    p.st(26, accumulator)
+    p.label("quarter_join")
+    p.bwait(5)
+    p.addi(26, tid, region(3))
+    p.st(26, 3)
+    p.exit()
+    return Case("alu", p, ALL_WARPS, salt=9, coverage={"load_then_close_write": 64})
 
 
 def all_cases():
     return [mixed_case(), divergence_case(), virus_case(), barriers_case(), banks_case(),
-            loads_case(), exit_recheck_case()]
+            loads_case(), exit_recheck_case(), alu_case()]
 
 
 def main():

@@ -2,6 +2,9 @@ module broach_sm_tb;
 
   localparam int DECODE_LATENCY = 2;
   localparam string FAULT_PATH = "broach_sm_tb.dut.u_slice3.u_control.u_convergence.u_memory.u_macro";
+  localparam string BARRIER_FAULT_PATH = "broach_sm_tb.dut.u_slice2.u_control.u_barriers.u_memory.u_macro";
+  localparam string BANK_FAULT_PATH = "broach_sm_tb.dut.u_slice5.u_datapath.g_bank[2].u_bank.g_half[1].u_sram.u_macro";
+  localparam int QUIESCE_CYCLES = 32;
 
   // clocks, resets and test pins
   logic core_clk;
@@ -354,6 +357,28 @@ module broach_sm_tb;
     end
   end
 
+  // after HOLD has had time to reach the slices and drain their pipelines, no op and no new fetch
+  bit quiesce_checked = 1'b0;
+  longint quiesce_from = 0;
+  longint quiesce_last = -1;
+  bit fetch_held [2] = '{1'b0, 1'b0};
+
+  always @(posedge core_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (mp_op_valid[s] && hold_requested && cycle > quiesce_last)
+        quiesce_last = cycle;
+      if (quiesce_checked && cycle >= quiesce_from && mp_op_valid[s])
+        error($sformatf("mp%0d_op_valid is high %0d cycles after HOLD was written", s, cycle - quiesce_from + QUIESCE_CYCLES));
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (fetch_valid[p] && !fetch_held[p] && hold_requested && cycle > quiesce_last)
+        quiesce_last = cycle;
+      if (quiesce_checked && cycle >= quiesce_from && fetch_valid[p] && !fetch_held[p])
+        error($sformatf("a new request on fetch_valid%0d %0d cycles after HOLD was written", p, cycle - quiesce_from + QUIESCE_CYCLES));
+      fetch_held[p] <= fetch_valid[p] && !fetch_ready[p];
+    end
+  end
+
   // opcode classes
   function automatic bit is_control(input logic [5:0] opcode);
     return (opcode >= 6'h10 && opcode <= 6'h13) || opcode == 6'h15 || opcode == 6'h16;
@@ -393,6 +418,7 @@ module broach_sm_tb;
   // rows owed to each slice by the math pipe and the load/store unit
   int rows_owed [8];
   longint last_math_pipe_op [8];
+  longint warp_math_pipe_op [64];
 
   // west path and branch path checks
   bit check_paths = 1'b0;
@@ -463,6 +489,7 @@ module broach_sm_tb;
     end
     for (int w = 0; w < 64; w++) begin
       barrier_delivery[w] = -1000;
+      warp_math_pipe_op[w] = -1000;
       last_delivery[w] = -1000;
       last_fetch[w] = -1000;
       west_pending[w] = 1'b0;
@@ -665,6 +692,7 @@ module broach_sm_tb;
           if (mp_op_tag[s][22:21] != 2'd2)
             rows_owed[s]++;
           last_math_pipe_op[s] = cycle;
+          warp_math_pipe_op[w] = cycle;
           if (west_pending[w])
             west_resolve(w, 1'b1);
         end
@@ -959,6 +987,63 @@ module broach_sm_tb;
       fail("loads: no load met a stalled port");
   endtask
 
+  // a warp launched while other warps of its slice run barrier steps, and warps launched again
+  // while they spin in a prologue that sends nothing to the math pipe
+  task automatic test_relaunch();
+    longint launched [64];
+    int relaunched;
+    case_name = "exit_recheck";
+    read_case();
+    reset_both();
+    run_program("relaunch, exit_recheck");
+
+    case_name = "alu";
+    read_case();
+    configure();
+    for (int w = 0; w < 64; w++)
+      launched[w] = -1;
+    if (config_words[1] != 32'hffff)
+      fail("relaunch: case alu does not launch every warp");
+    axi_write(LAUNCH, 32'hff0f);
+    launch_cycle = u_axi.write_cycle;
+    for (int w = 0; w < 64; w++)
+      if (w % 8 < 4)
+        launched[w] = u_axi.write_cycle;
+    wait_cycles(11);
+    axi_write(LAUNCH, 32'hfff0);
+    for (int w = 0; w < 64; w++)
+      if (w % 8 >= 4)
+        launched[w] = u_axi.write_cycle;
+
+    relaunched = 0;
+    for (int k = 0; k < 24; k++) begin
+      logic [7:0] slices;
+      wait_cycles(2 + (5 * k) % 13);
+      slices = 8'h0;
+      for (int s = 0; s < 8; s++)
+        if (warp_math_pipe_op[8 * s + k % 8] < launched[8 * s + k % 8])
+          slices[s] = 1'b1;
+      if (slices != 8'h0) begin
+        axi_write(LAUNCH, {16'h0, slices, 8'(1 << (k % 8))});
+        for (int s = 0; s < 8; s++) begin
+          if (slices[s]) begin
+            launched[8 * s + k % 8] = u_axi.write_cycle;
+            relaunched++;
+          end
+        end
+      end
+    end
+    $display("relaunch: %0d warps launched again inside their prologue", relaunched);
+    if (relaunched < 128)
+      fail($sformatf("relaunch: only %0d warps were launched again inside their prologue, 128 wanted", relaunched));
+    wait_done();
+    drain("relaunch");
+    expect_register(DONE0, 32'hffffffff, "relaunch");
+    expect_register(DONE1, 32'hffffffff, "relaunch");
+    expect_register(ERROR, 32'h0, "relaunch");
+    check_memory("relaunch");
+  endtask
+
   task automatic test_credits();
     longint starved;
     longint withheld;
@@ -978,6 +1063,8 @@ module broach_sm_tb;
     if (starved == 0 || withheld == 0 || u_decode.branch_stalls == 0)
       fail("credits: the run put no back-pressure on one of the links");
   endtask
+
+  bit reads_done;
 
   task automatic test_core_reset();
     longint start;
@@ -1003,8 +1090,19 @@ module broach_sm_tb;
              u_load_store.outstanding(), u_decode.pending.size());
     u_clock_reset.assert_core();
     reload_memory();
+    wait_cycles(2);
+    expect_register(DONE0, 32'hffffffff, "core_reset, DONE0 during the reset");
+    expect_register(DONE1, 32'hffffffff, "core_reset, DONE1 during the reset");
     wait_cycles(20);
     u_clock_reset.release_core();
+    reads_done = 1'b0;
+    fork
+      begin
+        expect_register(DONE0, 32'hffffffff, "core_reset, DONE0 read as the reset ends");
+        expect_register(DONE1, 32'hffffffff, "core_reset, DONE1 read as the reset ends");
+        reads_done = 1'b1;
+      end
+    join_none
 
     // nothing is owed to the block after the reset, so its first live cycle must show every port free
     start = cycle;
@@ -1017,6 +1115,8 @@ module broach_sm_tb;
     $display("core_reset: core_rst_n released in cycle %0d, block out of reset in cycle %0d", start, cycle);
     if (!math_pipes_idle() || !neighbors_idle())
       fail("core_reset: a neighbor still holds traffic from before the reset");
+    while (!reads_done)
+      @(posedge core_clk);
 
     // configuration kept through the core reset
     expect_register(LAUNCH_PC, config_words[0], "core_reset");
@@ -1036,6 +1136,19 @@ module broach_sm_tb;
     drain("core_reset");
     expect_register(ERROR, 32'h0, "core_reset");
     check_memory("core_reset");
+
+    // DONE read at each offset from the end of a core reset, with both cfg_clk phases
+    for (int offset = 0; offset < 12; offset++) begin
+      for (int word = 0; word < 2; word++) begin
+        u_clock_reset.assert_core();
+        wait_cycles(16 + (offset + word) % 2);
+        u_clock_reset.release_core();
+        wait_cycles(offset);
+        expect_register(word == 0 ? DONE0 : DONE1, 32'hffffffff,
+                        $sformatf("core_reset, DONE%0d read %0d cycles after the reset ends", word, offset));
+      end
+    end
+    wait_live("the last core reset");
   endtask
 
   // any fetch or op for slices 0 to 4 since the given cycle
@@ -1117,6 +1230,8 @@ module broach_sm_tb;
     axi_write(TBAR_MEMBERS + 12'h28, 32'h5a5a0f0f);
     expect_register(LAUNCH_PC, 32'h00000abc, "cfg_reset, read during a core reset");
     expect_register(TBAR_MEMBERS + 12'h28, 32'h5a5a0f0f, "cfg_reset, read during a core reset");
+    expect_register(DONE0, 32'hffffffff, "cfg_reset, DONE0 during a core reset");
+    expect_register(DONE1, 32'hffffffff, "cfg_reset, DONE1 during a core reset");
     wait_cycles(20);
     u_clock_reset.release_core();
     wait_live("a core reset");
@@ -1216,13 +1331,14 @@ module broach_sm_tb;
     expect_register(LAUNCH, 32'h0, "axi LAUNCH reads 0");
 
     // HOLD on an idle block
-    hold_requested = 1'b1;
-    axi_write(CTRL, 32'h1);
+    request_hold();
     expect_register(CTRL, 32'h1, "axi HOLD");
     wait_status(0, 1'b1, 2000, "axi HOLD on an idle block");
     if (inst_ready[0] || inst_ready[1])
       fail("axi: inst ready high while STATUS.HELD reads 1");
-    axi_write(CTRL, 32'h0);
+    expect_register(DONE0, 32'hffffffff, "axi, DONE0 while held");
+    expect_register(DONE1, 32'hffffffff, "axi, DONE1 while held");
+    clear_hold("axi");
     wait_status(0, 1'b0, 2000, "axi HOLD cleared");
     wait_inst_ready("HOLD cleared");
     hold_requested = 1'b0;
@@ -1273,6 +1389,52 @@ module broach_sm_tb;
     expect_register(CTRL, 32'h1, {what, ", BIST_START reads 0"});
   endtask
 
+  function automatic int loads_sent();
+    int count;
+    count = 0;
+    for (int s = 0; s < 8; s++)
+      if (mp_op_valid[s] && mp_op_tag[s][22:21] == 2'd1)
+        count++;
+    return count;
+  endfunction
+
+  task automatic request_hold();
+    hold_requested = 1'b1;
+    quiesce_last = -1;
+    axi_write(CTRL, 32'h1);
+    quiesce_from = u_axi.write_cycle + QUIESCE_CYCLES;
+    quiesce_checked = 1'b1;
+  endtask
+
+  task automatic clear_hold(input string what);
+    if (quiesce_last >= 0)
+      $display("%s: last op or new fetch %0d cycles after HOLD was written (limit %0d)", what,
+               quiesce_last - quiesce_from + QUIESCE_CYCLES, QUIESCE_CYCLES - 1);
+    quiesce_checked = 1'b0;
+    axi_write(CTRL, 32'h0);
+  endtask
+
+  task automatic fault_pass(input string path, input int row, input int bit_index, input int memory);
+    logic [95:0] expected;
+    logic [31:0] status;
+    string what;
+    what = $sformatf("bist, fault in memory %0d", memory);
+    expected = 96'h0;
+    expected[memory] = 1'b1;
+    bench_faults::fault_instance = path;
+    bench_faults::fault_row = row;
+    bench_faults::fault_bit = bit_index;
+    run_bist(what);
+    axi_read(STATUS, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("%s: STATUS %h", what, status));
+    expect_register(BIST_FAIL0, expected[31:0], what);
+    expect_register(BIST_FAIL1, expected[63:32], what);
+    expect_register(BIST_FAIL2, expected[95:64], what);
+    bench_faults::fault_instance = "";
+    bench_faults::fault_row = -1;
+  endtask
+
   task automatic test_bist();
     longint start;
     logic [31:0] status;
@@ -1289,8 +1451,14 @@ module broach_sm_tb;
         fail("bist: traffic never had math ops and loads outstanding at once");
       @(posedge core_clk);
     end
-    hold_requested = 1'b1;
-    axi_write(CTRL, 32'h1);
+
+    // HOLD just after loads leave three slices, so that ops waiting for them would issue late
+    while (loads_sent() < 3) begin
+      if (cycle > start + 5000)
+        fail("bist: no cycle in which three slices sent a load");
+      @(posedge core_clk);
+    end
+    request_hold();
     $display("bist: HOLD written in cycle %0d with %0d loads outstanding", cycle, u_load_store.outstanding());
     wait_status(0, 1'b1, 20000, "bist, waiting for STATUS.HELD");
     if (!math_pipes_idle())
@@ -1301,6 +1469,8 @@ module broach_sm_tb;
       fail("bist: STATUS.HELD reads 1 while fetch requests await their ops");
     if (inst_ready[0] || inst_ready[1])
       fail("bist: inst ready high while STATUS.HELD reads 1");
+    expect_register(DONE0, 32'hffffffff, "bist, DONE0 while held");
+    expect_register(DONE1, 32'hffffffff, "bist, DONE1 while held");
 
     // clean pass over all 80 memories
     run_bist("bist, clean pass");
@@ -1311,24 +1481,19 @@ module broach_sm_tb;
     expect_register(BIST_FAIL1, 32'h0, "bist, clean pass");
     expect_register(BIST_FAIL2, 32'h0, "bist, clean pass");
 
-    // stuck bit in row 40 of the PC memory of slice 3, memory 38 in all
+    // a stuck bit in one memory of each kind, each pass failing that memory alone: row 40 of the
+    // PC memory of slice 3 (memory 38), row 200 of the barrier memory of slice 2 (29) and row 131
+    // of bank 2, half 1 in slice 5 (55)
     fault_path = FAULT_PATH;
     void'($value$plusargs("fault_path=%s", fault_path));
-    bench_faults::fault_instance = fault_path;
-    bench_faults::fault_row = 40;
-    bench_faults::fault_bit = 77;
-    run_bist("bist, fault pass");
-    axi_read(STATUS, status);
-    if (status[3] !== 1'b1)
-      fail($sformatf("bist: fault pass, STATUS %h", status));
-    expect_register(BIST_FAIL0, 32'h0, "bist, fault in memory 38");
-    expect_register(BIST_FAIL1, 32'h40, "bist, fault in memory 38");
-    expect_register(BIST_FAIL2, 32'h0, "bist, fault in memory 38");
-    bench_faults::fault_instance = "";
-    bench_faults::fault_row = -1;
+    fault_pass(fault_path, 40, 77, 38);
+    fault_pass(BARRIER_FAULT_PATH, 200, 19, 29);
+    fault_pass(BANK_FAULT_PATH, 131, 100, 55);
+    expect_register(DONE0, 32'hffffffff, "bist, DONE0 after the passes");
+    expect_register(DONE1, 32'hffffffff, "bist, DONE1 after the passes");
 
     // release, then a full run: no credit was lost by the hold
-    axi_write(CTRL, 32'h0);
+    clear_hold("bist");
     wait_status(0, 1'b0, 2000, "bist, HOLD cleared");
     wait_inst_ready("HOLD cleared");
     hold_requested = 1'b0;
@@ -1363,7 +1528,8 @@ module broach_sm_tb;
       "mixed": test_mixed();
       "virus": test_virus();
       "divergence": test_divergence();
-      "barriers", "banks", "exit_recheck": test_program();
+      "barriers", "banks", "exit_recheck", "alu": test_program();
+      "relaunch": test_relaunch();
       "loads": test_loads();
       "credits": test_credits();
       "core_reset": test_core_reset();

@@ -34,6 +34,7 @@ module math_pipe_model #(
   typedef struct {
     logic [17:0]  tag;
     logic [255:0] data;
+    longint       due;
   } result_t;
 
   op_t buffer [$];
@@ -51,6 +52,7 @@ module math_pipe_model #(
   int stall_period;
   int withhold_cycles;
   int withhold_period;
+  int reorder_spread;
 
   // counts and the first error
   longint ops;
@@ -83,6 +85,8 @@ module math_pipe_model #(
     errors = 0;
     first_error = "";
     void'($value$plusargs("mp_take_every=%d", take_every));
+    reorder_spread = 0;
+    void'($value$plusargs("mp_reorder=%d", reorder_spread));
     if ($value$plusargs("mp_stall=%s", text))
       void'($sscanf(text, "%d,%d", stall_cycles, stall_period));
     if ($value$plusargs("mp_withhold=%s", text))
@@ -109,19 +113,33 @@ module math_pipe_model #(
   function automatic logic [31:0] compute(input logic [2:0] func, input logic [31:0] a, input logic [31:0] b,
                                           input logic [31:0] c);
     logic [63:0] product;
-    logic [31:0] difference;
+    logic [32:0] difference;
     product = {32'h0, a} * {32'h0, b};
-    difference = a - b;
+
+    // the signed difference takes 33 bits, so that its absolute value is exact before it is cut to 32
+    difference = {a[31], a} - {b[31], b};
     case (func)
       3'd0: return product[31:0];
       3'd1: return product[31:0] + c;
       3'd2: return ($signed(a) < $signed(b)) ? a : b;
       3'd3: return ($signed(a) > $signed(b)) ? a : b;
-      3'd4: return difference[31] ? -difference : difference;
+      3'd4: return difference[32] ? 32'(-difference) : difference[31:0];
       3'd5: return a + b + c;
       3'd6: return product[63:32];
       default: return a ^ b ^ c;
     endcase
+  endfunction
+
+  function automatic int due_result();
+    int found [$];
+    foreach (results[i])
+      if (results[i].due <= cycle)
+        found.push_back(i);
+    if (found.size() == 0)
+      return -1;
+    if (reorder_spread == 0)
+      return found[0];
+    return found[$urandom_range(found.size() - 1)];
   endfunction
 
   function automatic bit idle();
@@ -216,6 +234,7 @@ module math_pipe_model #(
         if (entry.tag[22:21] == 2'd0) begin
           result_t result;
           result.tag = entry.tag[17:0];
+          result.due = cycle + $urandom_range(0, reorder_spread);
           for (int t = 0; t < 8; t++)
             result.data[32*t +: 32] = entry.tag[t]
                 ? compute(entry.tag[20:18], entry.a[32*t +: 32], entry.b[32*t +: 32], entry.c[32*t +: 32])
@@ -229,13 +248,16 @@ module math_pipe_model #(
       if (slice_op_credits == 0)
         starved_cycles++;
 
-      // results under credit
+      // results under credit, in a random order among those due when reordering
       if (results.size() > 0 && withhold_cycles > 0 && (cycle % withhold_period) < withhold_cycles)
         withheld_cycles++;
-      if (results.size() > 0 && result_credits > 0
+      if (results.size() > 0 && result_credits > 0 && due_result() >= 0
           && !(withhold_cycles > 0 && (cycle % withhold_period) < withhold_cycles)) begin
         result_t result;
-        result = results.pop_front();
+        int index;
+        index = due_result();
+        result = results[index];
+        results.delete(index);
         res_valid <= 1'b1;
         res_tag <= result.tag;
         res_data <= result.data;
