@@ -4,9 +4,10 @@ Broach-SM design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, and the revised plan was reviewed again. Each row gives a failing
 case, its severity, the fix now in Broach-SM specification, and the run
-that covers it. Runs named ``+test=`` are runs of the top's testbench. Of
-the runs below only the cycle model has run so far, and every other row
-stays open until its run passes.
+that covers it. Runs named ``+test=`` are runs of the top's testbench. The
+status gives what has run: the bench on RTL at every landing, the cycle
+model, and the partition's placement. A row stays open until every run it
+names has passed.
 
 Ordinary operation
 ------------------
@@ -31,7 +32,7 @@ Ordinary operation
      - ``+test=banks`` with that sequence against the reference model, and an
        assertion in every run that no write is granted to a row that an
        older collector of the same warp has still to read
-     - not run
+     - ``+test=banks`` passes on RTL; the assertion is in the datapath and did not fire
    * - R2
      - A load's four rows return in any order over both east ports. One
        pending bit per register lets a dependent op read stale rows, and a
@@ -41,7 +42,7 @@ Ordinary operation
        and math results alike.
      - ``+test=loads``, rows reversed and split over both ports with one
        port stalled, then a dependent read and a dependent write
-     - not run
+     - ``+test=loads`` passes on RTL
    * - R3
      - The 15-cycle path was counted without the spine and the fetch. With
        them it took 18 cycles or more.
@@ -50,7 +51,7 @@ Ordinary operation
        is folded into the write-back, which gives 14 cycles.
      - ``+test=divergence`` asserts the path on every divergent branch
        without contention, less the decode model's latency
-     - not run
+     - ``+test=divergence`` passes on RTL with the path asserted
    * - R4
      - The fall-through op, fetched before the branch resolved, arrives and
        issues under the mask of a group at another PC, for example after a
@@ -62,7 +63,7 @@ Ordinary operation
        then an op with a visible write, one fetch port's ready held low for
        40 cycles across a branch, and an assertion that every issued op's PC
        is its warp's master PC
-     - not run
+     - ``+test=divergence`` and ``+test=credits`` pass on RTL; the PC assertion is in the control and did not fire
    * - R5
      - A fully active branch took 12 cycles of the single PC port, so the
        scan could not run every cycle as the power virus needs.
@@ -72,15 +73,15 @@ Ordinary operation
        cycles.
      - ``+test=virus`` reports each slice's PC port and scan busy fractions,
        and a count of PC port conflicts that stays at zero
-     - not run
+     - ``+test=virus`` passes on RTL and prints the busy fraction from the reference model's row counts; the conflict counter is not built
    * - R6
      - Threads excluded after the minimum let a group parked at 0x308 win
        over runnable threads at 0x800, so the new mask was empty.
      - minor
      - Parked and exited threads are forced to all ones at the minimum's
        inputs.
-     - ``+test=barriers`` with that layout
-     - not run
+     - ``+test=divergence`` with that layout
+     - ``+test=divergence`` passes on RTL
    * - R7
      - A barrier reused in a loop released at once, because its arrived
        mask was never cleared. Waits by non-participants and exits that
@@ -93,7 +94,7 @@ Ordinary operation
      - ``+test=barriers``, a set and wait in a divergent loop, a wait by
        non-participants, and an early return in a convergence region
        scheduled last, each with a watchdog per warp
-     - not run
+     - ``+test=barriers`` passes on RTL
    * - R8
      - With bank = (register + warp) mod 4, the four rows of a result fell
        in one bank, and two rows arriving together always conflicted.
@@ -101,7 +102,7 @@ Ordinary operation
      - The quarter is added into the bank function, which keeps the map one
        to one.
      - ``+test=banks`` reports the stalls caused by write bursts
-     - not run
+     - ``+test=banks`` passes on RTL; the stall report is not built
 
 Limits, errors and mode changes
 -------------------------------
@@ -128,7 +129,7 @@ Limits, errors and mode changes
      - ``+test=core_reset`` in mid-traffic with results, loads and fetches
        outstanding, an op, a result and a load in the first cycle after
        the reset, and no counter above the far side's depth
-     - not run
+     - ``+test=core_reset`` passes on RTL
    * - L2
      - A cfg reset alone cleared a thread-block barrier's setup at 40 of 64
        arrivals, so it never released or released 23 warps early.
@@ -139,7 +140,7 @@ Limits, errors and mode changes
      - ``+test=cfg_reset``, a barrier of 64 members at 40 arrivals, a cfg
        reset, the other 24 arrivals, exactly one release, and a read in the
        first ``cfg_clk`` cycle after the reset
-     - not run
+     - ``+test=cfg_reset`` passes on RTL, with one of the 64 warps done early (39 arrivals and one done member)
    * - L3
      - Reset to a closed gate by the core reset, ``cfg_clk`` had no edges and
        the configuration registers stayed unknown. Held open during a core
@@ -152,7 +153,7 @@ Limits, errors and mode changes
        cfg first and core first, and every ``axi_*`` output and
        ``axi_phase`` known from the first ``cfg_clk`` edge; an AXI4-Lite
        write during a core reset alone, read back, in ``+test=core_reset``
-     - not run
+     - ``+test=cfg_reset`` and ``+test=core_reset`` pass on RTL; the four-state simulation is not run
    * - L4
      - A warp whose first group reached the thread-block barrier while its
        second lagged was counted as arrived, or waited for a group that
@@ -163,7 +164,7 @@ Limits, errors and mode changes
        as arrived (see S4).
      - ``+test=barriers``, that pattern in every warp and warps that exit
        early, with a watchdog and a memory check
-     - not run
+     - ``+test=barriers`` passes on RTL
    * - L5
      - Memory BIST started in traffic let returning results write the banks
        and fail. The 8-bit BIST address aliased on the 64-row PC memory and
@@ -173,7 +174,7 @@ Limits, errors and mode changes
        enables its macro and comparator only below its depth.
      - ``+test=bist`` on the final netlist, all 80 SRAMs passing, and a
        fault in row 40 of one PC memory failing that memory alone
-     - not run
+     - ``+test=bist`` passes on RTL; not run on a netlist
 
 Budgets
 -------
@@ -198,7 +199,7 @@ Budgets
        M5 straps stay out of the channels.
      - the partition's global route, with channel congestion under 70% in
        every gcell; the CI floorplan check holds the write-back side
-     - not run
+     - the partition is placed; its global route is not run
    * - B2
      - The SRAM views' own clock power (about 200 mW) comes on top of the
        per-macro figures, the virus is nearer 0.8 W than 0.6 W, and with
@@ -223,7 +224,7 @@ Budgets
        4. ``NUM_COLLECTORS`` is chosen from 3 and 4 at the first synthesis.
      - the cycle model at 2, 3 and 4 collectors, then ``+test=mixed``
        printing ``FIGURE mixed_warp_ipc``
-     - cycle model run; bench not run
+     - cycle model run; ``+test=mixed`` gives 1.93 at three collectors
    * - B4
      - A 30 um spine is a 30 um channel between the two rows, against the
        12 um limit.
@@ -247,7 +248,7 @@ Budgets
      - the CI floorplan check, the top's first synthesis and placement
        counts, the skew script, and the 4-cycle assertion with two ops for
        one slice in a cycle in ``+test=divergence``
-     - not run
+     - floorplan check and first counts run (run record Sizing of the partition); skew script not run
 
 Second review
 -------------
@@ -271,9 +272,10 @@ Second review
      - After an exit the next group is chosen only once every set barrier
        has been rechecked and any release applied. A thread-block release
        to a warp that is still running a group only unparks its threads.
-     - ``+test=barriers``, an exit with all 16 barriers set that completes
-       the last one, followed by an op whose repetition changes memory
-     - not run
+     - ``+test=relaunch`` runs the exit recheck case: an exit with all 16
+       barriers set that completes the last one, followed by an op whose
+       repetition changes memory
+     - ``+test=relaunch`` (the exit recheck case) passes on RTL
    * - S2
      - A cfg reset alone held the ``cfg_clk`` gate open, so configuration
        registers timed for 450 MHz saw 900 MHz edges and could be corrupted
@@ -285,7 +287,7 @@ Second review
      - ``+test=cfg_reset``, ``axi_phase`` toggling throughout the reset and
        every configuration register read back unchanged; the four-state
        reset simulation
-     - not run
+     - ``+test=cfg_reset`` passes on RTL; the four-state simulation is not run
    * - S3
      - Resetting the slices for memory BIST while the math pipe and the
        load/store unit still held results, loads or credits for them lost
@@ -297,7 +299,7 @@ Second review
      - ``+test=bist``, HOLD set with loads and math results outstanding,
        then BIST, HOLD cleared and warps launched again to completion with
        every credit counter at its depth
-     - not run
+     - ``+test=bist`` passes on RTL
    * - S4
      - With an expected count per barrier, a warp that exited counted as
        arrived, but nothing said at which barrier, so it was counted at
@@ -307,7 +309,7 @@ Second review
        left counts as arrived at the barriers it is a member of.
      - ``+test=barriers``, warps exiting before and after the others reach
        two barriers with different members
-     - not run
+     - ``+test=barriers`` passes on RTL
    * - S5
      - The two west ports answer independently, so a warp's op for PC M+1
        can arrive before the op for M. Dropped by the PC rule, it was never
@@ -317,7 +319,7 @@ Second review
        entries are read in request order.
      - ``+test=divergence``, the decode model answering a warp's two
        requests in reverse order on the two ports, with a watchdog
-     - not run
+     - ``+test=divergence`` passes on RTL
    * - S6
      - Counted from the clock pin, the west outputs left no room for clock
        insertion delay (361 ps for ``fetch_*`` and 191 ps for ``axi_phase``,
@@ -327,4 +329,4 @@ Second review
        integration notes state the insertion delay, per corner, that the
        neighbors' clocks must match.
      - sign-off timing of the top at every corner, and the skew script
-     - not run
+     - not run; the constraints count budgets from the mean arrival

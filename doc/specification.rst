@@ -112,10 +112,12 @@ entry already holds or awaits.
 Scheduler and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scoreboard holds, for each warp and register, the number of quarter-warp
-rows still to be written. It counts up for each issued quarter that writes
-the register and down for each row written into the banks, by the lanes, the
-math pipe or a load. A register is clear at zero. Loads and math results
+The scoreboard holds, for each warp and register, the quarter-warp rows
+still to be written, one bit a row, so the count is the number of bits set.
+A row's bit is set when its quarter issues with a write to the register and
+cleared when the row is written into the banks, by the lanes, the math pipe
+or a load. Each bank's write names one quarter of its register, so a bit
+is never set twice. A register is clear when no bit is set. Loads and math results
 return their rows in any order.
 
 A warp is eligible when the op at its head has clear sources and a clear
@@ -165,7 +167,10 @@ instructions per cycle for the cluster.
 The cycle model of the collectors and banks gives, with reads first, 1.21 to
 1.33 warp instructions per cycle at 2 collectors, 1.75 to 2.00 at 3 and 2.00
 at 4 on the mixed workload (run record Cycle model of the collectors and
-banks). ``NUM_COLLECTORS`` is therefore 3 or 4, chosen at the first synthesis.
+banks). ``NUM_COLLECTORS`` is therefore 3 or 4. The first synthesis counted
+far more cells than the plan's estimate at either setting (run record Sizing
+of the partition), so the partition uses 3, the setting nearest the planned
+size that sustains 1.6.
 
 Register file and bank arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +270,14 @@ that the decode neighbor holds the request are left out.
 The count is (B+7 - B) + (P+6 - P) + 1 = 14. A control op in S0 in cycle X
 reaches the lane output in X+4. The 14 cycles hold for branches, waits,
 BSYNC and for an exit of a warp that has no convergence barrier set. An exit
-with k barriers set takes up to 2k cycles more for the recheck, and a scan
-with all four rows read if a barrier is released.
+with k barriers set takes up to 2k + 2 cycles more for the recheck, and a
+scan with all four rows read if a barrier is released.
+
+Ops that are not control ops issue in P+4. A control op that needs the PC
+memory's port for rows outside its group, or the barrier sequencer, is
+claimed from the registered buffer state and issues one cycle later, which
+keeps the decoded op off the claim logic in the cycle it arrives. This adds
+nothing to the 14 cycles, which start at the lane output.
 
 Convergence barriers
 ~~~~~~~~~~~~~~~~~~~~
@@ -278,7 +289,7 @@ vector of the barriers that are set.
 BSET writes the active mask as participation, clears the arrived mask and
 sets the barrier's bit. BSET on a barrier that has parked threads is an
 error, which sets the slice's ``cfg_error``. BWAIT reads the barrier's two
-rows while it issues. Its waiting threads that participate are added to the
+rows before it issues, and the read data is registered before the decision. Its waiting threads that participate are added to the
 arrived mask and parked, and threads that do not participate continue. The
 barrier is released when the arrived mask covers the participation mask
 less the exited threads. A release unparks the arrived threads, those of the
@@ -515,8 +526,11 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition is 1.2:1 wide and starts at 53% utilization, counted as cells
-and macros over the core on the scan netlist. The cell area is an estimate
-until the first synthesis, which fixes the real size.
+and macros over the core on the scan netlist. The floorplan script computes
+the core from the synthesized netlist, so the outline follows the logic. The
+plan's estimate and the size that the first synthesis gave are below. The
+top's outline in the next section is the plan's and grows with the partition
+in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -529,12 +543,16 @@ until the first synthesis, which fixes the real size.
      - 1,556
    * - one ``fakeram7_256x32``, 8.36 x 42.0
      - 351
-   * - cells, estimate for about 30,000 cells at 4 collectors
+   * - cells, the plan's estimate for about 30,000 cells at 4 collectors
      - 5,500
    * - core at 53%, (13,143 + 5,500) / 0.53
      - 35,180
-   * - core at 1.2:1
+   * - core at 1.2:1, from the estimate
      - about 206 x 171 um
+   * - cells of the first synthesis at 3 collectors, scan flops swapped in
+     - about 15,200
+   * - core at 53% and 1.2:1, from that synthesis
+     - 247.9 x 205.7 um (partition 252.2 x 210.1 um)
 
 The register file lies across the partition as a row of four banks. Each
 bank's two macros face each other across a pin channel of 12 um, so a bank
@@ -807,5 +825,11 @@ covers are given in Broach-SM design review.
      - each reset alone in mid-traffic, an access in the first cycle after it
    * - ``+test=axi``
      - every register, ``SLVERR``, a read and write meeting on one register
+   * - ``+test=relaunch``
+     - the exit recheck case (a release found by an exit's recheck), random
+       operands through every integer op, and LAUNCH writes into running
+       warps
    * - ``+test=bist``
-     - hold in mid-traffic, memory BIST over all 80 SRAMs, an injected fault
+     - hold in mid-traffic, memory BIST over all 80 SRAMs, then one fault
+       each in a PC memory, a barrier memory and a register-file macro, each
+       failing that memory alone

@@ -17,14 +17,12 @@ sdc = ["constraints/broach_slice.shift.sdc"]
 # budgets of the partition, derived from the top's in the specification
 # (Floorplan and budgets, partition port budgets)
 [[timing.port]]
-name = ["op*", "fetch_*", "ld_*", "tbar_*", "cfg_*", "bist_*"]
-modes = ["func"]
+name = ["op*", "fetch_*", "ld_*", "tbar_*", "cfg_*", "bist_*", "rst_n"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["mp_*"]
-modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
