@@ -15,6 +15,38 @@ sdc = ["constraints/broach_sm.func.sdc"]
 name = "shift"
 sdc = ["constraints/broach_sm.shift.sdc"]
 
+# The shift mode keeps the functional ports' budgets, since the neighbors'
+# timing does not change with the mode.
+[[timing.port]]
+name = ["inst_*", "fetch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name = ["mp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ld_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+# scan ports, budgets of the specification's scan interface
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 1.500]
+output_ns = [0.0, 1.500]
+
 # the hardened partition, placed eight times
 [[macro]]
 name = "broach_slice"

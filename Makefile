@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+BUILD ?= build
+LEVEL ?= broach_slice
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+STAMP := flow/scripts/stamp.sh
+
+.PHONY: all synth floorplan pdn place ci ci-place check-floorplan check-floorplan-fault clean-level FORCE
+all:
+
+# each level adds itself to LEVELS and gives its RTL, SDC and settings by stage
+LEVELS :=
+include $(sort $(wildcard flow/*/*.mk))
+
+all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
+
+synth: $(BUILD)/$(LEVEL)/1_synth.v
+floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
+pdn: $(BUILD)/$(LEVEL)/3_pdn.odb
+place: $(BUILD)/$(LEVEL)/4_place.odb
+
+# run STAGE,SETTINGS,COMMAND for the level in $*; log and run time in build/LEVEL/logs
+run = mkdir -p $(BUILD)/$*/logs && \
+  env LEVEL=$* RESULTS=$(BUILD)/$* $(2) \
+  /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/$*/logs/$(1).time \
+  $(3) > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/$*/logs/$(1).log; exit 1; }
+
+# A stage is redone only when the digest of its inputs changes.
+$(BUILD)/%/1_synth.stamp: FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) '$($*_synth)' flow/scripts/synth.tcl flow/scripts/platform.tcl \
+	  $($*_RTL) $($*_synth_INPUTS)
+
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) '$($*_floorplan)' flow/scripts/floorplan.tcl flow/scripts/common.tcl \
+	  flow/scripts/platform.tcl flow/$*/floorplan.tcl flow/$*/pins.tcl $(BUILD)/$*/1_synth.v $($*_floorplan_INPUTS)
+
+$(BUILD)/%/3_pdn.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) '$($*_pdn)' flow/scripts/pdn.tcl flow/scripts/common.tcl \
+	  flow/scripts/platform.tcl flow/$*/pdn.tcl $(BUILD)/$*/2_floorplan.odb $($*_pdn_INPUTS)
+
+$(BUILD)/%/4_1_global.stamp: $(BUILD)/%/3_pdn.odb FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) '$($*_place)' flow/scripts/place.tcl flow/scripts/report.tcl \
+	  flow/scripts/common.tcl flow/scripts/platform.tcl flow/$*/pins.tcl $($*_SDC) $(BUILD)/$*/3_pdn.odb \
+	  $($*_place_INPUTS)
+
+$(BUILD)/%/4_place.stamp: $(BUILD)/%/4_1_global.odb FORCE
+	@$(STAMP) $@ THREADS=$(THREADS) '$($*_place)' flow/scripts/place.tcl flow/scripts/report.tcl \
+	  flow/scripts/image.tcl flow/scripts/common.tcl flow/scripts/platform.tcl $($*_SDC) \
+	  $(BUILD)/$*/4_1_global.odb $($*_place_INPUTS)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
+	$(call run,1_synth,RTL_FILES="$($*_RTL)" $($*_synth),$(YOSYS) -c flow/scripts/synth.tcl)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
+	$(call run,2_floorplan,$($*_floorplan),$(OPENROAD_RUN) flow/scripts/floorplan.tcl)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
+	$(call run,3_pdn,$($*_pdn),$(OPENROAD_RUN) flow/scripts/pdn.tcl)
+
+# global placement, then its timing in both modes
+$(BUILD)/%/4_1_global.odb: $(BUILD)/%/4_1_global.stamp
+	$(call run,4_1_global,PART=global $($*_place),$(OPENROAD_RUN) flow/scripts/place.tcl)
+	$(call run,4_1_global_func,STAGE=4_1_global MODE=func,$(OPENROAD_RUN) flow/scripts/report.tcl)
+	$(call run,4_1_global_shift,STAGE=4_1_global MODE=shift,$(OPENROAD_RUN) flow/scripts/report.tcl)
+
+# repair and detailed placement, timing in both modes and a picture
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
+	$(call run,4_place,PART=detail $($*_place),$(OPENROAD_RUN) flow/scripts/place.tcl)
+	$(call run,4_place_func,STAGE=4_place MODE=func,$(OPENROAD_RUN) flow/scripts/report.tcl)
+	$(call run,4_place_shift,STAGE=4_place MODE=shift,$(OPENROAD_RUN) flow/scripts/report.tcl)
+	mkdir -p -m 700 $(BUILD)/$*/gui
+	$(call run,4_place_image,STAGE=4_place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/$*/gui),$(OPENROAD) -no_init -no_splash -gui flow/scripts/image.tcl)
+
+# the partition's gate for every landing: stops on an unconstrained endpoint,
+# an SDC name that matches nothing, an illegal macro or an unconnected supply pin
+ci-place: $(BUILD)/broach_slice/4_1_global.odb
+
+# floorplan and placement targets of the partition
+FLOORPLAN_CHECK = env RESULTS=$(BUILD)/broach_slice CHANNEL_LIMIT=12 $(broach_slice_floorplan) $(broach_slice_place)
+
+check-floorplan: $(BUILD)/broach_slice/4_place.odb
+	$(FLOORPLAN_CHECK) CHECK_STAGE=floorplan $(OPENROAD_RUN) tests/floorplan_check.tcl
+	$(FLOORPLAN_CHECK) CHECK_STAGE=place $(OPENROAD_RUN) tests/floorplan_check.tcl
+
+# the check must refuse a register-file macro turned the wrong way
+check-floorplan-fault: $(BUILD)/broach_slice/4_place.odb
+	env RESULTS=$(BUILD)/broach_slice CHECK_DB=$(BUILD)/broach_slice/floorplan_fault.odb \
+	  $(OPENROAD_RUN) tests/floorplan_fault.tcl > $(BUILD)/broach_slice/logs/floorplan_fault.log 2>&1
+	! $(FLOORPLAN_CHECK) CHECK_STAGE=place CHECK_DB=$(BUILD)/broach_slice/floorplan_fault.odb \
+	  $(OPENROAD_RUN) tests/floorplan_check.tcl > $(BUILD)/broach_slice/logs/floorplan_fault_check.log 2>&1
+	grep -q 'miss: bank 1 half 0 is R0' $(BUILD)/broach_slice/logs/floorplan_fault_check.log
+
+clean-level:
+	rm -rf $(BUILD)/$(LEVEL)
+
+# every check of a landing
+ci:
+	THREADS=$(THREADS) tests/ci.sh

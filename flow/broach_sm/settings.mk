@@ -1,0 +1,51 @@
+LEVELS += broach_sm
+
+broach_sm_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/slice/*.v))
+broach_sm_SDC = constraints/broach_sm.func.sdc constraints/broach_sm.shift.sdc
+broach_sm_VIEWS = $(BUILD)/broach_slice/views
+
+# synthesis
+broach_sm_synth = \
+  PARAMETERS="" \
+  BLACKBOXES=broach_slice \
+  LOGIC_FLAVORS="LVT RVT SLVT" \
+  FLOP_FLAVOR=LVT \
+  DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  ABC_DELAY_PS=900
+
+# floorplan
+broach_sm_floorplan = \
+  BLOCK_LEFS=$(broach_sm_VIEWS)/broach_slice.lef \
+  ROW_GAP=10 \
+  SPINE=12 \
+  EDGE_MARGIN=5 \
+  END_MARGIN=12 \
+  PORT_BAND=60 \
+  MACRO_HALO=1.08 \
+  TAP_DISTANCE=25 \
+  TAP_FLAVOR=LVT
+broach_sm_floorplan_INPUTS = flow/broach_sm/outline.tcl $(broach_sm_VIEWS)/broach_slice.lef
+
+# power grid
+broach_sm_pdn = \
+  M6_PITCH=10.8 \
+  M7_PITCH=21.6 \
+  TOP_STRAP_WIDTH=1.6 \
+  TOP_STRAP_SPACING=1.0
+
+# placement
+broach_sm_place = \
+  BLOCK_LIBS_SLOW=$(broach_sm_VIEWS)/broach_slice_slow.lib \
+  BLOCK_LIBS_FAST=$(broach_sm_VIEWS)/broach_slice_fast.lib \
+  PLACE_DENSITY=0.8 \
+  ROUTABILITY_DRIVEN=1 \
+  PORT_BAND=60 \
+  PORT_FLAVOR=LVT \
+  REPAIR_TIMING=0 \
+  SETUP_MARGIN=0 \
+  MAX_UTILIZATION=70 \
+  SIGNAL_LAYERS=M2-M7 \
+  CLOCK_LAYERS=M4-M7 \
+  LAYER_ADJUSTMENT=0.25 \
+  DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
+broach_sm_place_INPUTS = $(broach_sm_VIEWS)/broach_slice_slow.lib $(broach_sm_VIEWS)/broach_slice_fast.lib

@@ -1,0 +1,58 @@
+source flow/scripts/platform.tcl
+
+set design $::env(VIEW_DESIGN)
+read_db $::env(VIEW_DB)
+
+# abstract
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  exit
+}
+
+# timing view of one corner; with several loaded, every view would get the
+# slow corner's clock-to-output
+set corner $::env(VIEW_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach lib [concat [cell_libs $tag {LVT RVT SLVT}] [sram_libs]] {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {$::env(VIEW_CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the constraints are read without it. They create their clocks before they
+# set any driver.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach port [get_ports [lindex $args end]] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+estimate_parasitics -placement
+if {$::env(VIEW_CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+# the top adds its own source latency
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)

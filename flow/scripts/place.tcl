@@ -1,0 +1,68 @@
+source flow/scripts/common.tcl
+
+read_kit_lefs
+read_kit_libs
+set part $::env(PART)
+read_db $results/[expr {$part eq "global" ? "3_pdn" : "4_1_global"}].odb
+read_constraints constraints/$level.func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+set_dont_use $::env(DONT_USE)
+set flavor [string map {VT {}} $::env(PORT_FLAVOR)]
+
+if {$part eq "global"} {
+  buffer_ports -inputs -outputs
+
+  # one tie cell for each load
+  foreach tie {TIELOx1 TIEHIx1} pin {L H} {
+    if {[llength [get_cells -quiet -filter "ref_name == ${tie}_ASAP7_75t_$flavor" *]]} {
+      repair_tie_fanout -separation 1 ${tie}_ASAP7_75t_$flavor/$pin
+    }
+  }
+
+  # pins and the scan enable tree follow a first placement
+  # scan_en is held by case analysis in both modes, so repair would neither
+  # buffer it nor cope with its one net on every scan flop: it gets its own
+  # tree by location here.
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+  source flow/$level/pins.tcl
+  if {[info exists ::env(SCAN_ENABLE_FANOUT)]} {
+    buffer_tree scan_en BUFx4_ASAP7_75t_$flavor $::env(SCAN_ENABLE_FANOUT)
+  }
+
+  set modes -timing_driven
+  if {$::env(ROUTABILITY_DRIVEN)} {
+    lappend modes -routability_driven
+  }
+  global_placement {*}$modes -density $::env(PLACE_DENSITY)
+
+  check_macros
+  global_connect
+  check_supply_pins
+  write_db $results/4_1_global.odb
+  exit
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+}
+
+optimize_mirroring
+check_placement
+check_macros
+global_connect
+check_supply_pins
+check_supply_grid
+write_db $results/4_place.odb

@@ -1,0 +1,25 @@
+#!/bin/sh
+# stamp.sh STAMP INPUT... rewrites STAMP only when the digest of its inputs changes.
+# An input with '=' in it is a setting and is hashed as text; any other must be a file.
+set -e
+stamp=$1
+shift
+
+for input in "$@"; do
+  case $input in
+    *=*) ;;
+    *) [ -f "$input" ] || { echo "stamp.sh: missing input $input" >&2; exit 1; } ;;
+  esac
+done
+
+digest=$(for input in "$@"; do
+  case $input in
+    *=*) printf '%s\n' "$input" ;;
+    *) printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -c1-64)" ;;
+  esac
+done | sha256sum | cut -c1-64)
+
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
+  mkdir -p "$(dirname "$stamp")"
+  echo "$digest" > "$stamp"
+fi
