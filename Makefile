@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 STAMP := flow/scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn place ci ci-place check-floorplan check-floorplan-fault clean-level FORCE
+.PHONY: all synth floorplan pdn place picture ci ci-place check-floorplan check-floorplan-fault clean-level FORCE
 all:
 
 # each level adds itself to LEVELS and gives its RTL, SDC and settings by stage
@@ -98,6 +98,13 @@ check-floorplan-fault: $(BUILD)/broach_slice/4_place.odb
 	! $(FLOORPLAN_CHECK) CHECK_STAGE=place CHECK_DB=$(BUILD)/broach_slice/floorplan_fault.odb \
 	  $(OPENROAD_RUN) tests/floorplan_check.tcl > $(BUILD)/broach_slice/logs/floorplan_fault_check.log 2>&1
 	grep -q 'miss: bank 1 half 0 is R0' $(BUILD)/broach_slice/logs/floorplan_fault_check.log
+
+# a small picture of the placed level for the run records
+PICTURE ?= runs/$(LEVEL)_placed.png
+picture: $(BUILD)/$(LEVEL)/4_place.odb
+	env RESULTS=$(BUILD)/$(LEVEL) STAGE=4_place PICTURE=$(PICTURE) PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(OPENROAD) -no_init -no_splash -gui flow/scripts/picture.tcl
+	test -s $(PICTURE)
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)

@@ -1,0 +1,48 @@
+Runs
+====
+
+Every placement run of the project, newest last. Setup slack is at the SS
+corner and hold slack at FF, both in mode ``func``, with ideal clocks, 5%
+derates, 10% on the SRAMs, 30 ps setup and 10 ps hold uncertainty, and
+parasitics estimated from placement. Hold is repaired after the clock tree,
+so the hold figures before it are for information. No run has reached
+global routing, so there is no overflow or DRC figure yet. The SRAMs have
+typical views only, so every slack that reaches an SRAM pin is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level and RTL
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - cells, utilization
+   * - P1
+     - ``broach_slice``, work tree of the first complete slice (before
+       e204cc5), four collectors
+     - placement, no ``repair_timing``
+     - -269.2
+     - -521.1
+     - -14.7
+     - 95,479 synthesized; 53.0% at the floorplan
+   * - P2
+     - ``broach_slice``, 7655928 with control edits of 1394ce4 in progress,
+       three collectors
+     - placement with ``repair_timing``
+     - +2.9 (-264.6 before repair)
+     - 0 (-51.0 before repair)
+     - -8.4
+     - 94,843 placed; 53.0% at the floorplan
+   * - P3
+     - ``broach_slice``, 1394ce4, three collectors
+     - placement with ``repair_timing``
+     - +1.9 (-82.6 before repair)
+     - 0 (-8.3 before repair)
+     - -12.8
+     - 94,533 placed (4,348 taps, 9,065 repair buffers); 53.0% at the
+       floorplan, 54.6% placed
+
+Records: Placement of the partition (P1 to P3). The top level has not been
+placed with the partition's abstract yet.
