@@ -53,31 +53,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is 1.2:1 wide and the core sits inside it by a fixed margin, so
-# the core height solves aspect * (h + 2m) - 2m = core area / h.
-set margin $::env(CORE_MARGIN)
-set aspect $::env(OUTLINE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_width [expr {$core_area / $core_height}]
+# A level whose outline follows its blocks gives it in outline.tcl.
+if {[file exists flow/$level/outline.tcl]} {
+  source flow/$level/outline.tcl
+} else {
+  # The die is 1.2:1 wide and the core sits inside it by a fixed margin, so
+  # the core height solves aspect * (h + 2m) - 2m = core area / h.
+  set margin $::env(CORE_MARGIN)
+  set aspect $::env(OUTLINE_ASPECT)
+  set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+  set linear [expr {2.0 * $margin * ($aspect - 1.0)}]
+  set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+  set core_width [expr {$core_area / $core_height}]
 
-set site_master [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+  set site_master [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+  set row_height [expr {[$site_master getHeight] / double($dbu)}]
+  set site_width [expr {[$site_master getWidth] / double($dbu)}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
-puts [format "area: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+  puts [format "area: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 # macros, keep-outs and pins
 source flow/$level/floorplan.tcl
