@@ -163,6 +163,7 @@ class ModelError(Exception):
 class Assembler:
     def __init__(self):
         self.code = {}
+        self.lines = {}
         self.labels = {}
         self.fixups = []
         self.pc = 0
@@ -175,25 +176,35 @@ class Assembler:
             raise ValueError("label %s placed twice" % name)
         self.labels[name] = self.pc
 
+    # ops are kept by PC, and a PC's line in the image is its low 12 bits
     def emit(self, opcode, dst=0, a=0, b=0, c=0, imm=0):
-        if self.pc in self.code:
-            raise ValueError("pc %d written twice" % self.pc)
-        if self.pc >= PROGRAM_LINES:
-            raise ValueError("program longer than %d ops" % PROGRAM_LINES)
+        if not 0 <= self.pc <= WORD_MASK:
+            raise ValueError("pc %x is not a 32-bit value" % self.pc)
+        if self.pc % PROGRAM_LINES in self.lines:
+            raise ValueError("pc %x falls on the line of pc %x" % (self.pc, self.lines[self.pc % PROGRAM_LINES]))
         if isinstance(imm, str):
-            self.fixups.append((self.pc, imm))
+            self.fixups.append((self.pc, opcode, imm))
             imm = 0
         self.code[self.pc] = encode(opcode, dst, a, b, c, imm)
+        self.lines[self.pc % PROGRAM_LINES] = self.pc
         self.pc += 1
 
     def words(self):
-        for pc, name in self.fixups:
+        for pc, opcode, name in self.fixups:
             if name not in self.labels:
                 raise ValueError("label %s is not placed" % name)
-            self.code[pc] |= self.labels[name] & 0x3FFFFFFF
+            value = self.labels[name]
+            # branch targets are zero-extended from 30 bits, other immediates sign-extended
+            limit = 1 << 30 if opcode in (BNZ, BLT) else 1 << 29
+            if value >= limit:
+                raise ValueError("label %s at %x does not fit the immediate of the op at %x" % (name, value, pc))
+            self.code[pc] |= value
         self.fixups = []
-        length = max(self.code) + 1 if self.code else 0
-        return [self.code.get(pc, 0) for pc in range(length)]
+        length = max(self.lines) + 1 if self.lines else 0
+        image = [0] * length
+        for pc, word in self.code.items():
+            image[pc % PROGRAM_LINES] = word
+        return image
 
     def nop(self):
         self.emit(NOP)
@@ -508,9 +519,11 @@ class Machine:
 
     def step(self, warp):
         pc = warp.master
-        if pc >= len(self.program):
-            raise ModelError("%s runs past the last op (pc %d)" % (warp.name(), pc))
-        opcode, dst, a, b, c, imm = decode(self.program[pc])
+        line = pc % PROGRAM_LINES
+        if line >= len(self.program):
+            raise ModelError("%s runs past the last op (pc %x, line %d)" % (warp.name(), pc, line))
+        opcode, dst, a, b, c, imm = decode(self.program[line])
+        following = (pc + 1) & WORD_MASK
         if not known(opcode):
             opcode = NOP
         active = warp.group
@@ -574,9 +587,9 @@ class Machine:
         if opcode not in CONTROL:
             if result is not None:
                 self.write(warp, dst, active, result)
-            warp.master = pc + 1
+            warp.master = following
             for t in threads(active):
-                warp.pcs[t] = pc + 1
+                warp.pcs[t] = following
             return
 
         self.control_ops += 1
@@ -597,12 +610,12 @@ class Machine:
                 else:
                     taken = signed(values[0][t]) < signed(values[1][t])
                     target = values[2][t]
-                warp.pcs[t] = target if taken else pc + 1
+                warp.pcs[t] = target if taken else following
                 targets.add(warp.pcs[t])
             if len(targets) > 1:
                 events["divergent_branch"] += 1
             if opcode == JLT:
-                self.write(warp, dst, active, [pc + 1] * THREADS)
+                self.write(warp, dst, active, [following] * THREADS)
         elif opcode == EXIT:
             warp.exited |= active
             released_parked = 0
@@ -616,7 +629,7 @@ class Machine:
         elif opcode == BWAIT:
             barrier = imm & 15
             for t in threads(active):
-                warp.pcs[t] = pc + 1
+                warp.pcs[t] = following
             if not warp.barriers_set >> barrier & 1:
                 events["wait_on_barrier_not_set"] += 1
             else:
@@ -633,7 +646,7 @@ class Machine:
         elif opcode == BSYNC:
             barrier = imm & 15
             for t in threads(active):
-                warp.pcs[t] = pc + 1
+                warp.pcs[t] = following
             warp.parked_block[barrier] |= active
             warp.parked |= active
             if FULL & ~warp.exited & ~warp.parked:

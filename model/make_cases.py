@@ -849,9 +849,90 @@ def alu_case(spins=5):
     return Case("alu", p, ALL_WARPS, salt=9, coverage={"load_then_close_write": 64})
 
 
+# a program placed across 0x0800_0000, so that the fetch PC carries through bits 0 to 26, and
+# links, targets and the minimum of the PCs have their upper bits set
+
+HIGH_PC_BOUNDARY = 0x08000000
+HIGH_PC_BASE = HIGH_PC_BOUNDARY - 0x20
+HIGH_PC_LAUNCH = 0xFF80
+
+
+def high_pc_case():
+    tid, one, lane, zero, trips, counter, address = 0, 1, 2, 3, 4, 5, 6
+    p = Assembler()
+
+    # called from above the boundary with part of the warp, returns to its link
+    p.org(HIGH_PC_BASE - 0x20)
+    p.label("below")
+    p.addi(20, 20, 7)
+    p.alu(XOR, 20, 20, lane)
+    p.jlt(21, zero, one, 19)
+
+    p.org(HIGH_PC_BASE)
+    p.tid(tid)
+    p.movi(one, 1)
+    p.movi(zero, 0)
+    p.movi(lane, 31)
+    p.alu(AND, lane, tid, lane)
+    p.movi(trips, 2)
+    p.movi(counter, 0)
+    p.movi(10, 0)
+    p.movi(21, 0)
+
+    # links with bit 23 and bits 16 to 26 set, from JLT ops that fall through
+    p.label("low_loop")
+    p.jlt(8, one, zero, zero)
+    p.alu(ADD, 10, 10, 8)
+    p.addi(counter, counter, 1)
+    p.blt(counter, trips, "low_loop")
+    p.addi(address, tid, region(1))
+    p.st(address, 10)
+    p.jlt(11, one, zero, zero)
+    p.addi(address, tid, region(2))
+    p.st(address, 11)
+
+    # odd lanes jump over the boundary, even lanes run through it
+    p.alu(AND, 12, lane, one)
+    for register in (13, 14, 15, 16):
+        p.addi(register, tid, register)
+    p.bset(1)
+    p.bnz(12, "high_side")
+    for k in range(HIGH_PC_BOUNDARY - p.pc):
+        p.alu(ADD if k % 2 else XOR, 13 + k % 4, 13 + k % 4, lane if k % 3 else tid)
+    p.alu(XOR, 13, 13, 14)
+    p.alu(ADD, 15, 15, 16)
+    p.alu(XOR, 13, 13, 15)
+    p.bnz(one, "join")
+    p.label("high_side")
+    p.addi(13, 13, 1000)
+    p.alu(ADD, 13, 13, lane)
+    p.label("join")
+    p.bwait(1)
+    p.addi(address, tid, region(3))
+    p.st(address, 13)
+
+    # lanes 0 to 15 call below the boundary, the others wait at the return address
+    p.alu(XOR, 20, tid, one)
+    p.movi(18, "below")
+    p.movi(22, 16)
+    p.bset(2)
+    p.jlt(19, lane, 22, 18)
+    p.bwait(2)
+    p.addi(address, tid, region(4))
+    p.st(address, 19)
+    p.addi(address, tid, region(5))
+    p.st(address, 20)
+    p.addi(address, tid, region(6))
+    p.st(address, 21)
+    p.exit()
+
+    return Case("high_pc", p, HIGH_PC_LAUNCH, launch_pc=HIGH_PC_BASE, salt=10, coverage={
+        "divergent_branch": 2 * 8, "wait_parks_group": 8})
+
+
 def all_cases():
     return [mixed_case(), divergence_case(), virus_case(), barriers_case(), banks_case(),
-            loads_case(), exit_recheck_case(), alu_case()]
+            loads_case(), exit_recheck_case(), alu_case(), high_pc_case()]
 
 
 def main():

@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from broach_ref import WORDS, Machine, ModelError, assemble
 
 
-def machine(text, launch=0x0101, members=None, memory=None, policy="round"):
+def machine(text, launch=0x0101, members=None, memory=None, policy="round", launch_pc=0):
     words = memory or [0] * WORDS
-    model = Machine(assemble(text), words, 0, launch, members or [0] * 16)
+    model = Machine(assemble(text), words, launch_pc, launch, members or [0] * 16)
     return model.run(policy, seed=3)
 
 
@@ -348,6 +348,49 @@ class Faults(unittest.TestCase):
         with self.assertRaises(ModelError):
             machine("""
                 movi r1, 1
+            """)
+
+
+class Placement(unittest.TestCase):
+    # the image line is the PC's low 12 bits, so this program wraps from line 4095 to line 0
+    def test_program_runs_across_a_line_wrap(self):
+        model = machine("""
+            .org 0x0FFFFFFC
+            movi r1, 1
+            movi r2, 0
+            jlt r3, r1, r2, r2
+            nop
+            movi r4, far
+            jlt r5, r2, r1, r4
+            exit
+            .org 0x10000400
+        far:
+            bnz r1, last
+            exit
+        last:
+            exit
+        """, launch_pc=0x0FFFFFFC)
+        self.assertEqual(model.problems, [])
+        self.assertEqual(lanes(model, 3)[0], 0x0FFFFFFF)
+        self.assertEqual(lanes(model, 5)[31], 0x10000002)
+        self.assertEqual(model.count, 8)
+
+    def test_two_ops_on_one_line_are_refused(self):
+        with self.assertRaises(ValueError):
+            assemble("""
+                nop
+                .org 0x1000
+                nop
+            """)
+
+    def test_branch_target_beyond_30_bits_is_refused(self):
+        with self.assertRaises(ValueError):
+            assemble("""
+                movi r1, 1
+                bnz r1, far
+                .org 0x40000000
+            far:
+                exit
             """)
 
 

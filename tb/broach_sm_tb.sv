@@ -987,8 +987,8 @@ module broach_sm_tb;
       fail("loads: no load met a stalled port");
   endtask
 
-  // a warp launched while other warps of its slice run barrier steps, and warps launched again
-  // while they spin in a prologue that sends nothing to the math pipe
+  // a warp launched while other warps of its slice run barrier steps, warps launched again
+  // while they spin in a prologue that sends nothing to the math pipe, and a program at high PCs
   task automatic test_relaunch();
     longint launched [64];
     int relaunched;
@@ -1042,6 +1042,13 @@ module broach_sm_tb;
     expect_register(DONE1, 32'hffffffff, "relaunch");
     expect_register(ERROR, 32'h0, "relaunch");
     check_memory("relaunch");
+
+    // a program that runs across 0x0800_0000
+    case_name = "high_pc";
+    read_case();
+    if (config_words[0] < 32'h00800000)
+      fail("relaunch: case high_pc does not start above 2^23");
+    run_program("relaunch, high_pc");
   endtask
 
   task automatic test_credits();
@@ -1528,7 +1535,7 @@ module broach_sm_tb;
       "mixed": test_mixed();
       "virus": test_virus();
       "divergence": test_divergence();
-      "barriers", "banks", "exit_recheck", "alu": test_program();
+      "barriers", "banks", "exit_recheck", "alu", "high_pc": test_program();
       "relaunch": test_relaunch();
       "loads": test_loads();
       "credits": test_credits();

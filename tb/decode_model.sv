@@ -101,10 +101,9 @@ module decode_model #(
     $display("ERROR cycle %0d decode: %s", cycle, text);
   endfunction
 
+  // the image holds 4096 ops, so a program can be placed at any base
   function automatic logic [55:0] op_at(input logic [31:0] pc);
-    if (pc < 4096)
-      return program_words[pc[11:0]];
-    return 56'h0;
+    return program_words[pc[11:0]];
   endfunction
 
   // a focus window answers one warp of the block, and isolation holds a branch or math-pipe op
