@@ -36,9 +36,9 @@ set_load 5 [all_outputs]
 # Port budgets count from the mean clock arrival at the registers.
 set scan_outside [at_mean_arrival scan_clk]
 
-# scan chains
-set_input_delay {*}$scan_outside -max 1500 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+# scan chains and their enable
+set_input_delay {*}$scan_outside -max 1500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan_outside -max 1500 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 

@@ -827,8 +827,8 @@ covers are given in Broach-SM design review.
      - every register, ``SLVERR``, a read and write meeting on one register
    * - ``+test=relaunch``
      - the exit recheck case (a release found by an exit's recheck), random
-       operands through every integer op, and LAUNCH writes into running
-       warps
+       operands through every integer op, LAUNCH writes into running warps,
+       and a program that runs across PC 0x0800_0000
    * - ``+test=bist``
      - hold in mid-traffic, memory BIST over all 80 SRAMs, then one fault
        each in a PC memory, a barrier memory and a register-file macro, each

@@ -30,5 +30,7 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_cell_usage >> $report
+utl::redirectFileAppendBegin $report
+report_cell_usage
+utl::redirectFileEnd
 puts "report: $report"
