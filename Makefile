@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 STAMP := flow/scripts/stamp.sh
 
-.PHONY: all synth floorplan pdn place picture ci ci-place check-floorplan check-floorplan-fault clean-level FORCE
+.PHONY: all synth floorplan pdn place picture check-channels-fault ci ci-place check-floorplan check-floorplan-fault clean-level FORCE
 all:
 
 # each level adds itself to LEVELS and gives its RTL, SDC and settings by stage
@@ -98,6 +98,14 @@ check-floorplan-fault: $(BUILD)/broach_slice/4_place.odb
 	! $(FLOORPLAN_CHECK) CHECK_STAGE=place CHECK_DB=$(BUILD)/broach_slice/floorplan_fault.odb \
 	  $(OPENROAD_RUN) tests/floorplan_check.tcl > $(BUILD)/broach_slice/logs/floorplan_fault_check.log 2>&1
 	grep -q 'miss: bank 1 half 0 is R0' $(BUILD)/broach_slice/logs/floorplan_fault_check.log
+
+# the channel check must refuse a partition moved 5 um out of its row
+check-channels-fault: $(BUILD)/broach_sm/2_floorplan.odb
+	env CHANNEL_SOURCE=$< CHANNEL_DB=$(BUILD)/broach_sm/channel_fault.odb \
+	  $(OPENROAD_RUN) tests/channel_fault.tcl > $(BUILD)/broach_sm/logs/channel_fault.log 2>&1
+	! env CHANNEL_DB=$(BUILD)/broach_sm/channel_fault.odb CHANNEL_LIMIT=12 \
+	  $(OPENROAD_RUN) tests/channel_check.tcl > $(BUILD)/broach_sm/logs/channel_fault_check.log 2>&1
+	grep -q 'u_slice1 *east  of u_slice0 .*wider than 12 um' $(BUILD)/broach_sm/logs/channel_fault_check.log
 
 # a small picture of the placed level for the run records
 PICTURE ?= runs/$(LEVEL)_placed.png

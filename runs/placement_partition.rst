@@ -76,6 +76,22 @@ buffer driving ``scan_en`` to 20,310 scan flops, which gave -144.7 ns; the
 flow now builds a buffer tree for ``scan_en`` at placement, which P3 did
 not have. The top level was not placed on these views.
 
+P4: the committed flow
+----------------------
+
+P4 reran the committed flow from a clean build folder (``make place
+LEVEL=broach_slice``, four threads) on commit 7626674, whose RTL is that of
+1394ce4. It adds the ``scan_en`` buffer tree that P3 lacked::
+
+    before repair_timing:   worst slack max -43.29    tns max -1953.99
+    after repair_timing:    worst slack max 0.91      tns max 0.00
+    report, mode func:      worst slack max 2.69      worst slack min -13.76
+    report, mode shift:     worst slack max 3328.76   worst slack min -13.76
+
+Stage times on four threads with the machine shared: synthesis 101 s,
+floorplan 8 s, grid 124 s, global placement 649 s, repair and detailed
+placement 383 s.
+
 The picture ``broach_slice_placed.png`` beside this record is P3's placed
 partition (``make picture LEVEL=broach_slice``): the register-file row
 south of the middle with its blocked channels, the PC and barrier memories

@@ -43,6 +43,18 @@ typical views only, so every slack that reaches an SRAM pin is an estimate.
      - -12.8
      - 94,533 placed (4,348 taps, 9,065 repair buffers); 53.0% at the
        floorplan, 54.6% placed
+   * - P4
+     - ``broach_slice``, 7626674 (RTL of 1394ce4, the committed flow with
+       its ``scan_en`` tree), ``make place``
+     - placement with ``repair_timing``
+     - +2.7 (-43.3 before repair); mode ``shift`` +3,328.8
+     - 0 (-2.0 before repair)
+     - -13.8
+     - 53.0% at the floorplan
 
-Records: Placement of the partition (P1 to P3). The top level has not been
-placed with the partition's abstract yet.
+Records: Placement of the partition (P1 to P4). The top level was
+floorplanned with P3's abstract (die 1,062.7 x 442.0 um, spine 11.6 um,
+gaps in a row 10.0 um); its placement with the partition's views stops at
+the flow's own check, which finds 6,842 unconstrained endpoints at the
+math-pipe ports and the reset inputs without an input delay, so it has no
+timing figure yet.

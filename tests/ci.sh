@@ -49,9 +49,13 @@ step broach_slice_floorplan make check-floorplan THREADS="$threads"
 step broach_slice_floorplan_fault make check-floorplan-fault THREADS="$threads"
 step broach_slice_early verdict build/ci/broach_slice.early signoff/broach_slice.toml --early build/broach_slice/4_place.odb
 
-# the top's synthesis with the partition as a black box
+# the top's synthesis with the partition as a black box, and its floorplan
+# with the partition's abstract, held to the channel limit
 step broach_sm_synth make synth LEVEL=broach_sm THREADS="$threads"
 step broach_sm_early verdict build/ci/broach_sm.early signoff/broach_sm.toml --early build/broach_sm/1_synth.v
+step broach_sm_floorplan make floorplan LEVEL=broach_sm THREADS="$threads"
+step broach_sm_channels make check-channels CHANNEL_DB=build/broach_sm/2_floorplan.odb THREADS="$threads"
+step broach_sm_channels_fault make check-channels-fault THREADS="$threads"
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "missed:$missed"; exit 1; }
