@@ -351,7 +351,9 @@ The port follows AXI4-Lite with 12-bit addresses and 32-bit data, on
 one read may be outstanding at a time. A read accepted in the same cycle as a
 write to the same register returns the value before the write. ``axi_wstrb``
 selects the bytes written. An access to an address that is not in the map
-below gets ``SLVERR`` (2'b10), reads return 0, and writes change nothing.
+below, or not a multiple of 4, gets ``SLVERR`` (2'b10), reads return 0, and
+writes change nothing. A write to a read-only register gets ``OKAY`` and
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +485,13 @@ Memory numbers within a slice: 0 to 7 are the register-file macros (bank b,
 half h at ``2*b + h``), 8 is the PC memory and 9 the barrier memory.
 
 Configuration registers are on ``cfg_clk`` and reach the slices retimed on
-``core_clk``. A register written in one ``cfg_clk`` cycle takes effect in the
-slices at most 8 core cycles later.
+``core_clk``. A LAUNCH reaches a slice about 5 core cycles after its write
+and starts one warp of that slice a core cycle, so the eighth warp starts
+about 12 core cycles after the write. A LAUNCH written while an earlier one
+is still starting warps gets its write response when that one is done.
+While the slices are held, DONE0 and DONE1 read all ones. The BIST result
+bits are cleared by BIST_START and while both resets are asserted, and keep
+their values through a core reset alone and through HOLD.
 
 Top level, north and south edges
 --------------------------------
