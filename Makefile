@@ -85,7 +85,8 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 ci-place: $(BUILD)/broach_slice/4_1_global.odb
 
 # floorplan and placement targets of the partition
-FLOORPLAN_CHECK = env RESULTS=$(BUILD)/broach_slice CHANNEL_LIMIT=12 $(broach_slice_floorplan) $(broach_slice_place)
+FLOORPLAN_CHECK = env RESULTS=$(BUILD)/broach_slice CHANNEL_LIMIT=12 $(broach_slice_floorplan) $(broach_slice_pdn) \
+  $(broach_slice_place)
 
 check-floorplan: $(BUILD)/broach_slice/4_place.odb
 	$(FLOORPLAN_CHECK) CHECK_STAGE=floorplan $(OPENROAD_RUN) tests/floorplan_check.tcl
@@ -107,12 +108,14 @@ check-channels-fault: $(BUILD)/broach_sm/2_floorplan.odb
 	  $(OPENROAD_RUN) tests/channel_check.tcl > $(BUILD)/broach_sm/logs/channel_fault_check.log 2>&1
 	grep -q 'u_slice1 *east  of u_slice0 .*wider than 12 um' $(BUILD)/broach_sm/logs/channel_fault_check.log
 
-# a small picture of the placed level for the run records
+# a small picture of a placed level for the run records
+PICTURE_STAGE ?= 4_place
 PICTURE ?= runs/$(LEVEL)_placed.png
-picture: $(BUILD)/$(LEVEL)/4_place.odb
-	env RESULTS=$(BUILD)/$(LEVEL) STAGE=4_place PICTURE=$(PICTURE) PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  timeout 600 $(OPENROAD) -no_init -no_splash -gui flow/scripts/picture.tcl
+picture: $(BUILD)/$(LEVEL)/$(PICTURE_STAGE).odb
+	env RESULTS=$(BUILD)/$(LEVEL) STAGE=$(PICTURE_STAGE) PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -no_init -no_splash -gui flow/scripts/picture.tcl
 	test -s $(PICTURE)
+PICTURE_WIDTH ?= 600
 
 clean-level:
 	rm -rf $(BUILD)/$(LEVEL)

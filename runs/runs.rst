@@ -52,9 +52,13 @@ typical views only, so every slack that reaches an SRAM pin is an estimate.
      - -13.8
      - 53.0% at the floorplan
 
-Records: Placement of the partition (P1 to P4). The top level was
-floorplanned with P3's abstract (die 1,062.7 x 442.0 um, spine 11.6 um,
-gaps in a row 10.0 um); its placement with the partition's views stops at
-the flow's own check, which finds 6,842 unconstrained endpoints at the
-math-pipe ports and the reset inputs without an input delay, so it has no
-timing figure yet.
+   * - T1
+     - ``broach_sm``, 7626674, with P3's abstract and timing views
+     - global placement, run by hand past the flow's check
+     - -231.7
+     - -0.97
+     - +3.4
+     - 24,485 synthesized; die 1,062.7 x 442.0 um
+
+Records: Placement of the partition (P1 to P4) and First placement of the
+top (T1).

@@ -10,12 +10,13 @@ hardened once as the partition `broach_slice` (10 SRAMs) and placed eight
 times in the top level `broach_sm`, whose spine carries the instruction,
 fetch, load-return, barrier, configuration and memory BIST traffic.
 
-![The placed partition broach_slice, run P3](runs/broach_slice_placed.png)
+![The top level broach_sm after global placement, run T1](runs/broach_sm_global.png)
 
-The picture is the placed partition (run P3): the register-file row of four
-banks south of the middle with its pin channels kept free, and the PC and
-barrier memories in the north-east corner. The top level is floorplanned but
-not yet placed, so there is no picture of it.
+The picture is the top level after global placement (run T1, `make picture
+LEVEL=broach_sm PICTURE_STAGE=4_1_global PICTURE=runs/broach_sm_global.png
+PICTURE_WIDTH=900`): eight placements of the partition in two rows of four
+on either side of the spine, the north row R0 and the south row mirrored.
+The placed partition itself is in `runs/broach_slice_placed.png`.
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review of its plan in
@@ -36,7 +37,7 @@ Figures name the commit and the run that made them; runs are recorded in
 | partition utilization at the floorplan | 53%, 1.2:1 | 53.0%, 247.9 x 205.7 um core | 7626674, P4 |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps at placement | +2.7 ps (estimate) | 7626674, P4 |
 | partition hold slack at FF after placement | met after the clock tree | -13.8 ps with ideal clocks | 7626674, P4 |
-| top setup slack at SS after placement | no worse than -55 ps at placement | not measured | placement stops at the flow's check |
+| top setup slack at SS after global placement, `func` | no worse than -55 ps at placement | -231.7 ps, no `repair_timing` (estimate) | 7626674, T1 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | 7626674, top floorplan |
 | register-file pin channels | about 12 um | 11.95 um | 7626674, P4 |
 | SLVT share | at most 28% over both levels | 0.06% of the partition | 1394ce4, P3 |
@@ -53,10 +54,13 @@ through placement of the partition, which meets setup at SS after
 `repair_timing`; the floorplan and channel checks.
 
 Open:
-- The top is not placed with the partition's views: the flow's own check
-  finds 6,842 unconstrained endpoints at the math-pipe output ports and no
-  input delay on `core_rst_n` and `cfg_rst_n` (which carry a maximum delay
-  instead), so the top's placed timing is not known.
+- The top's placement stops at the flow's own check, which finds 6,842
+  unconstrained endpoints at the math-pipe output ports through the
+  partition's timing view and no input delay on `core_rst_n` and `cfg_rst_n`
+  (which carry a maximum delay instead). Run T1 took the global placement
+  past it by hand: -231.7 ps at SS, on the paths from the west pins to the
+  ingress registers, `axi_phase` and the BIST broadcast into the slices,
+  which need the port logic held at the west edge.
 - No clock tree, routing, GDS, scan stitching, coverage, gate-level
   simulation or full `signoff run` yet, so nothing is signed off. The IR,
   skew, SLVT-over-both-levels, four-state reset and flat timing scripts are
