@@ -21,10 +21,9 @@ The flow's placement stage stopped at its own check after global placement::
 
 The reset inputs carry a maximum delay to their synchronizers in place of an
 input delay, which the check does not accept. The math-pipe outputs are
-driven by the partitions' output registers; the partition's timing view
-has their clock-to-output arcs, so the endpoints point at the clock that
-reaches the partitions' clock pin through the scan clock mux. Neither is
-settled yet.
+driven by the partitions' output registers, and the partition's timing view
+has their clock-to-output arcs; why the top's check sees them unconstrained
+has not been found yet. Neither is settled.
 
 To measure the placement, the global placement was run by hand outside make
 and timed at SS and FF with ideal clocks and estimated parasitics::
