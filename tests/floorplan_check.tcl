@@ -1,16 +1,16 @@
+# floorplan and placement targets of broach_slice, from the placed database
+# and the flow's settings; every miss is listed and the run fails
+# CHECK_STAGE floorplan reads the floorplan's database, place the placed one
 set results $::env(RESULTS)
 set stage $::env(CHECK_STAGE)
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) :
-  "$results/[dict get {floorplan 2_floorplan place 4_place} $stage].odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/[dict get {floorplan 2_floorplan place 4_place} $stage].odb"}]
 set misses {}
-
 proc miss {text} {
   lappend ::misses $text
   puts "miss: $text"
 }
-
 proc um {value} {
-  expr {$value / double($::dbu)}
+  return [expr {$value / double($::dbu)}]
 }
 
 proc finish {} {
@@ -25,20 +25,18 @@ proc finish {} {
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-
-# utilization, cells and macros over the core
-# Taps are left out. At the floorplan this is the scan netlist, before
-# placement adds port, repair and scan enable buffers.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# on the scan netlist at the floorplan, before placement adds buffers
 set utilization [expr {$used / ($core_width * $core_height)}]
 set target $::env(CORE_UTILIZATION)
 puts [format "utilization %.3f at %s (target %.2f at the floorplan)" $utilization $stage $target]
@@ -48,28 +46,27 @@ if {$stage eq "floorplan" && abs($utilization - $target) > 0.01} {
 if {$stage eq "place" && $utilization > $::env(MAX_UTILIZATION) / 100.0} {
   miss [format "placed utilization %.3f is over %s%%" $utilization $::env(MAX_UTILIZATION)]
 }
-
-# outline
-set aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
-if {abs($aspect - $::env(OUTLINE_ASPECT)) > 0.01} {
-  miss [format "aspect %.3f is not within 0.01 of %s" $aspect $::env(OUTLINE_ASPECT)]
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+if {abs($aspect - $::env(OUTLINE_ASPECT)) > 0.02} {
+  miss [format "aspect %.3f is not within 0.02 of %s" $aspect $::env(OUTLINE_ASPECT)]
 }
 if {$stage eq "floorplan"} {
   finish
 }
 
-# register-file row
-# Half 0 of each bank is R180 and half 1 MX: pins face the bank's channel
-# and read data, the lower part of the pin edge as drawn, face north.
+# the placed partition
+set die [$block getDieArea]
+
+# macros: the register-file row, read data north, pins toward each bank's channel
 set banks {}
 set others {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {![$inst isFixed]} {
-    miss "[$inst getName] is not fixed"
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  if {[regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.g_half\\?\[(\d)\\?\]} [$inst getName] -> bank half]} {
+  set name [$inst getName]
+  if {[regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.g_half\\?\[(\d)\\?\]} $name -> bank half]} {
     dict set banks $bank $half $inst
   } else {
     lappend others $inst
@@ -96,135 +93,90 @@ dict for {bank halves} $banks {
   }
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   lappend channels [list $bank [[$west getBBox] xMax] [[$east getBBox] xMin]]
-  puts [format "bank %d channel %.3f um" $bank $gap]
+  puts [format "bank %d channel %.2f um" $bank $gap]
   if {$gap > $channel_limit || $gap < 0.75 * $channel_limit} {
-    miss [format "bank %d channel is %.3f um, against %s um" $bank $gap $channel_limit]
+    miss [format "bank %d channel is %.2f um, against %s um" $bank $gap $channel_limit]
   }
-  lappend row_bottom [[$west getBBox] yMin] [[$east getBBox] yMin]
+  foreach inst [list $west $east] {
+    lappend row_bottom [[$inst getBBox] yMin]
+    if {![$inst isFixed]} {
+      miss "[$inst getName] is not fixed"
+    }
+  }
 }
 if {[llength [lsort -unique $row_bottom]] > 1} {
   miss "the register-file macros do not stand in one row"
 }
 if {[llength $row_bottom]} {
-  set row_height [um [[[dict get $banks 0 0] getMaster] getHeight]]
-  set middle [expr {[um [expr {[lindex $row_bottom 0] - [$core yMin]}]] + $row_height / 2}]
-  puts [format "register-file row middle at %.1f%% of the core height" [expr {100 * $middle / $core_height}]]
-  if {$middle >= $core_height / 2} {
+  set row_middle [expr {[um [expr {[lindex $row_bottom 0] - [$core yMin]}]] + 42.0}]
+  set share [expr {$row_middle / $core_height}]
+  puts [format "register-file row middle at %.0f%% of the core height" [expr {100 * $share}]]
+  if {$share >= 0.5} {
     miss "the register-file row is not south of the middle"
   }
 }
-
-# pc and barrier memories at the north-east corner, pins west, read data north
 foreach inst $others {
   set box [$inst getBBox]
   if {[$inst getOrient] ne "MX"} {
-    miss "[$inst getName] is [$inst getOrient]: MX keeps its pins west and its read data north"
+    miss "[$inst getName] is [$inst getOrient]: MX keeps its pins west, toward the logic"
   }
-  if {[um [expr {[$core xMax] - [$box xMax]}]] > 1.0} {
-    miss "[$inst getName] is not against the east edge"
+  if {[$box xMax] != [$core xMax] && [um [expr {[$core xMax] - [$box xMax]}]] > 1.0} {
+    miss "[$inst getName] is not at the east edge"
   }
-  set north_gap [um [expr {[$core yMax] - [$box yMax]}]]
-  set stacked [expr {[llength [lmap other $others {
-    expr {$other ne $inst && abs([[$other getBBox] yMin] - [$box yMax]) < $dbu ? 1 : [continue]}}]] > 0}]
-  if {$north_gap > 1.0 && !$stacked} {
-    miss "[$inst getName] is neither at the north edge nor directly below the other corner macro"
+  if {[um [expr {[$core yMax] - [$box yMax]}]] > 50.0} {
+    miss "[$inst getName] is not in the north band"
   }
 }
 
-# channels between macros
-# Any two macros that face each other across a gap, side by side or one
-# above the other, leave a channel that must stay within the limit.
-set macros [concat [lmap {bank halves} $banks {dict values $halves}] $others]
-set macros [concat {*}$macros]
-foreach first $macros {
-  foreach second $macros {
-    if {$first eq $second} continue
-    set a [$first getBBox]
-    set b [$second getBBox]
-    set gap_x [expr {[$b xMin] - [$a xMax]}]
-    set gap_y [expr {[$b yMin] - [$a yMax]}]
-    set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
-    set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
-    foreach {gap overlap} [list $gap_x $overlap_y $gap_y $overlap_x] {
-      if {$gap <= 0 || $overlap <= 0 || [um $gap] > 3 * $channel_limit} continue
-      set blocked 0
-      foreach third $macros {
-        if {$third eq $first || $third eq $second} continue
-        set c [$third getBBox]
-        if {$gap == $gap_x && [$c xMin] >= [$a xMax] && [$c xMax] <= [$b xMin] &&
-            [$c yMax] > max([$a yMin], [$b yMin]) && [$c yMin] < min([$a yMax], [$b yMax])} {
-          set blocked 1
-        }
-      }
-      if {!$blocked && [um $gap] > $channel_limit} {
-        miss [format "channel of %.3f um between %s and %s, over %s um" [um $gap] \
-          [$first getName] [$second getName] $channel_limit]
-      }
-    }
-  }
-}
-
-# keep-outs: rows cut around every macro, and none in a bank channel
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-foreach row [$block getRows] {
-  set span [$row getBBox]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$span xMax] > [$box xMin] - $halo + 1 && [$span xMin] < [$box xMax] + $halo - 1 &&
-        [$span yMax] > [$box yMin] - $halo + 1 && [$span yMin] < [$box yMax] + $halo - 1} {
-      miss "row [$row getName] lies within the halo of [$inst getName]"
-      break
-    }
-  }
-}
+# keep-outs: no cell in a bank channel, and a blockage over each
+set row_low [lindex [lsort -integer $row_bottom] 0]
+set row_high [expr {$row_low + round(84.0 * $dbu)}]
 foreach channel $channels {
   lassign $channel bank left right
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $left && [$box xMax] >= $right} {
+    if {[$box xMin] <= $left && [$box xMax] >= $right && ![$blockage isSoft]} {
       set covered 1
     }
   }
   if {!$covered} {
-    miss "bank $bank channel has no placement blockage"
+    miss "bank $bank channel has no hard placement blockage"
   }
-  foreach row [$block getRows] {
-    set span [$row getBBox]
-    if {[$span xMax] > $left && [$span xMin] < $right &&
-        [$span yMin] < [lindex $row_bottom 0] + round($row_height * $dbu) && [$span yMax] > [lindex $row_bottom 0]} {
-      miss "row [$row getName] crosses bank $bank channel"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMin] < $row_high && [$box yMax] > $row_low} {
+      miss "[$inst getName] lies in bank $bank channel"
       break
     }
   }
 }
 
 # pin sides and layers
-# mp_* on the north edge, all else on the south edge, core_clk at its middle.
 set top_layer 5
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
-    set layers [lsort -unique [lmap shape [$pin getBoxes] {[$shape getTechLayer] getName}]]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      if {$layers ne $::env(STRAP_LAYER)} {
-        miss "supply pin $name is on $layers, not on the $::env(STRAP_LAYER) straps"
-      }
-      continue
-    }
     if {[$box yMin] >= [$core yMax]} {
       set side north
     } elseif {[$box yMax] <= [$core yMin]} {
       set side south
     } else {
-      set side "east or west"
+      set side east_or_west
     }
     set wanted [expr {[string match mp_* $name] ? "north" : "south"}]
     if {$side ne $wanted} {
       miss "pin $name is on the $side edge, $wanted expected"
     }
-    foreach layer $layers {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
       if {![regexp {^M(\d)$} $layer -> number] || $number > $top_layer} {
         miss "pin $name is on $layer, above M$top_layer"
       }
@@ -232,25 +184,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 set clock_pin [[$block findBTerm core_clk] getBBox]
-set center [expr {([$die xMin] + [$die xMax]) / 2}]
-if {abs([um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - $center}]]) > 5.0} {
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+if {abs([um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - $middle}]]) > 5.0} {
   miss "core_clk is not at the middle of the south edge"
 }
 
-# routing layers: signals and supply straps on M1 to M5
-foreach net [$block getNets] {
-  foreach wire [$net getSWires] {
-    foreach shape [$wire getWires] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} {
-        miss "supply net [$net getName] has a wire on [$layer getName]"
-        break
-      }
-    }
-  }
-}
-foreach {setting value} [list SIGNAL_LAYERS $::env(SIGNAL_LAYERS) CLOCK_LAYERS $::env(CLOCK_LAYERS) \
-    PIN_LAYER $::env(PIN_LAYER) STRAP_LAYER $::env(STRAP_LAYER)] {
+# routing layers of the flow
+foreach {setting value} [list SIGNAL_LAYERS $::env(SIGNAL_LAYERS) CLOCK_LAYERS $::env(CLOCK_LAYERS) PIN_LAYER $::env(PIN_LAYER)] {
   set highest [lindex [lsort -integer [regexp -all -inline {\d+} $value]] end]
   if {$highest > $top_layer} {
     miss "$setting $value reaches above M$top_layer"

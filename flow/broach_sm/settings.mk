@@ -34,10 +34,6 @@ broach_sm_pdn = \
   TOP_STRAP_SPACING=1.0
 
 # placement
-# The top's cells fill about a sixth of the channels. A lower target density
-# makes global placement spread them into the partitions, and even so it
-# leaves some up to 60 um inside the partitions beside the spine, which
-# legalization must be allowed to move out.
 broach_sm_place = \
   BLOCK_LIBS_SLOW=$(broach_sm_VIEWS)/broach_slice_slow.lib \
   BLOCK_LIBS_FAST=$(broach_sm_VIEWS)/broach_slice_fast.lib \
@@ -46,7 +42,6 @@ broach_sm_place = \
   PORT_BAND=60 \
   PORT_FLAVOR=LVT \
   SCAN_ENABLE_FANOUT=40 \
-  MAX_DISPLACEMENT="100 100" \
   REPAIR_TIMING=0 \
   SETUP_MARGIN=0 \
   MAX_UTILIZATION=70 \

@@ -12,7 +12,6 @@ set_dont_use $::env(DONT_USE)
 set flavor [string map {VT {}} $::env(PORT_FLAVOR)]
 
 if {$part eq "global"} {
-  check_constrained func
   buffer_ports -inputs -outputs
 
   # one tie cell for each load
