@@ -105,20 +105,6 @@ if {$part eq "global"} {
   exit
 }
 
-# Fill ahead of the router, which then keeps clear of the decaps' metal.
-# The filler follows the threshold implant of its neighbours (DPL-0050
-# with one flavor), so every flavor is offered.
-set fillers {}
-foreach flavor {L R SL} {
-  foreach cell $::env(FILL_CELLS) {
-    lappend fillers ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement
-global_connect
-check_supply_pins
-
 # Detailed route on the layers of set_routing_layers, then antenna repair
 # while any remain. A level may bound the router's passes, leaving what
 # violations remain in its DRC report.
@@ -133,5 +119,19 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $results/reports/6_route_drc.rpt -save_guide_updates -verbose 1 {*}$passes
 }
 check_antennas -report_file $results/reports/6_route_antenna.rpt
+
+# Fill after the router, as its memory grew with the 206,094 fillers
+# and decaps of the partition. The decaps' metal is M1 alone, below the
+# signal layers. The filler follows the threshold implant of its
+# neighbours (DPL-0050 with one flavor), so every flavor is offered.
+set fillers {}
+foreach flavor {L R SL} {
+  foreach cell $::env(FILL_CELLS) {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+check_placement
 global_connect
+check_supply_pins
 write_db $results/6_route.odb
