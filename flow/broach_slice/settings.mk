@@ -102,9 +102,10 @@ broach_slice_route = \
   FILL_CELLS="DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5" \
   DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
 
-# detailed routing; the first pass to GDS bounds the router's passes, since
-# at 8 threads its first pass alone took about 45 minutes
-broach_slice_droute = DROUTE_END_ITER=8
+# Detailed routing of the first pass to GDS stops after the router's first
+# pass. That pass took 42 minutes at 12 threads and left 67,729 violations,
+# and each of the next two, which rip up every net again, about as long.
+broach_slice_droute = DROUTE_END_ITER=1
 
 # thread counts, pinned since placement and routing follow them;
 # detailed routing takes most of the run, so it gets more
