@@ -191,7 +191,7 @@ signoff:
 	signoff run signoff/broach_slice.toml --out $(BUILD)/signoff/broach_slice -j $(THREADS)
 	signoff run signoff/broach_sm.toml --out $(BUILD)/signoff/broach_sm -j $(THREADS)
 	$(MAKE) check-reset check-scan check-slvt check-flat-timing check-skew ir check-channels \
-	  SCAN_STAGE=final
+	  SCAN_STAGE=final IR_SLICE_DB=$(BUILD)/broach_slice/final.odb IR_TOP_DB=$(BUILD)/broach_sm/final.odb
 
 # every check of a landing
 ci:

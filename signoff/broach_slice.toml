@@ -1,5 +1,6 @@
 include = "signoff/broach_slice.limits.toml"
 design = "designs/broach_slice.json"
+patience = 4
 
 [files]
 synth = "build/broach_slice/1_synth.v"
