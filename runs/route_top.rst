@@ -226,10 +226,97 @@ second round of five passes, at 1.5 to 5 minutes a pass on four threads::
 It was stopped in that round's fourth pass after 38 minutes, again without
 a congestion report, so the overflow of the top is not known. The three
 nets are the trunk's runs along the west half of the spine, where the
-spine's buses and the west end's trees also run. The generic stage can take
-the clock nets' rules off beforehand (``CLOCK_NDR=0``), which would drop the
-trunk's double width and spacing that the specification asks for; that was
-not tried.
+spine's buses and the west end's trees also run.
+
+G2: the trunk's rules taken off
+-------------------------------
+
+G2 is ``make groute`` on C3g with the clock nets' rules taken off before
+routing (``CLOCK_NDR=0``), which released the 21 trunk nets. FastRoute ran
+its five passes in 24.5 minutes without starting over (the stage took
+1,632 s and 7.3 GB on three threads) and left 1.23 million overflows, two
+thirds of them on M6::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1531974        430447           28.10%            14 /  1 / 93025
+    M4             1534524        500191           32.60%            13 /  1 / 120758
+    M6             5748045       2007737           34.93%            53 /  1 / 832283
+    M7            12269760       1294338           10.55%             2 / 12 / 86586
+    Total         24568993       4926362           20.05%            87 / 41 / 1227874
+
+No detailed router clears that. The congestion report puts the horizontal
+overflow in two bands over the partitions, 30 to 40 um north and south of
+the spine (y 210 to 220 and 290 to 300 um), mostly at the mid-spine
+(x 500 to 700 um) and the east end (x 1,050 to 1,150 um), in gcells whose
+capacity is 3. The spine's buses leave the 11.6 um channel on M6, the only
+horizontal layer over the partitions, and pile up where FastRoute's passes
+stop spreading them.
+
+A capacity of 3 is about a third of M6's 8 or 9 tracks in a gcell of
+0.57 um. The resources table shows the same loss: M6 has 7.6 million
+tracks before adjustment against 15.8 million on M7, which has the same
+pitch::
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    M6         Horizontal    7631266       5748045          24.68%
+    M7         Vertical     15831704      12269760          22.50%
+
+FastRoute halves a layer whose default via is wider than 0.8 of its pitch
+(M6 here) in every gcell above a macro obstruction on the
+layer below, to leave room for fat vias from that layer. The partition's
+abstract obstructs M1 to M5 over its whole area, so M6 keeps half its
+tracks over 91% of the die, where no M5 wire can reach it. Global routes
+without passes in a scratch session confirmed it: without the top's M6
+straps M6 grew only to 8.2 million, without the M5 to M6 via arrays not at
+all, and with M6 doubled by its adjustment the overflow of the first
+routes fell from 1.57 to 0.88 million.
+
+G3: M6 given back over the partitions
+-------------------------------------
+
+The route stage now gives M6 a negative adjustment of 0.85 (capacity
+times 1.85), which leaves 7 tracks a gcell over the partitions, about the
+15% derate of the other layers, and overstates M6 in the channels, about a
+tenth of the die. ``make groute`` (G3) ran its five passes in 25 minutes
+and left 445,417 overflows::
+
+    M2             1531974        335941           21.93%            12 /  1 / 32819
+    M3             1976299        341187           17.26%             2 /  9 / 14843
+    M4             1534524        375518           24.47%             9 /  1 / 24405
+    M5             1508391        295993           19.62%             2 / 10 / 31471
+    M6            13357835       2259577           16.92%            38 /  1 / 290818
+    M7            12269760       1034563            8.43%             2 / 11 / 51061
+    Total         32178783       4642779           14.43%            65 / 33 / 445417
+
+The bands are where they were, now in gcells of capacity 7, so the buses
+still reach no further than 40 um from the spine in five passes. On G3's
+routes setup is -2,371.9 ps (TNS -301.3 ns, against -1,129.0 ns on G2's),
+with the same worst path into the thread-block barrier's ``ready_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G2
+     - G3
+   * - M6 resources after adjustment
+     - 5,748,045
+     - 13,357,835
+   * - overflow, M6
+     - 832,283
+     - 290,818
+   * - overflow, all layers
+     - 1,227,874
+     - 445,417
+   * - wire length (um)
+     - 3,135,529
+     - 2,970,868
+   * - setup WNS, TNS at SS (ps, ns; both corners in one session)
+     - -2,355.8, -1,129.0
+     - -2,371.9, -301.3
+   * - hold WNS at FF (ps; corners mixed on cfg_clk)
+     - -2,294.8
+     - -2,266.6
 
 Not run or not checked
 ----------------------

@@ -110,7 +110,16 @@ broach_sm_cts_INPUTS = flow/broach_sm/cts.tcl $(broach_sm_VIEWS)/broach_slice_sl
 # routed database therefore stops after TOP_ROUTE_ITERATIONS passes and
 # hands what overflow is left to the detailed router, and timing repair
 # waits for the routed database. Hold is not repaired here either, for the
-# reason given at the clock tree.
+# reason given at the clock tree. The trunk's doubled width and spacing are
+# taken off before global routing (CLOCK_NDR=0), since FastRoute otherwise
+# drops them on three west trunk nets and starts its passes over. The trunk
+# is then routed at the default rule, short of the specification's.
+# FastRoute halves M6 wherever the layer below is a macro obstruction, to
+# leave room for fat vias from M5, so over the partitions M6, the only
+# horizontal layer there, kept 3 of its 8 or 9 tracks a gcell and the
+# spine's buses overflowed by 1.2 million. M6 therefore takes a negative
+# adjustment (x 1.85), which gives 7 tracks over the partitions and
+# overstates M6 in the channels, about a tenth of the die.
 TOP_ROUTE_ITERATIONS ?= 5
 TOP_ROUTE_OVERFLOW ?= -allow_congestion
 TOP_GROUTE_REPAIR ?= 0
@@ -120,10 +129,11 @@ broach_sm_route = \
   SIGNAL_LAYERS=M2-M7 \
   CLOCK_LAYERS=M4-M7 \
   CLOCK_WIRE_LAYER=M5 \
-  LAYER_ADJUSTMENTS="{M2 0.3} {M3 0.2} {M4 0.2} {M5 0.15} {M6 0.15} {M7 0.15}" \
+  LAYER_ADJUSTMENTS="{M2 0.3} {M3 0.2} {M4 0.2} {M5 0.15} {M6 -0.85} {M7 0.15}" \
   CONGESTION_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   GLOBAL_ROUTE_ARGS="$(TOP_ROUTE_OVERFLOW)" \
   GROUTE_REPAIR=$(TOP_GROUTE_REPAIR) \
+  CLOCK_NDR=0 \
   ANTENNA_MARGIN=10 \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=0 \
@@ -143,9 +153,14 @@ broach_sm_final = \
   BLOCK_LEFS=$(broach_sm_VIEWS)/broach_slice.lef \
   BLOCK_GDS=$(SLICE_GDS)
 
-# thread counts of the clock tree and final stages, pinned since their
-# results follow them
+# The first detailed route stops after the router's first pass, which
+# leaves the overflow of the global routes as violations in its report.
+broach_sm_droute = DROUTE_END_ITER=1
+
+# thread counts of the clock tree, detailed route and final stages, pinned
+# since their results follow them
 broach_sm_cts_threads = 2
+broach_sm_droute_threads = 4
 broach_sm_final_threads = 4
 
 # timing reports of every stage, which time the partitions by their views
