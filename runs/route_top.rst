@@ -202,6 +202,38 @@ before and after it.
      - -1.2
      - -1.2
 
+The two late branches of C3g
+----------------------------
+
+A session of one corner on C3g's database (slow corner, placement
+parasitics) traced both. Every cfg_clk register lies at the mid-spine
+(x 500 to 700 um, 1,163 clock pins at 2,605 to 2,651 ps), the AXI4-Lite
+channel's registers among them, while the divider's gate is fenced at the
+west end (x 9.3 um) with its enable register, whose output is the
+``axi_phase`` port. Its clock comes back from the spine's tree at the
+mid-spine, and the gate drives 106 fF to the tree's root 550 um east::
+
+       2  111.9   31.6   48.6 1183.7 ^ wire45013/Y (BUFx16f_ASAP7_75t_SL)
+       2  105.7  208.2  823.2 2007.0 ^ u_cfg_clock_divider.u_gate.u_icg/GCLK (ICGx5_ASAP7_75t_R)
+       1    2.9   58.4  597.9 2604.9 ^ delaybuf_0_/Y (BUFx12f_ASAP7_75t_L)
+
+``wire45013`` stands at x 634 um, the tree's root ``delaybuf_0_`` at
+565 um. The fenced egress gates (x 9.6 um) are fed the same way: their
+delay buffer and the root of their register tree ended at x 382 um,
+outside the fence, so the ICGx1 drives 66 fF and 373 um back::
+
+       1   66.3  152.0   95.5 1254.2 ^ u_fetch_arbiter.u_egress1.u_skid_gate.u_icg_clock_delay_1_0_buffer/Y (BUFx4_ASAP7_75t_L)
+       1   66.1 1045.7  636.2 1890.4 ^ u_fetch_arbiter.u_egress1.u_skid_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+       4   12.4   55.1  337.9 2228.2 ^ clkbuf_0_u_fetch_arbiter.u_egress1.skid_clk/Y (BUFx12f_ASAP7_75t_L)
+
+The other core_clk registers are clocked close to the spine's target: the
+mean of each 100 um of the spine lies between 1,215 and 1,357 ps. The fix (C4) is therefore to
+move the divider's gate out of the fence to the centre of its loads, since
+its enable has a whole cycle, and to keep the clock cells ahead of and
+behind a fenced gate inside its fence. C4 was not run: the partition's
+detailed route held up to 46 GB of the machine's 47 until about 03:00,
+and the routed pass could not wait for another clock tree and global route.
+
 Global route
 ------------
 

@@ -187,7 +187,23 @@ SRAM pin is an estimate.
      - not reported
      - not reported
      - overflow not known
+   * - G2
+     - C3g's database, ``make groute`` with the clock nets' rules taken
+       off (cabe9fc)
+     - global route, five passes in 24.5 minutes
+     - -2,355.8 on the global routes
+     - -1,129.0
+     - -2,294.8 (corners mixed on cfg_clk)
+     - overflow 1,227,874, of it 832,283 on M6
+   * - G3
+     - as G2, M6 adjusted by -0.85 against FastRoute's halving above the
+       partitions (cabe9fc)
+     - global route, five passes in 25 minutes
+     - -2,371.9 on the global routes
+     - -301.3
+     - -2,266.6 (corners mixed on cfg_clk)
+     - overflow 445,417, of it 290,818 on M6
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T5) and Clock tree and
-routing of the top (C3a to C3g, G1).
+routing of the top (C3a to C3g, G1 to G3).
