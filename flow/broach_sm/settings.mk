@@ -155,7 +155,9 @@ broach_sm_final = \
 
 # The first detailed route stops after the router's first pass, which
 # leaves the overflow of the global routes as violations in its report.
-broach_sm_droute = DROUTE_END_ITER=1
+# The router stops once its pass number exceeds DROUTE_END_ITER, so 0 is
+# the first pass alone.
+broach_sm_droute = DROUTE_END_ITER=0
 
 # thread counts of the clock tree, detailed route and final stages, pinned
 # since their results follow them
