@@ -102,9 +102,10 @@ broach_slice_route = \
   FILL_CELLS="DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5" \
   DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*"
 
-# Detailed routing of the first pass to GDS stops after the router's first
-# pass. That pass took 42 minutes at 12 threads and left 67,729 violations,
-# and each of the next two, which rip up every net again, about as long.
+# Detailed routing of the first pass to GDS stops after the router's
+# passes 0 and 1 (an end iteration of 1 includes pass 1). Pass 0 took 42
+# minutes at 12 threads and left 67,729 violations, and each later pass
+# that rips up every net takes about as long.
 broach_slice_droute = DROUTE_END_ITER=1
 
 # thread counts, pinned since placement and routing follow them;
