@@ -1,6 +1,7 @@
 #!/bin/sh
 # stamp.sh STAMP INPUT... rewrites STAMP only when the digest of its inputs changes.
-# An input with '=' in it is a setting and is hashed as text; any other must be a file.
+# An input with '=' in it is a setting and is hashed as text, an empty one
+# (a level without settings for the stage) is skipped, and any other must be a file.
 set -e
 stamp=$1
 shift
@@ -14,13 +15,14 @@ esac
 
 for input in "$@"; do
   case $input in
-    *=*) ;;
+    '' | *=*) ;;
     *) [ -f "$input" ] || { echo "stamp.sh: missing input $input" >&2; exit 1; } ;;
   esac
 done
 
 digest=$(for input in "$@"; do
   case $input in
+    '') ;;
     *=*) printf '%s\n' "$input" ;;
     *) printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -c1-64)" ;;
   esac
