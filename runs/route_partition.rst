@@ -284,3 +284,90 @@ fill: 17.8 GB at 10% of its first pass. Neither the fill, the thread count
 nor the overflow left by global routing explains the growth, whose cause is
 not found. The partition needs a router run that fits in memory, or the
 die routed in parts, before it can be routed on this machine. The partition has no routed database, GDS or final views yet.
+
+R7: detailed route with fill after the router
+---------------------------------------------
+
+The route stage now places fillers and decaps after the router (77f2d70),
+as the decaps' metal is M1 alone, below the signal layers. Without them the
+router started its first pass at 3.7 GB in place of 6.3 GB. A scratch run
+with the jemalloc allocator in place of the C library's read 15.5 GB at 10%
+of the first pass (8 threads), no better than the C library's 15.0 GB at 6
+threads, so the allocator was left as it is. The growth is the router's own
+and follows the design's size, and the 47 GB machine needs a swap file (32
+GB, made by hand) to hold its peak.
+
+The first start (77f2d70, end iteration 8) ran pass 0 in 42 minutes at 12
+threads and was stopped 4 minutes into pass 1, which rips up every net
+again and would have taken as long, as would pass 2. The second start
+(80e698e, end iteration 1) repeated pass 0 exactly, and the router then ran
+pass 1 too, since an end iteration of 1 includes it::
+
+    Completing 100% with 57334 violations.
+    elapsed time = 00:42:20, memory = 44743.89 (MB).
+    [INFO DRT-0199]   Number of violations = 67729.
+    [INFO DRT-0267] cpu time = 07:50:35, elapsed time = 00:42:33, memory = 44697.20 (MB), peak = 47805.67 (MB)
+
+Pass 0 left these violations, most of them on M2 (end-of-line keep-outs
+and shorts at the pins of dense rows) and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0   1005      0    314      0
+    EOL                  0   4357      0   1048      0    754      0     11
+    Metal Spacing      128   1708      0   4857      0   1871      0     87
+    Short                0   6225    237   2244     50   3091     33     62
+    eolKeepOut           0  21960      0   3396      0   3841      0     54
+
+Pass 1 (47 minutes) brought them to 19,953, and the stage ended in 6,071 s
+with no antenna violation (the kit has no antenna rules) and 206,094
+fillers placed after the router::
+
+    [INFO DRT-0199]   Number of violations = 19953.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    483      0    170      0
+    EOL                  0   1387      0    396      0    408      0     11
+    Metal Spacing       61    445      0   2782      0    758      0     17
+    Short                0   1101     40    619      6   1293      4     15
+    eolKeepOut           0   5991      0   1247      0   1873      0     51
+
+The final stage (``make final``, 764d169) extracted 112,621 nets and wrote
+the final database, netlist, parasitics and GDS, and the views for the top
+were written from it, a corner a session. Timing on the extracted
+parasitics (one corner of extraction rules, the flow's report)::
+
+    broach_slice final, mode func
+    worst slack max -293.24
+    tns max -264793.91
+    worst slack min -200.19
+    tns min -75812.87
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5, global route
+     - R7, final
+   * - setup WNS at SS, ``func`` (ps)
+     - -244.8
+     - -293.2
+   * - setup TNS at SS, ``func`` (ns)
+     - -71.2
+     - -264.8
+   * - hold WNS at FF, ``func`` (ps)
+     - -169.0
+     - -200.2
+   * - max-slew violators, ``func``
+     - 8,654
+     - 10,138
+   * - router violations
+     - not routed
+     - 19,953
+
+The worst setup paths are still the write queue's data into the SRAMs'
+``wd_in`` across the bank channels, and the worst hold paths the scan hops
+and the collectors' registers. Most slew violators are the scan flops'
+``SE`` pins at up to 3.2 ns: both modes hold ``scan_en`` by case analysis,
+so ``repair_design`` treats its net as constant and never buffered it. The
+flow needs a repair SDC with ``scan_en`` free, as the scan notes of the
+sign-off tool's closing advice say. No timing repair ran after routing, and
+the router's violations stand. Each of these goes to the next pass.

@@ -7,8 +7,9 @@ derates, 10% on the SRAMs, 30 ps setup and 10 ps hold uncertainty, and
 parasitics estimated from placement. Hold is repaired after the clock tree,
 so the hold figures before it are for information. From C1 on, clocks are
 propagated through the built tree, and from R4 on the parasitics are those
-of the global routes. No run has finished detailed routing, so there is no
-DRC figure yet; global-route overflow is in Routing the partition. The SRAMs have typical views only, so every slack that reaches an
+of the global routes, and in R7 those extracted from the detailed routes.
+Global-route overflow and the router's violations are in Routing the
+partition. The SRAMs have typical views only, so every slack that reaches an
 SRAM pin is an estimate.
 
 .. list-table::
@@ -111,6 +112,14 @@ SRAM pin is an estimate.
      -
      -
      - no database
+   * - R7
+     - R5's guides, 80e698e: fillers after the router, 12 threads, router
+       passes 0 and 1
+     - detailed route and final database, GDS and views (764d169)
+     - -293.2
+     - -264.8
+     - -200.2
+     - 19,953 router violations left
 
    * - T1
      - ``broach_sm``, 7626674, with P3's abstract and timing views
