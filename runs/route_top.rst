@@ -350,12 +350,41 @@ with the same worst path into the thread-block barrier's ``ready_q``.
      - -2,294.8
      - -2,266.6
 
+D1: detailed route of G3
+------------------------
+
+``make route`` on G3's guides (D1) started at 03:53 UTC, once the
+partition's detailed route had ended, with the router's first pass alone
+(``DROUTE_END_ITER=0``) on four threads. The router stops only once its
+pass number exceeds that bound, so the partition's ``DROUTE_END_ITER=1``
+ran two passes. Pin access took 14.5 minutes and the 1,473,510 guides
+another 4.5::
+
+    [INFO DRT-0084]   Complete 18761 groups.
+    [INFO DRT-0267] cpu time = 00:57:36, elapsed time = 00:14:27, memory = 1949.16 (MB), peak = 2244.32 (MB)
+    [INFO DRT-0157] Number of guides:     1473510
+    [INFO DRT-0195] Start 0th optimization iteration.
+
+The first pass began at 04:13 and had not reported its first tenth by
+04:29, at 6.1 GB. At that rate the pass takes more than two and a half
+hours, so the top has no routed database, final database or GDS by the
+end of this session. The overflow that
+G3 hands on is the likely cause, since the partition's first pass took
+42 minutes on 12 threads with 1,587 overflows.
+
+The next steps, in order: global routing that spreads the spine's buses
+over the partitions' M6 before the detailed router sees them (more passes
+cost about five minutes each on three threads), and C4.
+
 Not run or not checked
 ----------------------
 
 - Hold repair, in every stage after the tree. Hold figures of the flow's
   reports mix the corners on cfg_clk; the one-corner reports were run on
   C3d and C3g in mode ``func`` only.
-- Global route of C3g, detailed routing, the final database, its netlist
-  and SPEF, and the GDS.
+- The trunk's doubled width and spacing, which the specification asks for:
+  G2, G3 and D1 route the trunk at the default rule.
+- C4, the clock tree with the divider's gate at its loads.
+- The end of D1, the final database, its netlist and SPEF, the GDS, and
+  timing on the routes or extracted parasitics.
 - Any sign-off check, the flat timing and the skew script.

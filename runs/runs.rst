@@ -212,7 +212,15 @@ SRAM pin is an estimate.
      - -301.3
      - -2,266.6 (corners mixed on cfg_clk)
      - overflow 445,417, of it 290,818 on M6
+   * - D1
+     - G3's guides, ``make route`` with the router's first pass alone on
+       four threads (0d9b31c)
+     - detailed route, first pass unfinished at the end of the session
+     - not reported
+     - not reported
+     - not reported
+     - no routed database
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T5) and Clock tree and
-routing of the top (C3a to C3g, G1 to G3).
+routing of the top (C3a to C3g, G1 to G3, D1).

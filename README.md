@@ -51,8 +51,9 @@ been made.
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 0.24% (1,864 of 774,290 cells, placed partition and floorplanned top) | d4a2995, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.21% at worst (estimate: placed grids, no clock trees) | 21d83b4, record Static IR drop, run I2 |
+| top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; detailed route not finished | cabe9fc, G3 and G2; 0d9b31c, D1 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
-| core_clk skew across the hierarchy | at most 100 ps | not measured flat; the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk registers at the west end and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
+| core_clk skew across the hierarchy | at most 100 ps | not measured flat; the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
 | flat timing across the hierarchy | met in both modes | not measured: no routed netlists or parasitics | |
 | setup and hold with extracted parasitics, DRC, LVS, antennas | the specification's | not run: neither level is routed; the partition's detailed route was stopped by the kernel at 42 GB, 70% into the router's first pass | 1fdaa08, R6 |
 
@@ -86,9 +87,14 @@ Open:
   hops into the SRAM wrappers' BIST fail flops.
 - The top's placement meets setup on views of the partition's repaired
   tree (T5). Its clock tree (C3g) balances the trunk and the spine, but
-  the cfg_clk registers at the west end and the fenced egress branch come
-  out about 1.1 ns late, setup misses by 1.35 ns, hold is not repaired,
-  and routing and GDS are not built.
+  the cfg_clk branch, whose gate is fenced at the west end 550 um from its
+  registers, and the fenced egress branch come out about 1.1 ns late,
+  setup misses by 1.35 ns, and hold is not repaired. Its global route
+  leaves 445,417 overflows in five passes, even with M6 given back over
+  the partitions where FastRoute halves it (G3, 1.23 million before), and
+  routes the trunk without its doubled width and spacing. The router's
+  first pass on those routes did not finish within this session (D1), so
+  the top has no routed database or GDS.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is not declared: the full runs that it waits for are not in.
@@ -119,7 +125,7 @@ the top's function 14.
 `make signoff` is written to rebuild both levels to GDS, run `signoff` on
 each and then the own checks. It has not been run: the partition's detailed
 route does not fit in the machine's memory (R6), and the top's global route
-has not finished (G1).
+leaves 445,417 overflows and its detailed route has not finished (G3, D1).
 
 Other targets: `make` builds both levels through placement, `make place
 LEVEL=broach_slice` one level, `make scan`, `make cts`, `make groute`,
