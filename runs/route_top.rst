@@ -226,13 +226,14 @@ outside the fence, so the ICGx1 drives 66 fF and 373 um back::
        1   66.1 1045.7  636.2 1890.4 ^ u_fetch_arbiter.u_egress1.u_skid_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
        4   12.4   55.1  337.9 2228.2 ^ clkbuf_0_u_fetch_arbiter.u_egress1.skid_clk/Y (BUFx12f_ASAP7_75t_L)
 
-The other core_clk registers are clocked close to the spine's target: the
-mean of each 100 um of the spine lies between 1,215 and 1,357 ps. The fix (C4) is therefore to
-move the divider's gate out of the fence to the centre of its loads, since
-its enable has a whole cycle, and to keep the clock cells ahead of and
-behind a fenced gate inside its fence. C4 was not run: the partition's
-detailed route held up to 46 GB of the machine's 47 until about 03:00,
-and the routed pass could not wait for another clock tree and global route.
+The other core_clk registers are clocked close to the spine's target:
+the mean of each 100 um of the spine lies between 1,215 and 1,357 ps. The
+fix (C4) is therefore to move the divider's gate out of the fence to the
+centre of its loads, since its enable has a whole cycle, and to keep the
+clock cells ahead of and behind a fenced gate inside its fence. C4 was not
+run: the partition's detailed route held up to 46 GB of the machine's 47
+until 03:51 UTC, and the routed pass could not wait for another clock tree
+and global route.
 
 Global route
 ------------
@@ -294,8 +295,8 @@ pitch::
     M7         Vertical     15831704      12269760          22.50%
 
 FastRoute halves a layer whose default via is wider than 0.8 of its pitch
-(M6 here) in every gcell above a macro obstruction on the
-layer below, to leave room for fat vias from that layer. The partition's
+(M6 here) in every gcell above a macro obstruction on the layer below, to
+leave room for fat vias from that layer. The partition's
 abstract obstructs M1 to M5 over its whole area, so M6 keeps half its
 tracks over 91% of the die, where no M5 wire can reach it. Global routes
 without passes in a scratch session confirmed it: without the top's M6
@@ -367,10 +368,10 @@ another 4.5::
 
 The first pass began at 04:13 and had not reported its first tenth by
 04:29, at 6.1 GB. At that rate the pass takes more than two and a half
-hours, so the top has no routed database, final database or GDS by the
-end of this session. The overflow that
-G3 hands on is the likely cause, since the partition's first pass took
-42 minutes on 12 threads with 1,587 overflows.
+hours, so at 05:00 the top had no routed database, final database or GDS.
+The overflow that G3 hands on is the likely cause, since the partition's
+first pass took 42 minutes on 12 threads with the 1,587 overflows of its
+global route.
 
 The next steps, in order: global routing that spreads the spine's buses
 over the partitions' M6 before the detailed router sees them (more passes
