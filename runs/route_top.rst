@@ -366,9 +366,14 @@ another 4.5::
     [INFO DRT-0157] Number of guides:     1473510
     [INFO DRT-0195] Start 0th optimization iteration.
 
-The first pass began at 04:13 and had not reported its first tenth by
-04:29, at 6.1 GB. At that rate the pass takes more than two and a half
-hours, so at 05:00 the top had no routed database, final database or GDS.
+The first pass began at 04:13 and reported its first tenth after
+24 minutes, at 5.9 GB::
+
+    Completing 10% with 37511 violations.
+    elapsed time = 00:23:55, memory = 5937.91 (MB).
+
+At that rate the pass takes about four hours, so at 05:00 the top had no
+routed database, final database or GDS. D1 was left running.
 The overflow that G3 hands on is the likely cause, since the partition's
 first pass took 42 minutes on 12 threads with the 1,587 overflows of its
 global route.

@@ -93,8 +93,9 @@ Open:
   leaves 445,417 overflows in five passes, even with M6 given back over
   the partitions where FastRoute halves it (G3, 1.23 million before), and
   routes the trunk without its doubled width and spacing. The router's
-  first pass on those routes did not finish within this session (D1), so
-  the top has no routed database or GDS.
+  first pass on those routes reached a tenth in 24 minutes on four
+  threads, with 37,511 violations (D1), so the top has no routed database
+  or GDS yet.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is not declared: the full runs that it waits for are not in.
