@@ -215,7 +215,8 @@ SRAM pin is an estimate.
    * - D1
      - G3's guides, ``make route`` with the router's first pass alone on
        four threads (0d9b31c)
-     - detailed route, first pass unfinished at the end of the session
+     - detailed route, first pass at a tenth after 24 minutes with 37,511
+       violations, still running at 05:00
      - not reported
      - not reported
      - not reported
