@@ -372,8 +372,9 @@ The first pass began at 04:13 and reported its first tenth after
     Completing 10% with 37511 violations.
     elapsed time = 00:23:55, memory = 5937.91 (MB).
 
-At that rate the pass takes about four hours, so at 05:00 the top had no
-routed database, final database or GDS. D1 was left running.
+At that rate the pass takes about four hours. D1 was stopped from outside
+the run at 04:47 UTC, 34 minutes into the pass, so the top has no routed
+database, final database or GDS.
 The overflow that G3 hands on is the likely cause, since the partition's
 first pass took 42 minutes on 12 threads with the 1,587 overflows of its
 global route.

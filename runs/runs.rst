@@ -216,7 +216,7 @@ SRAM pin is an estimate.
      - G3's guides, ``make route`` with the router's first pass alone on
        four threads (0d9b31c)
      - detailed route, first pass at a tenth after 24 minutes with 37,511
-       violations, still running at 05:00
+       violations; stopped at 04:47 UTC, 34 minutes into the pass
      - not reported
      - not reported
      - not reported

@@ -94,8 +94,8 @@ Open:
   the partitions where FastRoute halves it (G3, 1.23 million before), and
   routes the trunk without its doubled width and spacing. The router's
   first pass on those routes reached a tenth in 24 minutes on four
-  threads, with 37,511 violations (D1), so the top has no routed database
-  or GDS yet.
+  threads, with 37,511 violations, and was stopped 34 minutes in (D1), so
+  the top has no routed database or GDS.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is not declared: the full runs that it waits for are not in.
