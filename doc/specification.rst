@@ -868,3 +868,16 @@ covers are given in Broach-SM design review.
      - hold in mid-traffic, memory BIST over all 80 SRAMs, then one fault
        each in a PC memory, a barrier memory and a register-file macro, each
        failing that memory alone
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at revision 38c908d, with line and branch
+coverage at 100%, the partition's first pass through routing and a whole
+sign-off run of it, and the top's first pass through global routing. From
+then on, every RTL change must carry its reason from a report, a review
+finding or a failing test, named in its commit. The partition's first
+routed netlist was synthesized just before that revision, from RTL that
+differs only in the scoreboard's reset behaviour (a four-state difference,
+which the sign-off tool's two-state proof of the netlist against the RTL
+does not see).

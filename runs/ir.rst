@@ -322,3 +322,21 @@ Not checked
 - Resistance and power from any other extraction: every figure rests on the
   SRAMs' typical-only views for their pins and on estimated parasitics, so
   all are estimates.
+
+Run I3: the routed partition
+----------------------------
+
+The partition's own drop was computed again on its final database of R7
+(764d169), with its clock tree, at 1.25 times the virus power of slice 0 in
+a fresh trace (``make ir`` targets with ``IR_SLICE_DB`` set to
+``final.odb``)::
+
+    power_w 0.05465433642566206
+    drop_pct 0.34171428571427853
+    worst_at clkbuf_4_1__f_u_datapath.g_collector\[0\].u_collector.info_clk_(119.9880,_155.2500)
+
+VSS drops 0.108%, worst at a hold buffer on the south edge. VDD misses the
+partition's 0.3% share by 0.042 points, at the root of a collector's
+clock-gate branch, which the placed grid of I2 had no tree to show. The
+flat drop was not computed, since the top has no routed database. The
+figures rest on the typical SRAM views and are estimates.

@@ -27,8 +27,9 @@ in `doc/interface.rst`, and the review of its plan in
 Figures name the commit and the run that made them; runs are recorded in
 `runs/`. Figures that rest on the SRAMs' typical-only views, on a
 partition's timing view or on estimated parasitics are estimates. Nothing
-is signed off: no level has been routed, and no whole `signoff run` has
-been made.
+is signed off. The partition has been routed and given one whole `signoff
+run` (S1), which fails on the misses listed in `signoff/pending`; the top
+has not been routed.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -38,11 +39,14 @@ been made.
 | coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | a28ad1f, record Testbench coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | a28ad1f, `signoff --only mutants` |
 | four-state reset simulation, RTL | no control output unknown | 0 unknown samples in all three release orders | 38c908d, `make check-reset` |
-| scan shift through every chain | every bit through | 68 chains, 170,149 flops, on `4_scan` netlists (the top's on a placement made for the test) | af8b29b, `make check-scan` (record Scan chains) |
+| scan shift through every chain | every bit through | 68 chains, 170,149 flops, on `4_scan` netlists (the top's on a placement made for the test); the partition's final netlist alone: 8 chains, 20,229 flops | af8b29b, `make check-scan` (record Scan chains); 764d169, R7 |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
 | partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
 | partition slack on the global routes | met | setup -244.8 ps, hold -169.0 ps, no repair in the stage (estimate) | 40f3b4a, R5 |
+| partition slack after routing, every mode and corner | met | setup -293.2 ps at SS (3,132 endpoints) and -70.2 ps at TT, `func`; hold -200.2 ps at SS and -146.6 ps at FF, both modes; no repair after routing (estimate: SRAM paths) | 764d169, R7 and `signoff run` S1 |
+| partition slew | the specification's | 10,138 pins over at SS, most of them scan flops' `SE` at up to 3.2 ns, since `scan_en` was never buffered | 764d169, S1 |
+| partition routing | no violation, no short | 19,953 router violations after two passes; 748 shorts traced from the GDS, VDD to VSS among them | 764d169, R7 and S1 |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -62.2 ps, hold -113.1 ps after repair (-122.4 and -138.6 before) | 9bc03a8, C2 |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | +3.9 ps on views of the partition's repaired tree (op valids into the east column +54 ps); -110.2 ps on views of its tree before repair | 24cc1e7, T5 |
@@ -50,12 +54,12 @@ been made.
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 0.24% (1,864 of 774,290 cells, placed partition and floorplanned top) | d4a2995, `make check-slvt` |
-| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.21% at worst (estimate: placed grids, no clock trees) | 21d83b4, record Static IR drop, run I2 |
+| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.21% at worst (estimate: placed grids, no clock trees); the routed partition's own share 0.34% on VDD and 0.11% on VSS (estimate: typical SRAM views), flat not measured on routed data | 21d83b4, record Static IR drop, run I2; 764d169, record Static IR drop, run I3 |
 | top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; detailed route not finished | cabe9fc, G3 and G2; 0d9b31c, D1 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | not measured flat; the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
-| flat timing across the hierarchy | met in both modes | not measured: no routed netlists or parasitics | |
-| setup and hold with extracted parasitics, DRC, LVS, antennas | the specification's | not run: neither level is routed; the partition's detailed route was stopped by the kernel at 42 GB, 70% into the router's first pass | 1fdaa08, R6 |
+| flat timing across the hierarchy | met in both modes | not measured: the top has no routed netlist or parasitics | |
+| antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
 
 ## State
 
@@ -73,14 +77,15 @@ fault case.
 Open:
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
   with its clock tree, five global-route passes leave 1,587 overflows
-  (R5), and twenty leave 203 but detour nets by hundreds of microns (R4).
-  Its detailed route on R5's guides grew to 42 GB, 70% into the router's
-  first pass, and was stopped by the kernel on the 47 GB machine (R6); a
-  scratch run without fill at 6 threads grew the same way. Neither level
-  has reached GDS, so no whole `signoff run` has been made, runs/signoff.csv
-  does not exist yet, and the misses that such a run would list are not in
-  `signoff/pending`. The final stage and the GDS writer ran on an unrouted
-  copy of the database only.
+  (R5). The router's first two passes on those routes took 90 minutes at
+  12 threads, peaked at 47.8 GB (the 47 GB machine needs a swap file for
+  it) and left 19,953 violations (R7). The partition then reached its
+  final database, GDS and views, and one whole `signoff run` (S1). Its
+  misses stand in `signoff/pending`: timing with no repair after routing,
+  the unbuffered `scan_en`, the router's violations and shorts, and what
+  follows from them. The top has no routed database, so the flat timing
+  and skew checks, the flat IR drop on routed data and the top's sign-off
+  have not run.
 - After the partition's tree and its repair, setup misses by 62 ps and
   hold by 113 ps (run C2). The remaining setup skew is that of each clock
   gate against its enable register, and the worst hold paths are scan
@@ -98,7 +103,9 @@ Open:
   the top has no routed database or GDS.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
-- RTL freeze is not declared: the full runs that it waits for are not in.
+- RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
+  The partition's routed netlist was synthesized just before it, and the
+  two differ only in the scoreboard's four-state reset behaviour.
 - Findings R5 and R8 have no counter in the testbench, which sees only the
   block's ports. The specification defines no PC port conflict, and the
   bank stalls of R8 show at no port, so the cycle model reports them instead.
@@ -124,9 +131,10 @@ failed`. A rehearsal on a fresh clone of 0deb680 passed all 16 steps in
 the top's function 14.
 
 `make signoff` is written to rebuild both levels to GDS, run `signoff` on
-each and then the own checks. It has not been run: the partition's detailed
-route does not fit in the machine's memory (R6), and the top's global route
-leaves 445,417 overflows and its detailed route has not finished (G3, D1).
+each and then the own checks. It has not been run whole: the partition went
+through its stages one `make` target at a time (R7, S1), and the top's
+global route leaves 445,417 overflows and its detailed route has not
+finished (G3, D1).
 
 Other targets: `make` builds both levels through placement, `make place
 LEVEL=broach_slice` one level, `make scan`, `make cts`, `make groute`,
@@ -150,3 +158,8 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`, whose
 files are read where they lie. Sign-off is the machine's `signoff` command,
 configured in `signoff/`; its limits, in `signoff/*.limits.toml`, are the
 specification's and are not edited here.
+
+The partition's detailed route peaks at 47.8 GB, more than the build
+machine's 47 GB of memory, so that machine needs a swap file of about
+32 GB (`fallocate`, `mkswap`, `swapon`) before `make route` or `make
+signoff`.
