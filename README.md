@@ -72,7 +72,9 @@ simulation; the flow through placement of both levels, meeting setup at SS
 on the placed views; the clock tree stage with balanced clock-gate branches
 and scan chains walked by clock leaf; the project's own checks (four-state
 reset, SLVT, flat timing, skew, flat IR, channels, floorplan), each with a
-fault case.
+fault case; the partition's first pass through detailed routing to its
+final database, GDS and views (R7), its scan shift simulation on the final
+netlist, and its whole sign-off run (S1); the RTL freeze.
 
 Open:
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
@@ -126,9 +128,9 @@ illegal macro or an unconnected supply pin stops it), the floorplan check
 and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
-failed`. A rehearsal on a fresh clone of 0deb680 passed all 16 steps in
-70 minutes on the shared machine, the partition's placement 32 of them and
-the top's function 14.
+failed`. A rehearsal on a fresh clone of 804f569 passed all 16 steps in 67 minutes
+on the shared machine, beside the partition's sign-off run, the partition's
+placement 28 of them and the top's function 14.
 
 `make signoff` is written to rebuild both levels to GDS, run `signoff` on
 each and then the own checks. It has not been run whole: the partition went
