@@ -21,9 +21,11 @@ at the SS, TT and FF corners, with the power virus as the power workload.
    * - lock, design, bench, coverage, size, crossings, equiv, rtl
      - pass
      - bench 15 of 15 items (41 s of runs); 100% line and branch coverage
-   * - placement, grid, macros, parasitics, corners, power
+   * - placement, grid, macros, parasitics, corners, power, exceptions,
+       constrained
      - pass
-     - power on the virus within its limit (estimate: SRAM views)
+     - 48.6 mW on the virus (estimate: SRAM views); 85,636 timed
+       endpoints, four exceptions
    * - structure
      - fail
      - 71 unread inputs, the PC copy (bits 87:56) and slice field (95:93)
@@ -56,3 +58,25 @@ at the SS, TT and FF corners, with the power virus as the power workload.
    * - antenna
      - not applicable
      - the kit has no antenna rules
+   * - clocks
+     - fail
+     - port skew 114.1 ps at SS against 55.6 ps; clock slew 309 ps at TT
+   * - sdc
+     - fail
+     - no port budget listed for ``scan_in`` and ``scan_out``
+   * - frozen, rebuilt, levels, goals, faults, record
+     - not applicable
+     - nothing listed; the run wrote 15 figures to ``runs/signoff.csv``
+
+The run took 2 hours 8 minutes (the exception audit of each mode at SS
+took 85 minutes of it) and ended::
+
+    SIGNOFF FAIL broach_slice (not signed off): 16 passed; failed: mutants, gatesim, structure, routing, ir, drc, lvs, slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its setup slack at SS (-293.2 ps) equals the flow's own report on the final
+database. Each miss stands in ``signoff/pending`` with its figure and
+cause. The DRC deck ran on 145 of the 725 windows that the tool draws, so
+the rule counts are a sample.
+
+The top has had no sign-off run: it has no routed database or GDS (runs G3
+and D1 in Routing the top).
