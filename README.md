@@ -57,9 +57,10 @@ has not been routed.
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.21% at worst (estimate: placed grids, no clock trees); the routed partition's own share 0.34% on VDD and 0.11% on VSS (estimate: typical SRAM views), flat not measured on routed data | 21d83b4, record Static IR drop, run I2; 764d169, record Static IR drop, run I3 |
 | top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; detailed route not finished | cabe9fc, G3 and G2; 0d9b31c, D1 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
-| core_clk skew across the hierarchy | at most 100 ps | not measured flat; the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
+| core_clk skew across the hierarchy | at most 100 ps | not measured flat (the top is not routed); the routed partition's port registers spread 114.1 ps at SS against its 55.6 ps (S1); the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
 | flat timing across the hierarchy | met in both modes | not measured: the top has no routed netlist or parasitics | |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
+| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks passed and 11 failed (mutants, gatesim, structure, routing, ir, drc, lvs, slack, clocks, electrical, sdc), each in `signoff/pending`; top: not run, not routed | 764d169, S1 (`runs/signoff.rst`) |
 
 ## State
 
