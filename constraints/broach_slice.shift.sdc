@@ -37,13 +37,21 @@ set outside [at_mean_arrival scan_clk]
 set south_inputs [get_ports {op0_valid op1_valid op0_data op1_data fetch_ready ld_valid ld_tag
   ld_data tbar_release_valid tbar_release_id cfg_slice_id cfg_launch_valid cfg_launch_warp
   cfg_launch_pc cfg_quiesce bist_active bist_addr bist_write bist_read bist_data bist_clear rst_n
-  scan_en test_mode scan_in}]
+  scan_en test_mode}]
 set south_outputs [get_ports {fetch_valid fetch_req ld_credit tbar_arrive_valid tbar_arrive_warp
-  tbar_arrive_id cfg_idle cfg_done cfg_error bist_fail scan_out}]
+  tbar_arrive_id cfg_idle cfg_done cfg_error bist_fail}]
 set_input_delay {*}$outside -max 350 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 350 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# scan ports on the south edge: the specification's scan interface gives the
+# partition 1.8 ns in and out at the shift clock (Floorplan and budgets,
+# partition port budgets)
+set_input_delay {*}$outside -max 1800 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 1800 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # north edge, math pipe
 set north_inputs [get_ports {mp_op_credit mp_res_valid mp_res_tag mp_res_data}]

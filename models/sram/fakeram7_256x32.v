@@ -15,7 +15,7 @@ module fakeram7_256x32 (
   // so the instance path is compared only on a read of the faulty row.
   always @(posedge clk) begin
     if (ce_in) begin
-      if (int'(addr_in) == bench_faults::fault_row && $sformatf("%m") == bench_faults::fault_instance)
+      if (int'(addr_in) == bench_faults::fault_row && bench_faults::is_fault($sformatf("%m")))
         rd_out <= mem[addr_in] & ~(32'(1) << bench_faults::fault_bit);
       else
         rd_out <= mem[addr_in];
