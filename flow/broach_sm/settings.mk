@@ -162,7 +162,7 @@ broach_sm_droute = DROUTE_END_ITER=0
 # thread counts of the clock tree, detailed route and final stages, pinned
 # since their results follow them
 broach_sm_cts_threads = 2
-broach_sm_droute_threads = 4
+broach_sm_droute_threads = 12
 broach_sm_final_threads = 4
 
 # timing reports of every stage, which time the partitions by their views
