@@ -88,3 +88,8 @@ reason = "scan chains are stitched in the scan stage; the RTL ties scan_out[67:6
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain of the top passes from core_clk to cfg_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite responses are OKAY (2'b00) or SLVERR (2'b10) alone (interface, AXI4-Lite), so their low bit is always 0"
