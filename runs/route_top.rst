@@ -383,6 +383,74 @@ The next steps, in order: global routing that spreads the spine's buses
 over the partitions' M6 before the detailed router sees them (more passes
 cost about five minutes each on three threads), and C4.
 
+D2: the first pass to a routed database
+---------------------------------------
+
+D2 is ``make route`` on G3's guides again, with the router's first pass
+alone and the stage pinned at 12 threads (0f55d29). It started at
+07:31 UTC; pin access took 6 minutes and the guides 4, and the pass
+reached each tenth in 9 to 25 minutes, at up to 10.7 GB. The violations grew through the pass,
+as the guides of the overflowed bands were reached::
+
+    Completing 10% with 37511 violations.
+    Completing 50% with 927451 violations.
+    Completing 100% with 1171733 violations.
+    elapsed time = 02:30:41, memory = 9036.19 (MB).
+    [INFO DRT-0199]   Number of violations = 1196245.
+
+The stage took 9,870 s. End-of-line keep-outs (505,000) and shorts
+(424,000, 147,000 of them on M6) are most of the violations, then cut
+spacing (139,000); M6 and M7 hold 1.83 of the 2.69 million um of wire. The kit's
+LEFs carry no antenna rules, so antenna repair found nothing, and
+145,901 fillers and decaps were placed after the router.
+
+The picture of the routed top (``runs/broach_sm_routed.png``, the final
+database drawn by ``make top-routed-picture``) shows the
+cause: the wires stay within about 60 um of the spine over the
+partitions, on M6 and M7, and the rest of each partition's area carries
+none.
+
+Final database and GDS
+----------------------
+
+``make final`` on D2's database took 10 minutes: 56,738 nets extracted,
+the netlist and SPEF written, and the GDS merged with the partition's own
+final GDS (R7's, 229 cells, the partition's layout under each of the eight
+instances). The flow's reports of the final database, with both corners in
+one session and the partitions timed by C2's views (estimate)::
+
+    broach_sm final, mode func
+    worst slack max -2892.42
+    tns max -5002896.50
+    worst slack min -2109.87
+    broach_sm final, mode shift
+    worst slack max 512.48
+    worst slack min -1431.11
+
+The worst setup paths are the AXI4-Lite read data into the cfg_clk
+registers (-941 ps), behind the late cfg_clk branch of C3g.
+
+The top is routed with C2's abstract of the partition, whose obstructions
+end 0.56 um short of the routed partition's on the east edge (287.388
+against 287.951 um), so wires of the top may lie over that strip of the
+routed partition; the sign-off run reads the routed partition's views.
+
+G4: more passes of the global router
+------------------------------------
+
+G4 repeats G3 in a build of its own with twenty passes and a congestion
+report every five, to learn whether the bands spread with more passes.
+The reports list at most 20,000 gcells each, so their sums are those of
+the 20,000 worst, not totals::
+
+    after  5 passes: overflow 101,795 in the worst 20,000 gcells, at most 52 in one
+    after 10 passes: overflow  58,632, at most 18
+    after 15 passes: overflow  49,797, at most 14
+
+Each pass took 4 minutes at first and 10 by the fifteenth, on one core.
+The bands narrow but do not clear, so more passes alone will not give the
+detailed router a routable set of guides.
+
 Not run or not checked
 ----------------------
 
@@ -390,8 +458,8 @@ Not run or not checked
   reports mix the corners on cfg_clk; the one-corner reports were run on
   C3d and C3g in mode ``func`` only.
 - The trunk's doubled width and spacing, which the specification asks for:
-  G2, G3 and D1 route the trunk at the default rule.
+  G2, G3, D1 and D2 route the trunk at the default rule.
 - C4, the clock tree with the divider's gate at its loads.
-- The end of D1, the final database, its netlist and SPEF, the GDS, and
-  timing on the routes or extracted parasitics.
-- Any sign-off check, the flat timing and the skew script.
+- Timing repair of any kind after the tree, and a second pass of the
+  detailed router: D2's database goes to sign-off as the router left it.
+- Routing with the routed partition's abstract: D2 used C2's.

@@ -221,7 +221,25 @@ SRAM pin is an estimate.
      - not reported
      - not reported
      - no routed database
+   * - D2
+     - G3's guides, ``make route`` with the router's first pass alone on
+       12 threads (0f55d29)
+     - detailed route in 9,870 s, then ``make final`` and the GDS
+     - -2,892.4 on extracted parasitics (flow report, both corners in one
+       session, partitions on C2's views)
+     - -5,002.9
+     - -2,109.9 (corners mixed on cfg_clk)
+     - 1,196,245 router violations (424,482 shorts); 145,901 fillers
+   * - G4
+     - as G3 with twenty passes, a report every five, in a build of its
+       own (0f55d29)
+     - global route
+     - not reported at the time of writing
+     - not reported
+     - not reported
+     - worst 20,000 gcells: 101,795 after 5 passes, 58,632 after 10,
+       49,797 after 15
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T5) and Clock tree and
-routing of the top (C3a to C3g, G1 to G3, D1).
+routing of the top (C3a to C3g, G1 to G4, D1, D2).

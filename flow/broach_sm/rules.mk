@@ -1,4 +1,4 @@
-.PHONY: views top-timing top-picture check-channels
+.PHONY: views top-timing top-picture top-routed-picture check-channels
 
 # partition views for the top: an abstract and one timing view a corner,
 # each written in a session of its own
@@ -61,6 +61,16 @@ $(BUILD)/broach_sm/layout.png: $(BUILD)/broach_sm/4_place.odb flow/broach_sm/pic
 	$(call top_run,picture,$(BUILD)/broach_sm,STAGE=4_place PICTURE=$@ PICTURE_WIDTH=4800 QT_QPA_PLATFORM=offscreen,\
 	  timeout 600 $(OPENROAD) -no_init -no_splash -gui -exit flow/broach_sm/picture.tcl)
 	test -s $@
+
+# picture of the routed top for the run records, from its final database
+top-routed-picture:
+	test -s $(BUILD)/broach_sm/final.odb
+	mkdir -p -m 700 $(BUILD)/broach_sm/gui
+	rm -f runs/broach_sm_routed.png
+	env RESULTS=$(BUILD)/broach_sm STAGE=final PICTURE=runs/broach_sm_routed.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/broach_sm/gui) \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit flow/broach_sm/picture.tcl > /dev/null 2>&1
+	test -s runs/broach_sm_routed.png
 
 # every channel between partitions, the spine included, against the
 # specification's 12 um
