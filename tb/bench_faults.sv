@@ -14,37 +14,40 @@ package bench_faults;
     return result;
   endfunction
 
-  // True when a model's %m names the faulty macro. A gate netlist flattened
-  // below the partition names the macro by one escaped identifier that ends
-  // with its RTL path inside the partition, and may carry a prefix, so the
-  // path is matched as the partition's instance (the first three names of
-  // fault_instance) followed, after any prefix, by the rest.
+  // True when a model's %m names the faulty macro. A netlist flattened below
+  // some level names the macro by one escaped identifier made of its RTL
+  // path under that level, which may carry a prefix of its own (the flattened
+  // netlists name u_control.u_convergence... u_u_control.u_convergence...). The
+  // path therefore matches when, for some level, it is the RTL path down to
+  // that level, then a prefix without a dot, then the rest of the RTL path.
   function automatic bit is_fault(input string model_path);
     string path;
     string head;
     string tail;
-    int dots;
-    int cut;
     if (fault_instance == "")
       return 1'b0;
     path = plain(model_path);
     if (path == fault_instance)
       return 1'b1;
-    dots = 0;
-    cut = -1;
-    for (int i = 0; i < fault_instance.len() && cut < 0; i++)
-      if (fault_instance[i] == ".") begin
-        dots = dots + 1;
-        if (dots == 3)
-          cut = i;
-      end
-    if (cut < 0)
-      return 1'b0;
-    head = fault_instance.substr(0, cut);
-    tail = fault_instance.substr(cut + 1, fault_instance.len() - 1);
-    return path.len() >= head.len() + tail.len() &&
-           path.substr(0, head.len() - 1) == head &&
-           path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+    for (int cut = 0; cut < fault_instance.len(); cut++) begin
+      if (fault_instance[cut] != ".")
+        continue;
+      head = fault_instance.substr(0, cut);
+      tail = fault_instance.substr(cut + 1, fault_instance.len() - 1);
+      if (path.len() > head.len() + tail.len() &&
+          path.substr(0, head.len() - 1) == head &&
+          path.substr(path.len() - tail.len(), path.len() - 1) == tail &&
+          !has_dot(path.substr(head.len(), path.len() - tail.len() - 1)))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit has_dot(input string text);
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ".")
+        return 1'b1;
+    return 1'b0;
   endfunction
 
 endpackage
