@@ -161,10 +161,28 @@ Verilator does not accept a net and an instance of one name, which the
 flow's buffer trees for ``scan_en`` and ``test_mode`` create, so the
 simulated copy renames such nets.
 
+Final netlists
+--------------
+
+The partition's final netlist (R7) passed alone in the last session. The
+top's run on the final netlists of both levels (the top's from D2, with
+every partition as R7's netlist) first stopped in Verilator's build::
+
+   %Error-MODMISSING: build/scan_sim/broach_sm_final.v:334363:2: Cannot find file containing module: 'ICGx5_ASAP7_75t_R'
+
+The top's clock tree stage makes the cfg_clk divider's gate an ICGx5, and
+the simulation's clock-gate models (``tests/scan_clock_gate.v``) had only
+the ICGx1. With the ICGx5 added as the same gate, the run passed::
+
+   scan shift: PASS, 68 chains, 170149 flops, 174135 bits over 5062 cycles
+
+The steps were those of ``make check-scan SCAN_STAGE=final``, run one by
+one on the final databases, since make would otherwise have started the
+partition's synthesis again: its synthesis stamp is newer than its
+netlist. The build took 13 minutes and 10 GB on three threads.
+
 Not run
 -------
 
-- The simulation on the final netlists (``make check-scan
-  SCAN_STAGE=final``), which do not exist yet.
 - Shift timing with propagated clocks after the clock tree, which is left to
   the clock tree stage's hold repair and its reports.

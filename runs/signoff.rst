@@ -78,5 +78,24 @@ database. Each miss stands in ``signoff/pending`` with its figure and
 cause. The DRC deck ran on 145 of the 725 windows that the tool draws, so
 the rule counts are a sample.
 
-The top has had no sign-off run: it has no routed database or GDS (runs G3
-and D1 in Routing the top).
+Partition checks run again after S1
+-----------------------------------
+
+Three of S1's misses were in the configuration and the bench, not in the
+layout. Each fix was run with ``--only`` and an ``--out`` of its own on the
+same final database, GDS and netlists of R7:
+
+- ``structure`` (de7d3ba): the 71 unread inputs are listed under
+  ``[[allow]]`` with their reason (64 PC bits and 6 slice bits of the two
+  op ports, which repeat the fetch request, and ``test_mode``, which the
+  partition does not use). It passed, 7 of 8 items, the eighth being the
+  pending row that no longer failed, which was then taken out.
+- ``gatesim`` (de7d3ba, ``-j 2``, 46 minutes): the SRAM models match the
+  faulty macro by its RTL path with any prefix that a flattened netlist
+  adds. The ``bist`` run and every other run passed on the synthesized and
+  the final netlists, 24 of 25 items, the 25th again the pending row,
+  which was taken out.
+- ``sdc``: the scan ports now have the specification's 1.8 ns budget in
+  shift mode in the SDC and in ``[[timing.port]]`` (de7d3ba). That check
+  was not run again, since it times every corner; the row stays in
+  ``signoff/pending`` until the next whole run.
