@@ -246,11 +246,45 @@ top's ``core_clock`` with 1,780). The fault target sets the total limit to
 1 ps and requires the total's line to fail, which it did on the synthesized
 netlists.
 
+On the final databases
+----------------------
+
+The partition's final database and netlist are R7's and the top's are
+D2's (the router's first pass, 1,196,245 violations left). The flat
+checks read the SPEF that the sign-off runs extracted (S1 for the
+partition, S2 for the top, at SS and FF), named by links outside the
+repository as ``make`` expects them (``TOP_SPEF``, ``SLICE_SPEF``).
+
+- ``make check-slvt``: 14,205 of 935,080 cells SLVT (1.52%), the partition
+  1.49% of 111,019 cells and the top 2.11% of 46,928; pass::
+
+    slvt both levels, 8 placements: 14205 of 935080 cells SLVT (1.52%), limit 28.0%  pass
+
+- ``make check-reset``: every release order passes on the RTL and on both
+  final netlists, with 0 unknown samples of the control outputs.
+- The scan shift simulation passes on both final netlists (record Scan
+  chains).
+- ``make ir`` with ``IR_SLICE_DB`` and ``IR_TOP_DB`` set to the final
+  databases, in a folder of its own (the virus trace run again), at 1.25
+  times the virus power, with pad-sized sources on 120 bumps a rail. The
+  flat drop is at most 1.219% on VDD (``u_slice0``) and 1.213% on VSS
+  (``u_slice3``) against 3%, and the top's own cells 0.625% and 0.591%;
+  the check fails on the partition's own share on VDD, 0.342% against
+  its 0.3% at every placement (VSS 0.108%). The partition draws 52.4 mW
+  on the virus, 25.5 mW of it in the SRAM views (the specification gives
+  26.8 mW for its ten SRAMs), and the top's own logic 7.6 mW (estimate:
+  typical SRAM views)::
+
+    u_slice0   VDD      0.342%     0.958%     1.219%
+    u_slice3   VSS      0.108%     0.971%     1.213%
+    miss: u_slice7 VDD partition 0.342% over 0.3%
+    ir: 8 limits missed
+
 Not run
 -------
 
-None of the four checks has run on final databases, since neither level has
-been routed, so no figure above is a result of sign-off. The flat checks
+Until this pass none of the four checks had run on final databases, so
+no figure in the sections above is a result of sign-off. The flat checks
 have read only SPEF estimated from placement, and no netlist in which both
 levels have their clock trees, so no skew figure has been measured. The
 SRAMs have typical views only, so every flat slack that reaches an SRAM pin

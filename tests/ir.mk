@@ -1,4 +1,4 @@
-.PHONY: ir ir-point ir-fault ir-maps
+.PHONY: ir ir-point ir-fault ir-maps ir-sources
 
 # Static IR drop, flat over both grids at every placement of the partition:
 # the partition's own drop from its M5 pins, added at each placement to the
@@ -97,3 +97,12 @@ IR_MAPS ?= before
 ir-maps: $(foreach net,VDD VSS,$(IR_DIR)/flat_$(net).txt)
 	$(foreach net,VDD VSS,cp $(IR_DIR)/flat_$(net).png runs/ir_$(IR_MAPS)_$(shell echo $(net) | tr A-Z a-z).png &&) true
 	$(foreach net,VDD VSS,cp $(IR_DIR)/partition_$(net).png runs/ir_partition_$(shell echo $(net) | tr A-Z a-z).png &&) true
+
+# Sign-off's ir check feeds the top at these points, the bumps of the grid
+# above on the M9 straps of each net under its pad. The two arrays written
+# here stand in signoff/broach_sm.toml under [power], and are written again
+# whenever the top's grid or outline changes.
+ir-sources:
+	mkdir -p $(IR_DIR)
+	env SOURCES_DB=$(IR_TOP_DB) SOURCES_OUT=$(IR_DIR)/sources.toml IR_BUMP_PITCH=$(IR_BUMP_PITCH) \
+	  IR_BUMP_PAD=$(IR_BUMP_PAD) $(OPENROAD_RUN) tests/ir_sources.tcl
