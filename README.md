@@ -16,7 +16,10 @@ The picture is the placed top (run T5, its `4_place` database drawn by
 `flow/scripts/picture.tcl`): eight placements of the partition in two rows
 of four on either side of the spine, the north row R0 and the south row
 mirrored, each showing its register-file row. The placed partition itself
-is in `runs/broach_slice_placed.png` (run P3, before the outline grew).
+is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
+routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
+in `runs/broach_sm_routed.png` (D2), whose wires crowd within about 60 um of
+the spine.
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review of its plan in
@@ -27,9 +30,9 @@ in `doc/interface.rst`, and the review of its plan in
 Figures name the commit and the run that made them; runs are recorded in
 `runs/`. Figures that rest on the SRAMs' typical-only views, on a
 partition's timing view or on estimated parasitics are estimates. Nothing
-is signed off. The partition has been routed and given one whole `signoff
-run` (S1), which fails on the misses listed in `signoff/pending`; the top
-has not been routed.
+is signed off. Both levels have been routed to GDS, dirty, and given a
+whole `signoff run` (S1 for the partition, S2 for the top), which fail on
+the misses listed in `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -38,8 +41,8 @@ has not been routed.
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
 | coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | a28ad1f, record Testbench coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | a28ad1f, `signoff --only mutants` |
-| four-state reset simulation, RTL | no control output unknown | 0 unknown samples in all three release orders | 38c908d, `make check-reset` |
-| scan shift through every chain | every bit through | 68 chains, 170,149 flops, on `4_scan` netlists (the top's on a placement made for the test); the partition's final netlist alone: 8 chains, 20,229 flops | af8b29b, `make check-scan` (record Scan chains); 764d169, R7 |
+| four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
+| scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
 | partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
@@ -53,9 +56,11 @@ has not been routed.
 | top hold at FF after placement | met after the clock tree | +0.7 ps at placement; after the top's tree -1,137 ps in a session of one corner, hold not repaired | 24cc1e7, T5; 97dfce1, C3g |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
-| SLVT share over both levels, eight placements | at most 28% | 0.24% (1,864 of 774,290 cells, placed partition and floorplanned top) | d4a2995, `make check-slvt` |
-| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.21% at worst (estimate: placed grids, no clock trees); the routed partition's own share 0.34% on VDD and 0.11% on VSS (estimate: typical SRAM views), flat not measured on routed data | 21d83b4, record Static IR drop, run I2; 764d169, record Static IR drop, run I3 |
-| top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; detailed route not finished | cabe9fc, G3 and G2; 0d9b31c, D1 |
+| SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
+| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases) |
+| top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | cabe9fc, G3 and G2; 0f55d29, G4 |
+| top routing | no violation, no short | 1,196,245 router violations after its first pass (424,482 shorts) | 0f55d29, D2 |
+| top slack after routing | met | setup -2,892 ps at SS, hold -2,110 ps (flow report, partitions on C2's views, corners mixed on cfg_clk); sign-off S2: setup -2,764 ps at SS, hold -1,476 ps | 0f55d29, D2 and S2 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | not measured flat (the top is not routed); the routed partition's port registers spread 114.1 ps at SS against its 55.6 ps (S1); the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
 | flat timing across the hierarchy | met in both modes | not measured: the top has no routed netlist or parasitics | |
