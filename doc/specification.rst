@@ -881,3 +881,18 @@ routed netlist was synthesized just before that revision, from RTL that
 differs only in the scoreboard's reset behaviour (a four-state difference,
 which the sign-off tool's two-state proof of the netlist against the RTL
 does not see).
+
+Changes after the freeze:
+
+- The partition's assertions wait for a reset to have acted. Each module
+  that checks its invariants holds a register, ``reset_seen``, that starts
+  low in simulation and is set while ``rst_n`` is low, and checks only
+  while it is set and ``rst_n`` is high. Reason: the top's gate-level
+  simulation in its first whole sign-off run failed every run, since
+  simulation starts with every register at random, the top's reset
+  pipeline then gives the partitions ``rst_n`` high for the cycles before
+  the first reset comes down it, and the assertions judged that state.
+  Synthesis ignores assertions, so the registers have no load and are
+  removed, and the design's function is unchanged; the synthesized
+  netlist's structure still changes, since the mapper sees its input in
+  another order.

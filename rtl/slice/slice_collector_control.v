@@ -121,8 +121,14 @@ module slice_collector_control #(
 
   assign iss_ready = iss_valid ? free_two : free_one;
 
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(iss_valid && &col_valid));
       assert (!(|(dispatch_select & ~col_valid)));
     end

@@ -1022,8 +1022,14 @@ module slice_convergence (
   assign fold_mask_check = pick(fold_mask_bus, min_hot);
 
   integer k;
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(write_go && quarter_active != row_active));
       assert (!(min_valid && fold_min_ahead != fold_min_check));
       assert (!(min_valid && fold_mask_ahead != fold_mask_check));

@@ -469,8 +469,14 @@ module slice_datapath #(
   integer check_bank;
   integer check_collector;
   integer check_slot;
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       for (check_bank = 0; check_bank < 4; check_bank = check_bank + 1) begin
         for (check_collector = 0; check_collector < N; check_collector = check_collector + 1) begin
           for (check_slot = 0; check_slot < 3; check_slot = check_slot + 1) begin

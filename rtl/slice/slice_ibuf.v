@@ -225,8 +225,14 @@ module slice_ibuf (
                      | (state[12] == PENDING) | (state[13] == PENDING) | (state[14] == PENDING)
                      | (state[15] == PENDING);
 
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       for (i = 0; i < 16; i = i + 1) begin
         assert (!((write_port0[i] | write_port1[i]) && state[i] != PENDING));
         assert (!(write_request[i] && state[i] != FREE));

@@ -102,8 +102,14 @@ module slice_mathpipe_if (
   // a credit arriving this cycle is counted from the next one
   assign mp_credit_ready = (unreserved >= 4'd2) | ((unreserved == 4'd1) & ~issue_to_mp);
 
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (op_credit <= 4'd8);
       assert (unreserved <= op_credit);
       assert (!(mp_op_valid && op_credit == 4'd0));

@@ -119,8 +119,14 @@ module slice_return_buffer #(
   assign empty = ~head_valid;
 
   // entries arrive only under credit
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && count == DEPTH));
       assert (!(pop && count == {COUNT_BITS{1'b0}}));
       assert (count <= DEPTH);

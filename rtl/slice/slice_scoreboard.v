@@ -71,8 +71,14 @@ module slice_scoreboard (
       end
 
       // no row written that was not counted, none counted twice
+      // The checks start once a reset has acted: simulation begins with
+      // registers at random, and above the partition rst_n is high until
+      // the first reset has come down the top's reset pipeline.
+      reg reset_seen = 1'b0;
+
       always @(posedge core_clk) begin
-        if (rst_n) begin
+        if (!rst_n) reset_seen <= 1'b1;
+        if (rst_n && reset_seen) begin
           assert ((written & ~pending[r]) == 4'd0);
           assert ((set & pending[r] & ~written) == 4'd0);
         end

@@ -104,8 +104,14 @@ module slice_write_queue (
   assign level = claimed[DEPTH-1:1];
   assign empty = ~claimed[0];
 
+  // The checks start once a reset has acted: simulation begins with
+  // registers at random, and above the partition rst_n is high until
+  // the first reset has come down the top's reset pipeline.
+  reg reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && filled[DEPTH-1]));
       assert (!(pop && !filled[0]));
       assert (!(lane_push && reserved == 2'd0));
