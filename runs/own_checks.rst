@@ -280,12 +280,20 @@ repository as ``make`` expects them (``TOP_SPEF``, ``SLICE_SPEF``).
     miss: u_slice7 VDD partition 0.342% over 0.3%
     ir: 8 limits missed
 
+- ``make check-flat-timing`` with ``TOP_SPEF`` and ``SLICE_SPEF`` naming
+  S2's and S1's SS and FF parasitics: in mode ``func`` at SS the flat
+  setup slack is -2,763.8 ps (TNS -7,833.8 ns), which fails, against
+  S2's -2,764 ps on the partition's timing view. The other modes and
+  corners, and ``make check-skew`` in the same way, were running when the
+  machine was shut down at about 12:05 UTC, and their reports went with
+  it, so the flat hold and skew figures are not known.
+
 Not run
 -------
 
-Until this pass none of the four checks had run on final databases, so
-no figure in the sections above is a result of sign-off. The flat checks
-have read only SPEF estimated from placement, and no netlist in which both
-levels have their clock trees, so no skew figure has been measured. The
-SRAMs have typical views only, so every flat slack that reaches an SRAM pin
-will be an estimate.
+On final databases, the flat timing check has reported mode ``func`` at
+SS only, and the skew check has not reported: both were cut off with the
+machine, and the databases they read went with it. ``make check-channels``
+was not run on D2's database, whose partitions stand where the floorplan
+put them (T5's figures). The SRAMs have typical views only, so every flat
+slack that reaches an SRAM pin is an estimate.

@@ -99,3 +99,66 @@ same final database, GDS and netlists of R7:
   shift mode in the SDC and in ``[[timing.port]]`` (de7d3ba). That check
   was not run again, since it times every corner; the row stays in
   ``signoff/pending`` until the next whole run.
+
+S2: the top after its first routing
+-----------------------------------
+
+``signoff run signoff/broach_sm.toml --record -j 10`` at 0f55d29, on the
+final database, GDS and netlists of D2 (the top's router after its first
+pass, 1,196,245 violations left), with the partition's final GDS and views
+from R7. It started at 10:25 UTC and was cut off at about 12:05 UTC, when
+its machine was shut down; the databases, the partial report and the
+extracted parasitics went with it, and ``runs/signoff.csv`` holds none of
+its figures, since ``--record`` writes them at the end of a run. The
+figures below are those it had printed by then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - lock, design, bench, coverage, mutants, rtl, size, equiv, crossings,
+       placement, grid, parasitics, power, corners
+     - pass
+     - bench 16 of 16 items; mutants over both bars
+   * - structure
+     - fail
+     - two constant outputs, ``axi_bresp[0]`` and ``axi_rresp[0]`` (the
+       block answers OKAY or SLVERR only), since listed under
+       ``[[allow]]`` (0b44e4b)
+   * - gatesim
+     - fail
+     - 0 of 24 runs: the partitions' RTL assertions fired before the first
+       reset had come down the top's reset pipeline
+   * - macros
+     - fail
+     - 11 differences between C2's abstract, with which the top was
+       routed, and the final partition's (implant obstructions, east edge
+       287.388 um against 287.951 um)
+   * - slack
+     - fail
+     - setup -2,764 ps at SS in ``func``, worst into
+       ``u_thread_block_barrier.ready_q[7]``; hold -1,476 ps at SS; output
+       hold -233 ps; pulse width -255 ps; TT setup -1,867 ps
+   * - electrical
+     - fail
+     - 13,623 slew violators at SS (the partitions' ``op1_valid`` inputs
+       at 2.92 ns), 251 over their capacitance limit
+   * - ir
+     - fail
+     - VDD 17.3%, VSS 17.56%, fed at the 194 M8 pin shapes, since the
+       configuration named no bumps
+   * - routing, drc, lvs, clocks, sdc, exceptions, constrained, levels
+     - not reported
+     - the run was cut off first
+
+Each miss and each check that did not report stands in
+``signoff/pending``. Two of the misses were in the configuration and the
+RTL's assertions rather than in the layout, and are fixed since: the two
+constant outputs are allowed with their reason, and the supplies are fed
+at the specification's bumps (``make ir-sources``, b7e9718), where the
+project's own flat check reads 1.219% on VDD on the same databases
+(record Own checks). Neither fix has been through the check again, since
+the top's databases are gone and rebuilding both levels to the top's GDS
+takes longer than one working session (record Routing the top).

@@ -30,9 +30,10 @@ in `doc/interface.rst`, and the review of its plan in
 Figures name the commit and the run that made them; runs are recorded in
 `runs/`. Figures that rest on the SRAMs' typical-only views, on a
 partition's timing view or on estimated parasitics are estimates. Nothing
-is signed off. Both levels have been routed to GDS, dirty, and given a
-whole `signoff run` (S1 for the partition, S2 for the top), which fail on
-the misses listed in `signoff/pending`.
+is signed off. Both levels have been routed to GDS, dirty. The partition
+has had one whole `signoff run` (S1); the top's (S2) was cut off after 20
+of its checks when its machine was shut down. Their misses, and the top's
+checks that did not report, are listed in `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -62,10 +63,10 @@ the misses listed in `signoff/pending`.
 | top routing | no violation, no short | 1,196,245 router violations after its first pass (424,482 shorts) | 0f55d29, D2 |
 | top slack after routing | met | setup -2,892 ps at SS, hold -2,110 ps (flow report, partitions on C2's views, corners mixed on cfg_clk); sign-off S2: setup -2,764 ps at SS, hold -1,476 ps | 0f55d29, D2 and S2 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
-| core_clk skew across the hierarchy | at most 100 ps | not measured flat (the top is not routed); the routed partition's port registers spread 114.1 ps at SS against its 55.6 ps (S1); the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
-| flat timing across the hierarchy | met in both modes | not measured: the top has no routed netlist or parasitics | |
+| core_clk skew across the hierarchy | at most 100 ps | not measured flat (the check on R7 and D2 was cut off with the machine); the routed partition's port registers spread 114.1 ps at SS against its 55.6 ps (S1); the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
+| flat timing across the hierarchy | met in both modes | setup -2,763.8 ps at SS in `func` (TNS -7,833.8 ns), fails; the other modes and corners were cut off with the machine | b7e9718 on R7 and D2 with S1's and S2's parasitics, `make check-flat-timing` (record Own checks, On the final databases) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
-| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks passed and 11 failed (mutants, gatesim, structure, routing, ir, drc, lvs, slack, clocks, electrical, sdc), each in `signoff/pending`; top: not run, not routed | 764d169, S1 (`runs/signoff.rst`) |
+| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks passed and 11 failed (mutants, gatesim, structure, routing, ir, drc, lvs, slack, clocks, electrical, sdc), each in `signoff/pending`; top: cut off after 14 checks passed and 6 failed (structure, gatesim, macros, slack, electrical, ir), with routing, drc, lvs, clocks, sdc, exceptions, constrained and levels not reported | 764d169, S1; 0f55d29, S2 (`runs/signoff.rst`) |
 
 ## State
 
@@ -78,22 +79,29 @@ simulation; the flow through placement of both levels, meeting setup at SS
 on the placed views; the clock tree stage with balanced clock-gate branches
 and scan chains walked by clock leaf; the project's own checks (four-state
 reset, SLVT, flat timing, skew, flat IR, channels, floorplan), each with a
-fault case; the partition's first pass through detailed routing to its
-final database, GDS and views (R7), its scan shift simulation on the final
-netlist, and its whole sign-off run (S1); the RTL freeze.
+fault case; the first pass of both levels through detailed routing to
+their final databases and GDS (R7, D2), the scan shift simulation, the
+four-state reset simulation, the SLVT count and the flat IR drop on those,
+and the partition's whole sign-off run (S1); the RTL freeze.
 
 Open:
+- The top's sign-off run (S2) was cut off after 20 of its checks, and the
+  flat timing and skew checks after one mode and corner, when the machine
+  that held every build was shut down at about 12:05 UTC on 2026-12-21.
+  The databases of R7, D2 and G4 and the runs' reports went with it. The
+  checks of S2 that did not report, and the two fixed since (the top's
+  constant AXI response bits, now allowed, and its supply sources, now the
+  bumps), stand in `signoff/pending`. `make signoff` was then started from
+  a clean clone of 3360981 to rebuild both levels (see Building and
+  testing).
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
   with its clock tree, five global-route passes leave 1,587 overflows
   (R5). The router's first two passes on those routes took 90 minutes at
   12 threads, peaked at 47.8 GB (the 47 GB machine needs a swap file for
-  it) and left 19,953 violations (R7). The partition then reached its
-  final database, GDS and views, and one whole `signoff run` (S1). Its
-  misses stand in `signoff/pending`: timing with no repair after routing,
-  the unbuffered `scan_en`, the router's violations and shorts, and what
-  follows from them. The top has no routed database, so the flat timing
-  and skew checks, the flat IR drop on routed data and the top's sign-off
-  have not run.
+  it) and left 19,953 violations (R7). Its misses stand in
+  `signoff/pending`: timing with no repair after routing, the unbuffered
+  `scan_en`, the router's violations and shorts, and what follows from
+  them.
 - After the partition's tree and its repair, setup misses by 62 ps and
   hold by 113 ps (run C2). The remaining setup skew is that of each clock
   gate against its enable register, and the worst hold paths are scan
@@ -102,13 +110,19 @@ Open:
   tree (T5). Its clock tree (C3g) balances the trunk and the spine, but
   the cfg_clk branch, whose gate is fenced at the west end 550 um from its
   registers, and the fenced egress branch come out about 1.1 ns late,
-  setup misses by 1.35 ns, and hold is not repaired. Its global route
-  leaves 445,417 overflows in five passes, even with M6 given back over
-  the partitions where FastRoute halves it (G3, 1.23 million before), and
-  routes the trunk without its doubled width and spacing. The router's
-  first pass on those routes reached a tenth in 24 minutes on four
-  threads, with 37,511 violations, and was stopped 34 minutes in (D1), so
-  the top has no routed database or GDS.
+  and hold is not repaired. Its global route leaves 445,417 overflows in
+  five passes, even with M6 given back over the partitions (G3, 1.23
+  million before); twenty passes bring the worst 20,000 gcells from
+  101,795 to 49,797 by the fifteenth (G4). The wires crowd within about
+  60 um of the spine. The router's first pass on G3's routes took 9,870 s
+  on twelve threads and left 1,196,245 violations, 424,482 of them shorts
+  (D2), and the top was routed with the abstract of the partition's
+  clock-tree stage (C2), which differs from the final one. Setup misses
+  by 2,764 ps and hold by 1,476 ps at SS (S2).
+- RTL changes after the freeze are listed in the specification (RTL
+  freeze): the partition's assertions now wait for a reset, since S2's
+  gate-level runs of the top failed on them before the first reset
+  (3360981).
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
