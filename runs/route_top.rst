@@ -451,6 +451,10 @@ Each pass took 4 minutes at first and 10 by the fifteenth, on one core.
 The bands narrow but do not clear, so more passes alone will not give the
 detailed router a routable set of guides.
 
+G4 was in its eighteenth pass when the machine was shut down at about
+12:05 UTC on 2026-12-21, so its total after twenty passes is not known,
+and its build went with the machine.
+
 Not run or not checked
 ----------------------
 

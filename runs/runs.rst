@@ -233,8 +233,9 @@ SRAM pin is an estimate.
    * - G4
      - as G3 with twenty passes, a report every five, in a build of its
        own (0f55d29)
-     - global route
-     - not reported at the time of writing
+     - global route, cut off in its eighteenth pass when the machine was
+       shut down
+     - not reported
      - not reported
      - not reported
      - worst 20,000 gcells: 101,795 after 5 passes, 58,632 after 10,

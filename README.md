@@ -40,8 +40,8 @@ checks that did not report, are listed in `signoff/pending`.
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
-| coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | a28ad1f, record Testbench coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | a28ad1f, `signoff --only mutants` |
+| coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | 2500174, CI rehearsal (top); a28ad1f, record Testbench coverage (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 17 of 20; the partition's own draw 21 of 30 (misses), 17 of 20 | 2500174, CI rehearsal (top) and `signoff --only mutants` (partition) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
@@ -148,9 +148,9 @@ illegal macro or an unconnected supply pin stops it), the floorplan check
 and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
-failed`. A rehearsal on a fresh clone of 804f569 passed all 16 steps in 67 minutes
-on the shared machine, beside the partition's sign-off run, the partition's
-placement 28 of them and the top's function 14.
+failed`. A rehearsal on a fresh clone of 2500174 passed all 16 steps in 70 minutes
+with an empty HOME, beside `make signoff` and the partition's mutants
+(the top's function step 13 minutes, the partition's placement 32).
 
 `make signoff` is written to rebuild both levels to GDS, run `signoff` on
 each and then the own checks. It has not been run whole: the partition went
