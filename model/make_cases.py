@@ -519,16 +519,19 @@ def lone_lane_case(rounds=2):
     # above. In round r, lane b + 16r of each member lags while the rest of its warp waits at the
     # barrier and then reads the word that the lagging lane stored before it came there.
     tid, lane, one, zero, barrier, lone, flag = 0, 1, 2, 3, 4, 5, 6
-    lone_address, store_address, target, link, limit = 7, 8, 9, 10, 11
+    lone_address, store_address, target, link, count = 7, 8, 9, 10, 11
     loaded, lagged, scratch, half = 12, 13, 14, 15
+    round_base, mask, trips, solo = 16, 17, 18, 19
     p = Assembler()
     p.tid(tid)
     p.movi(one, 1)
     p.movi(zero, 0)
-    p.movi(scratch, 31)
-    p.alu(AND, lane, tid, scratch)
+    p.movi(mask, 31)
+    p.alu(AND, lane, tid, mask)
     p.movi(scratch, 5)
     p.alu(SHR, barrier, tid, scratch)
+    p.addi(solo, barrier, 3)
+    p.alu(AND, solo, solo, mask)
     p.movi(scratch, 2)
     p.alu(SHR, half, barrier, scratch)
     p.movi(scratch, 8)
@@ -537,10 +540,10 @@ def lone_lane_case(rounds=2):
     p.alu(AND, barrier, barrier, scratch)
     p.alu(OR, barrier, barrier, half)
     p.alu(ADD, lone, barrier, zero)
-    p.addi(limit, barrier, 16 * rounds)
-    p.alu(SUB, lone_address, tid, lane)
-    p.alu(ADD, lone_address, lone_address, lone)
-    p.addi(lone_address, lone_address, region(1))
+    p.movi(count, 0)
+    p.movi(trips, rounds)
+    p.alu(SUB, round_base, tid, lane)
+    p.addi(round_base, round_base, region(1))
     p.addi(store_address, tid, region(1 + rounds))
     p.movi(scratch, LONE_BLOCK)
     p.math(0, target, barrier, scratch, zero)
@@ -549,13 +552,20 @@ def lone_lane_case(rounds=2):
     p.label("round")
     p.bset(1)
     p.alu(SEQ, flag, lane, lone)
+    p.alu(ADD, lone_address, round_base, lone)
     p.jlt(link, zero, one, target)
     p.label("join")
     p.bwait(1)
     p.addi(lone, lone, 16)
-    p.addi(lone_address, lone_address, region(1) + 16)
+    p.addi(round_base, round_base, region(1))
     p.addi(store_address, store_address, region(1))
-    p.blt(lone, limit, "round")
+    p.addi(count, count, 1)
+    p.blt(count, trips, "round")
+
+    # every lane exits but lane (n + 3) mod 32 of warp n = 8 x slice + warp, which then meets the
+    # barrier alone
+    p.alu(SEQ, flag, lane, solo)
+    p.bnz(flag, "solo")
     p.exit()
 
     # one block of LONE_BLOCK ops per barrier. The lagging lane stores last, above the others'
@@ -580,10 +590,24 @@ def lone_lane_case(rounds=2):
         if p.pc - start != LONE_BLOCK:
             raise ModelError("lone-lane block of %d ops" % (p.pc - start))
 
+    p.label("solo")
+    p.addi(target, barrier, "solo_table")
+    p.alu(ADD, target, target, barrier)
+    p.jlt(link, zero, one, target)
+    p.addi(lone_address, tid, region(1 + 2 * rounds))
+    p.st(lone_address, round_base)
+    p.exit()
+
+    p.label("solo_table")
+    for block in range(BARRIERS):
+        p.bsync(block)
+        p.jlt(scratch, zero, one, link)
+
     members = [sum(1 << (8 * s + b % 8) for s in range(4 * (b // 8), 4 * (b // 8) + 4))
                for b in range(BARRIERS)]
     return Case("lone_lane", p, ALL_WARPS, members=members, salt=11, coverage={
-        "block_wait_lone_lane": rounds * 64, **{"block_release_%d" % b: rounds for b in range(BARRIERS)}})
+        "block_wait_lone_lane": rounds * 64,
+        **{"block_release_%d" % b: rounds + 1 for b in range(BARRIERS)}})
 
 
 # a chain of dependent MATH ops in every warp, for HOLD while each warp's head waits for a result
@@ -607,23 +631,50 @@ def math_chain_case(length=40):
 
 # a BSET over parked threads, which the slice reports in ERROR
 
+ERROR_BLOCK = 6
+
+
 def bset_error_case():
-    tid, lane, one, cond, four = 0, 1, 2, 3, 4
+    # in slice s only warp (s + 6) mod 8 runs, on convergence barrier 15 - s, so that the slice's
+    # bit names one warp and one barrier, and every warp number takes a turn
+    tid, lane, one, cond, scratch, warp, chosen, target, slice_number = 0, 1, 2, 3, 4, 5, 6, 7, 8
     p = Assembler()
     p.tid(tid)
     p.movi(one, 1)
-    p.movi(four, 31)
-    p.alu(AND, lane, tid, four)
-    p.movi(four, 4)
-    p.bset(1)
-    p.alu(SHR, cond, lane, four)
-    p.bnz(cond, "upper")
-    p.bwait(1)
+    p.movi(scratch, 31)
+    p.alu(AND, lane, tid, scratch)
+    p.movi(scratch, 5)
+    p.alu(SHR, warp, tid, scratch)
+    p.movi(scratch, 3)
+    p.alu(SHR, slice_number, warp, scratch)
+    p.addi(chosen, slice_number, 6)
+    p.alu(XOR, chosen, chosen, warp)
+    p.movi(scratch, 7)
+    p.alu(AND, chosen, chosen, scratch)
+    p.bnz(chosen, "idle")
+    p.movi(scratch, ERROR_BLOCK)
+    p.math(0, target, slice_number, scratch, chosen)
+    p.addi(target, target, "error_block_0")
+    p.movi(scratch, 4)
+    p.alu(SHR, cond, lane, scratch)
+    p.jlt(scratch, chosen, one, target)
+    p.label("idle")
     p.exit()
-    p.label("upper")
-    p.bset(1)
-    p.exit()
-    return Case("bset_error", p, 0x4402, salt=12, errors=0x44)
+
+    # lanes 0 to 15 park at the barrier, and lanes 16 to 31 then set it again
+    for s in range(8):
+        p.label("error_block_%d" % s)
+        start = p.pc
+        p.bset(15 - s)
+        p.bnz(cond, "upper_%d" % s)
+        p.bwait(15 - s)
+        p.exit()
+        p.label("upper_%d" % s)
+        p.bset(15 - s)
+        p.exit()
+        if p.pc - start != ERROR_BLOCK:
+            raise ModelError("error block of %d ops" % (p.pc - start))
+    return Case("bset_error", p, ALL_WARPS, salt=12, errors=0xFF)
 
 
 # bank conflicts and partial writes
@@ -631,6 +682,49 @@ def bset_error_case():
 PARTIAL_MASKS = [0x0F0F0F0F, 0xF0F0F0F0, 0x55555555, 0x00000020, 0x0000FF00, 0x7FFFFFFF,
                  0x12345678, 0xFFFFFFFF, 0x00000000, 0x81818181, 0x000F0000, 0xC3C3C3C3]
 MASK_TABLE = region(31)
+PRESSURE_OPS = 16
+
+
+def pressure_case():
+    # lanes 3, 7, 11 and so on sit out, so every half row is mixed and every write a
+    # read-modify-write. Op j writes r(3 + j mod 12) and reads the three registers of the other
+    # banks written nine to eleven ops before, so the banks, not the scoreboard, set the pace,
+    # and the oldest of them is the one that op j + 1 writes. Loads and MATH results land in the
+    # same write queues.
+    tid, lane, one = 0, 1, 2
+    p = Assembler()
+    p.tid(tid)
+    p.movi(one, 1)
+    p.movi(17, 31)
+    p.alu(AND, lane, tid, 17)
+    for register in range(3, 15):
+        p.addi(register, tid, 7 * register + 1)
+    p.movi(17, 3)
+    p.alu(AND, 18, lane, 17)
+    p.alu(SEQ, 18, 18, 17)
+    p.movi(19, 2047)
+    p.alu(AND, 15, 7, 19)
+    p.alu(AND, 16, 8, 19)
+    p.bset(2)
+    p.bnz(18, "join")
+    for j in range(PRESSURE_OPS):
+        dst, a, b, c = (3 + (j - k) % 12 for k in (0, 9, 10, 11))
+        if j % 8 == 3:
+            p.ld(dst, 15 + (j // 8) % 2)
+        elif j % 8 == 7:
+            p.math(5, dst, a, b, c)
+        else:
+            p.sel(dst, a, b, c)
+    p.label("join")
+    p.bwait(2)
+    p.math(5, 20, 3, 4, 5)
+    for register in range(6, 15, 2):
+        p.math(5, 20, 20, register, register + 1)
+    p.addi(21, tid, region(1))
+    p.st(21, 20)
+    p.exit()
+    return Case("pressure", p, 0xFFF0, salt=14, coverage={
+        "write_half_mixed": 32 * 8 * PRESSURE_OPS, "write_after_read_next_op": 32 * (PRESSURE_OPS - 2)})
 
 
 def banks_case():
@@ -708,6 +802,7 @@ def banks_case():
     for k, register in enumerate((16, 20, 21, 22, 23, 24)):
         p.addi(8, tid, region(9 + k))
         p.st(8, register)
+
     p.exit()
 
     case = Case("banks", p, 0xFF0F, salt=6, coverage={
@@ -1078,7 +1173,7 @@ def high_pc_case():
 
 def all_cases():
     return [mixed_case(), mixed_case(2, "traffic"), divergence_case(), virus_case(), barriers_case(), banks_case(),
-            loads_case(), exit_recheck_case(), alu_case(), high_pc_case(), lone_lane_case(),
+            pressure_case(), loads_case(), exit_recheck_case(), alu_case(), high_pc_case(), lone_lane_case(),
             bset_error_case(), math_chain_case()]
 
 

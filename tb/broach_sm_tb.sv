@@ -1014,6 +1014,17 @@ module broach_sm_tb;
     run_program("barriers, lone_lane");
   endtask
 
+  // write queues filled with read-modify-writes by four warps of a slice at once, then the banks case
+  task automatic test_banks();
+    case_name = "pressure";
+    read_case();
+    reset_both();
+    run_program("banks, pressure");
+    case_name = "banks";
+    read_case();
+    run_program("banks");
+  endtask
+
   task automatic test_loads();
     test_program();
     $display("loads: %0d rows returned, port stalled for %0d cycles", u_load_store.rows_returned, u_load_store.stalled_cycles);
@@ -1601,6 +1612,15 @@ module broach_sm_tb;
     return 1'b1;
   endfunction
 
+  function automatic int held_fetches(input int w);
+    int count;
+    count = 0;
+    foreach (u_decode.pending[i])
+      if (int'(u_decode.pending[i].req[39:34]) == w)
+        count++;
+    return count;
+  endfunction
+
   task automatic request_hold();
     hold_requested = 1'b1;
     quiesce_last = -1;
@@ -1644,6 +1664,10 @@ module broach_sm_tb;
     read_case();
     reset_both();
     configure();
+
+    // the decode neighbor answers no fetch of slice 0 warp 0 until the rest of the block has
+    // drained after HOLD, so a HELD that does not wait for a fetch's op shows
+    u_decode.hold_warps = 64'h1;
     launch();
 
     // math ops and loads outstanding when HOLD is set
@@ -1670,16 +1694,24 @@ module broach_sm_tb;
       @(posedge core_clk);
     end
     request_hold();
-    $display("bist: HOLD written in cycle %0d with %0d loads outstanding and %0d slices without op credits", cycle,
-             u_load_store.outstanding(), slices_without_credit());
+    $display("bist: HOLD written in cycle %0d with %0d loads outstanding, %0d slices without op credits and %0d fetches of slice 0 warp 0 held",
+             cycle, u_load_store.outstanding(), slices_without_credit(), held_fetches(0));
     wait_cycles(2 * QUIESCE_CYCLES);
     stop_math_pipes(1'b0);
+    fork
+      begin
+        while (!(math_pipes_idle() && u_load_store.outstanding() == 0))
+          @(posedge core_clk);
+        wait_cycles(2 * QUIESCE_CYCLES);
+        u_decode.hold_warps = 64'h0;
+      end
+    join_none
     wait_status(0, 1'b1, 20000, "bist, waiting for STATUS.HELD");
     if (!math_pipes_idle())
       fail("bist: STATUS.HELD reads 1 while a math pipe holds ops, results or credits");
     if (u_load_store.outstanding() != 0)
       fail("bist: STATUS.HELD reads 1 while loads are outstanding");
-    if (u_decode.pending.size() != 0)
+    if (u_decode.pending.size() != 0 || inst_valid[0] || inst_valid[1])
       fail("bist: STATUS.HELD reads 1 while fetch requests await their ops");
     if (inst_ready[0] || inst_ready[1])
       fail("bist: inst ready high while STATUS.HELD reads 1");
@@ -1737,7 +1769,8 @@ module broach_sm_tb;
       "virus": test_virus();
       "divergence": test_divergence();
       "barriers": test_barriers();
-      "banks", "exit_recheck", "alu", "high_pc", "lone_lane": test_program();
+      "banks": test_banks();
+      "exit_recheck", "alu", "high_pc", "lone_lane", "pressure": test_program();
       "relaunch": test_relaunch();
       "loads": test_loads();
       "credits": test_credits();

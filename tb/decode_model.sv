@@ -25,6 +25,7 @@ module decode_model #(
   bit reorder;
   logic [7:0] hold_slices;
   logic [31:0] hold_pc;
+  logic [63:0] hold_warps;
   longint stall_until [2];
   int focus_cycles;
   int focus_period;
@@ -50,6 +51,7 @@ module decode_model #(
     reorder = $test$plusargs("decode_reorder");
     hold_slices = 8'h00;
     hold_pc = 32'h0;
+    hold_warps = 64'h0;
     stall_until[0] = 0;
     stall_until[1] = 0;
     focus_cycles = 0;
@@ -122,6 +124,8 @@ module decode_model #(
     opcode = op_at(req[31:0])[55:50];
     if (isolate > 0 && (is_branch(opcode) || (opcode >= 6'h20 && opcode <= 6'h29))
         && cycle < warp_delivery[req[39:34]] + isolate)
+      return 1'b1;
+    if (hold_warps[req[39:34]])
       return 1'b1;
     return hold_slices[req[39:37]] && req[31:0] >= hold_pc;
   endfunction
