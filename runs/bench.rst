@@ -266,8 +266,45 @@ The survivors are the six of the record Testbench coverage and the bench's
 known weaknesses (5, 17, 29, 90, 93 and 107), so the shorter runs lost no
 catch in this draw.
 
+Survivors of the partition's own draw
+-------------------------------------
+
+The partition's configuration draws its own 30 and 20 mutants over the
+partition's modules, and the top's bench catches them where the partition
+stands. On 3360981 it caught 21 of 30 (bar 26) and 17 of 20. The bench of
+98a4edc adds the ``pressure`` case ahead of ``banks``, a lane left alone
+at each thread-block barrier at the end of ``lone_lane``, a BSET error in
+every slice on a warp and barrier of its own (ERROR must read 0xFF), and,
+in the bist run, the fetches of slice 0 warp 0 held back until the rest of
+the block has drained under HOLD::
+
+    partition draw   all 24 of 30 (80%, at least 85)   control 18 of 20 (90%)
+    top draw         all 27 of 30 (90%)                control 18 of 20 (90%)
+
+Four survivors are now caught: collector 1's lane write stuck at 0 (banks
+run, a hang), the release of a lone lane at its barrier (barriers run),
+the set bit of barrier 15 for warp 6 and the sequencer's ``set_op`` (axi
+run, ERROR), and the instruction buffer's ``pending_any`` (bist run,
+STATUS.HELD rises while a fetch's op is owed). Of the partition draw's six
+left, five cannot be seen at the block's ports in a zero-delay simulation:
+the ibuf entry's clock gate on the inverted edge loads the same bits half
+a cycle early; the thread-block barrier's queued id always equals the
+warp's current one; the PC memory's BIST row bit 6 maps rows 64 to 127 onto
+the same 64 rows in the same order; ``datapath_idle`` stuck at 1 uncovers
+only a store held two or three cycles in a collector, shorter than the
+path from the idle flag to the slice reset; and the convergence unit's
+``held`` bit is covered by the sequencer's busy state. The sixth, the
+scheduler's write-after-read hazard, needs a read held off five to nine
+cycles by forced writes on its bank, and lane results alone never fill a
+write queue, since reservations throttle dispatch first; bursts of loads
+or math results aimed at one bank would be needed. ``select_first`` stuck
+at 1 and the barrier's ``launch_valid`` inverted (control) survive too.
+
+The runs took 66.4 s against 64.2 s for the bench before, both at a load
+of 11 to 15, so the added work is about 0.9 s of the four changed runs.
+
 Not run
 -------
 
-The changed runs were not simulated on a netlist, and no other mutant draw
-was tried.
+The runs as changed in 98a4edc were not simulated on a netlist, and no
+other mutant draw was tried.

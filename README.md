@@ -41,7 +41,7 @@ checks that did not report, are listed in `signoff/pending`.
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
 | coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | 2500174, CI rehearsal (top); a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 17 of 20; the partition's own draw 21 of 30 (misses), 17 of 20 | 2500174, CI rehearsal (top) and `signoff --only mutants` (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 24 of 30 (misses), 18 of 20 | 98a4edc, `signoff --only mutants` at both levels (record Testbench run time, Survivors of the partition's own draw) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
