@@ -120,6 +120,15 @@ SRAM pin is an estimate.
      - -264.8
      - -200.2
      - 19,953 router violations left
+   * - M1
+     - ``broach_slice``, 3360981, ``make signoff`` from a fresh clone on a
+       new machine
+     - every stage to the final database, GDS and views
+     - -262.1 (flow report); -219.7 in sign-off
+     - -223.6
+     - -256.7
+     - 82,089 synthesized; 1,894 global-route overflows; 19,641 router
+       violations left
 
    * - T1
      - ``broach_sm``, 7626674, with P3's abstract and timing views

@@ -161,4 +161,97 @@ at the specification's bumps (``make ir-sources``, b7e9718), where the
 project's own flat check reads 1.219% on VDD on the same databases
 (record Own checks). Neither fix has been through the check again, since
 the top's databases are gone and rebuilding both levels to the top's GDS
-takes longer than one working session (record Routing the top).
+takes about nine hours (M1 below).
+
+M1: make signoff from a clean clone
+-----------------------------------
+
+The machine that held the builds was replaced after S2, with nothing kept
+under ``/var/cache``. ``make signoff THREADS=4`` was started at 12:29 UTC
+from a fresh clone of 3360981, with ``build/`` a link to an empty folder,
+and rebuilt the partition from its RTL to its final database, GDS and
+views. Stage times, with the machine shared by the bench work and a CI
+rehearsal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - figure
+   * - synthesis
+     - 144
+     - 82,089 cells, 25,302.5 um2
+   * - floorplan and grid
+     - 213
+     -
+   * - global placement
+     - 1,144
+     -
+   * - repair and detailed placement
+     - 566
+     - setup +2.2 ps at SS, hold -19.2 ps (before the tree)
+   * - scan
+     - 58
+     -
+   * - clock tree with repair
+     - 3,489
+     - setup -39.2 ps, hold -96.8 ps (C2: -62.2 and -113.1)
+   * - global route
+     - 707
+     - 1,894 overflows after five passes (R5: 1,587), 1.75 million um
+   * - detailed route, two passes on 12 threads
+     - 6,133
+     - 19,641 violations (R7: 19,953), peak 47.4 GB
+   * - final, reports and GDS
+     - 163 and 266
+     - setup -262.1 ps at SS (TNS -223.6 ns), hold -256.7 ps (R7: -293.2
+       and -200.2)
+
+The views took 5 minutes, one corner a session. The top then went
+through synthesis (30 s), floorplan (6 s), grid (536 s), global placement
+(1,040 s) and repair and detailed placement (950 s), on the final
+partition's views: setup -7.6 ps at SS and hold +0.7 ps in mode ``func``,
+against +3.9 ps on C2's views in T5. It was in its scan and clock-tree
+stages when the runs were stopped at about 17:30 UTC, so this ``make signoff``
+did not reach the top's routing or either sign-off run.
+
+Synthesis repeats exactly: the partition's netlist of the clone equalled a
+second synthesis of the same revision byte for byte, and two syntheses of
+9fa555d equalled each other. The assertion guard of 3360981 still changed
+the netlist against 9fa555d (82,079 standard cells against 81,837),
+because the mapper sees its input in another order.
+
+On M1's final database, GDS and netlists, ``signoff run
+signoff/broach_slice.toml --only equiv,structure,sdc,slack,electrical,clocks
+-j 5``, from the clone and with an ``--out`` of its own, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - structure
+     - pass
+     - 71 unread inputs, each listed with its reason
+   * - equiv
+     - pass
+     - 6 of 6 items, compared with ``scan_en`` at 0
+   * - slack
+     - fail
+     - setup -219.7 ps at SS (2,333 endpoints), worst ``bist_active``
+       into an SRAM's ``wd_in``; hold -256.7 ps at SS and -134.8 ps at FF
+       in both modes, the scan hops into write-queue entries; output hold
+       -5.4 ps at FF on ``fetch_req``
+   * - electrical
+     - fail
+     - 9,299 slew violators at SS, the scan flops' ``SE`` pins behind the
+       scan-enable tree's BUFx4 leaves of 40 loads
+   * - sdc, clocks
+     - not reported
+     - still running after an hour, when the runs were stopped at about 17:30 UTC
+
+The pending rows for slack and electrical now give M1's figures; the rows
+for sdc, clocks, routing, lvs, drc and ir still give S1's, since those
+checks have not reported on M1.

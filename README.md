@@ -48,9 +48,9 @@ checks that did not report, are listed in `signoff/pending`.
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
 | partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
 | partition slack on the global routes | met | setup -244.8 ps, hold -169.0 ps, no repair in the stage (estimate) | 40f3b4a, R5 |
-| partition slack after routing, every mode and corner | met | setup -293.2 ps at SS (3,132 endpoints) and -70.2 ps at TT, `func`; hold -200.2 ps at SS and -146.6 ps at FF, both modes; no repair after routing (estimate: SRAM paths) | 764d169, R7 and `signoff run` S1 |
-| partition slew | the specification's | 10,138 pins over at SS, most of them scan flops' `SE` at up to 3.2 ns, since `scan_en` was never buffered | 764d169, S1 |
-| partition routing | no violation, no short | 19,953 router violations after two passes; 748 shorts traced from the GDS, VDD to VSS among them | 764d169, R7 and S1 |
+| partition slack after routing, every mode and corner | met | setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
+| partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves | 3360981, M1 and `signoff --only electrical` |
+| partition routing | no violation, no short | 19,641 router violations after two passes (M1; R7 left 19,953); 748 shorts traced from R7's GDS in S1, VDD to VSS among them | 3360981, M1; 764d169, R7 and S1 |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -62.2 ps, hold -113.1 ps after repair (-122.4 and -138.6 before) | 9bc03a8, C2 |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | +3.9 ps on views of the partition's repaired tree (op valids into the east column +54 ps); -110.2 ps on views of its tree before repair | 24cc1e7, T5 |
@@ -92,8 +92,10 @@ Open:
   checks of S2 that did not report, and the two fixed since (the top's
   constant AXI response bits, now allowed, and its supply sources, now the
   bumps), stand in `signoff/pending`. `make signoff` was then started from
-  a clean clone of 3360981 to rebuild both levels (see Building and
-  testing).
+  a clean clone of 3360981 (M1). It rebuilt the partition (setup
+  -219.7 ps and hold -256.7 ps at SS in sign-off, 19,641 router
+  violations) and placed the top on its final views (setup -7.6 ps), and
+  was stopped in the top's clock-tree stage, before routing.
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
   with its clock tree, five global-route passes leave 1,587 overflows
   (R5). The router's first two passes on those routes took 90 minutes at
@@ -148,15 +150,18 @@ illegal macro or an unconnected supply pin stops it), the floorplan check
 and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
-failed`. A rehearsal on a fresh clone of 2500174 passed all 16 steps in 70 minutes
-with an empty HOME, beside `make signoff` and the partition's mutants
-(the top's function step 13 minutes, the partition's placement 32).
+failed`. A rehearsal on a fresh clone of e14fb22 passed all 16 steps in 65 minutes
+with an empty HOME, beside `make signoff` and the partition's sign-off
+checks (the top's function step 14 minutes, the partition's placement
+27).
 
-`make signoff` is written to rebuild both levels to GDS, run `signoff` on
-each and then the own checks. It has not been run whole: the partition went
-through its stages one `make` target at a time (R7, S1), and the top's
-global route leaves 445,417 overflows and its detailed route has not
-finished (G3, D1).
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and
+then the own checks. It has not yet run to its end. On a new machine, from
+a fresh clone of 3360981 (run M1, record Sign-off runs), it rebuilt the
+partition to its final database, GDS and views in 3 hours 55 minutes and
+went on into the top's stages, which took about five hours before (the
+router's first pass alone 9,870 s in D2), so the whole target needs about
+nine hours before its two sign-off runs.
 
 Other targets: `make` builds both levels through placement, `make place
 LEVEL=broach_slice` one level, `make scan`, `make cts`, `make groute`,
