@@ -182,16 +182,18 @@ clean-level:
 
 # Every level from its sources to GDS, the top on the routed partition's
 # views, then sign-off and the project's own checks. It takes hours and runs
-# outside CI.
+# outside CI. Every make after the views is given VIEW_SOURCE too: the
+# views' digest holds it, and a make without it would write them again from
+# the placed partition and rebuild the top on them.
 .PHONY: signoff
 signoff:
 	$(MAKE) final LEVEL=broach_slice
 	$(MAKE) views VIEW_SOURCE=final
-	$(MAKE) final LEVEL=broach_sm
+	$(MAKE) final LEVEL=broach_sm VIEW_SOURCE=final
 	signoff run signoff/broach_slice.toml --out $(BUILD)/signoff/broach_slice -j $(THREADS)
 	signoff run signoff/broach_sm.toml --out $(BUILD)/signoff/broach_sm -j $(THREADS)
 	$(MAKE) check-reset check-scan check-slvt check-flat-timing check-skew ir check-channels \
-	  SCAN_STAGE=final IR_SLICE_DB=$(BUILD)/broach_slice/final.odb IR_TOP_DB=$(BUILD)/broach_sm/final.odb
+	  VIEW_SOURCE=final SCAN_STAGE=final IR_SLICE_DB=$(BUILD)/broach_slice/final.odb IR_TOP_DB=$(BUILD)/broach_sm/final.odb
 
 # every check of a landing
 ci:
