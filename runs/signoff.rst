@@ -210,11 +210,12 @@ rehearsal:
 
 The views took 5 minutes, one corner a session. The top then went
 through synthesis (30 s), floorplan (6 s), grid (536 s), global placement
-(1,040 s) and repair and detailed placement (950 s), on the final
-partition's views: setup -7.6 ps at SS and hold +0.7 ps in mode ``func``,
-against +3.9 ps on C2's views in T5. It was in its scan and clock-tree
+(1,040 s) and repair and detailed placement (950 s): setup -7.6 ps at SS
+and hold +0.7 ps in mode ``func``. It was in its scan and clock-tree
 stages when the runs were stopped at about 17:30 UTC, so this ``make signoff``
-did not reach the top's routing or either sign-off run.
+did not reach the top's routing or either sign-off run. As M1's views
+below shows, those stages ran on the placed partition's views, not on the
+final ones as first recorded here.
 
 Synthesis repeats exactly: the partition's netlist of the clone equalled a
 second synthesis of the same revision byte for byte, and two syntheses of
@@ -252,6 +253,128 @@ signoff/broach_slice.toml --only equiv,structure,sdc,slack,electrical,clocks
      - not reported
      - still running after an hour, when the runs were stopped at about 17:30 UTC
 
-The pending rows for slack and electrical now give M1's figures; the rows
-for sdc, clocks, routing, lvs, drc and ir still give S1's, since those
-checks have not reported on M1.
+The pending rows for slack and electrical now give M1's figures.
+
+M1's other partition checks
+---------------------------
+
+The two checks that had not reported were run again on M1's final
+database, GDS and netlists, with the rest of the layout checks beside them,
+each group with an ``--out`` of its own: ``signoff run
+signoff/broach_slice.toml --only sdc,clocks -j 4`` (5,302 s) and ``--only
+routing,antenna,lvs,drc,ir -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - sdc
+     - pass
+     - 20 of 21 items, the 21st the pending row of S1, which no longer
+       failed and was taken out: the scan ports' budgets of de7d3ba hold
+   * - clocks
+     - fail
+     - ``core_clk`` port skew 129.7 ps at SS against 55.6 ps (4,325 of
+       9,469 port registers over, worst the load buffer's entries), 131.4
+       ps at TT and 131.0 ps at FF; clock slew 338 ps at TT on 207 of
+       20,229 clock pins
+   * - lvs
+     - fail
+     - 744 shorts traced from the GDS, VDD to VSS among them (S1: 748)
+   * - routing
+     - fail
+     - 25 of 29 items fail, 18,759 violations: M2 end-of-line keep-outs
+       5,727, metal spacing 3,956, shorts 3,205, V3 cut spacing 466 and
+       the rest (S1: about 19,200)
+   * - ir
+     - fail
+     - VDD 1.540% against the partition's 0.3% (S1: 0.614%), 10.8 mV at
+       the clock delay buffer ``delaybuf_42_core_clk``, at 48.2 mW
+   * - drc
+     - fail
+     - nine rules broken in the 145 windows drawn of 725 (6,196 s): M4
+       bends 566, M4 spacing 514 and 270, V4 spacing 31, V3 corner spacing
+       11, V3 width 4, V3 spacing 2, M2 and M3 corner spacing 1 each
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+
+The drop is one spot, not the grid: the mean is 0.028 mV, and all 95 nodes
+more than 2 mV down lie on the one M1 rail at y = 155.25 um, between x =
+111 and 181 um, where the partition's clock root and delay buffers stand.
+Read from the database by a scratch script, that rail has no via stack to
+the M5 straps over four spans of 21 to 24 um (x = 57 to 78, 108 to 129, 159
+to 182 and 212 to 233 um), where the rail above it has one every 3 um. The
+drop also covers x = 129 to 159 um, where the rail has its stacks, so the
+straps there may be fed from far as well. Neither cause is traced to the
+grid script yet.
+
+M1's views
+----------
+
+``make signoff`` wrote the partition's views from its final database
+(``make views VIEW_SOURCE=final``) and then ran ``make final
+LEVEL=broach_sm`` without ``VIEW_SOURCE``. The views' digest holds
+``VIEW_SOURCE``, so that make found it changed and wrote the views again
+from the placed partition, before the top's floorplan. M1's top was
+therefore floorplanned, placed and given its tree on the placed
+partition's views. The abstract is the same either way, byte for byte,
+since it bloats every occupied layer, but the placed partition's slow view
+has ideal clocks: its ``core_clk`` pin gives a clock tree path of 0 to
+2,815.6 ps, against 419.5 to 819.0 ps in the routed partition's view.
+
+Continued in its clone this session, M1's tree stage read the partition
+pins at 3,335.5 to 3,358.8 ps, put 156 buffers into the spine's delay chain
+to meet the pins' mean plus the middle of that range, and ended at setup
+-3,740.2 ps and hold -4,265.3 ps (both corners in one session)::
+
+    spine round 1: partition pins 3335.5 to 3358.8 ps, inside 0.0 to 2815.6 ps, spine 853.0 ps, short by 3902.0 ps, 0 chain buffers
+    spine round 3: partition pins 3335.5 to 3358.8 ps, inside 0.0 to 2815.6 ps, spine 4757.7 ps, short by -2.7 ps, 156 chain buffers
+
+It was stopped there. ``make signoff`` now gives ``VIEW_SOURCE=final`` to
+every make after the views (6c4a840).
+
+M2: the top on the routed partition's views
+-------------------------------------------
+
+M2 is the rest of ``make signoff`` at 6c4a840 after the partition: ``make
+views VIEW_SOURCE=final`` and ``make final LEVEL=broach_sm
+VIEW_SOURCE=final THREADS=4``, in a clone whose partition build is M1's,
+linked rather than rebuilt (the same RTL, scripts and settings; every
+stamp of the partition agreed, so make ran none of its stages). The top's
+synthesis, floorplan and grid of M1 were copied in, since the abstract is
+unchanged and their stamps agreed; global placement onwards ran again on
+the routed partition's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - figure
+   * - views, one corner a session
+     - about 300
+     - ``core_clk`` clock tree path 419.5 to 819.0 ps at SS
+   * - global placement
+     - 1,219
+     -
+   * - repair and detailed placement
+     - 1,006
+     - setup -1.2 ps at SS in ``func``, worst ``axi_rdata[17]`` on
+       ``cfg_clk``; hold -91.6 ps with ideal clocks
+   * - scan
+     - 40
+     -
+   * - clock tree with repair
+     - 1,186
+     - partition pins 597.3 to 600.1 ps, spine 1,213.5 ps behind 14
+       chain buffers (target the pins' mean plus 619.3 ps); setup
+       -430.7 ps after repair, then -1,427.3 ps after 101 hold buffers
+       and legalization, which moved one cell 572.9 um; hold -1,785.2 ps
+       (both corners in one session)
+   * - global route
+     - 1,249
+     - 371,724 overflows after five passes (G3: 445,417), 2.78 million
+       um; setup -2,186.8 ps on the global routes (G3: -2,371.9)
