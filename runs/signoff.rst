@@ -261,8 +261,8 @@ M1's other partition checks
 The two checks that had not reported were run again on M1's final
 database, GDS and netlists, with the rest of the layout checks beside them,
 each group with an ``--out`` of its own: ``signoff run
-signoff/broach_slice.toml --only sdc,clocks -j 4`` (5,302 s) and ``--only
-routing,antenna,lvs,drc,ir -j 4``.
+signoff/broach_slice.toml --only sdc,clocks -j 4`` (5,302 s), ``--only
+routing,antenna,lvs,drc,ir -j 4`` and ``--only gatesim -j 2``.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +274,11 @@ routing,antenna,lvs,drc,ir -j 4``.
      - pass
      - 20 of 21 items, the 21st the pending row of S1, which no longer
        failed and was taken out: the scan ports' budgets of de7d3ba hold
+   * - gatesim
+     - pass
+     - 24 of 24 items (``--only gatesim -j 2``, 2,085 s): every run on the
+       synthesized and the final netlists of M1, with the assertion guard
+       of 3360981
    * - clocks
      - fail
      - ``core_clk`` port skew 129.7 ps at SS against 55.6 ps (4,325 of
@@ -305,11 +310,14 @@ The drop is one spot, not the grid: the mean is 0.028 mV, and all 95 nodes
 more than 2 mV down lie on the one M1 rail at y = 155.25 um, between x =
 111 and 181 um, where the partition's clock root and delay buffers stand.
 Read from the database by a scratch script, that rail has no via stack to
-the M5 straps over four spans of 21 to 24 um (x = 57 to 78, 108 to 129, 159
-to 182 and 212 to 233 um), where the rail above it has one every 3 um. The
-drop also covers x = 129 to 159 um, where the rail has its stacks, so the
-straps there may be fed from far as well. Neither cause is traced to the
-grid script yet.
+the M5 straps over four spans of 21 to 24 um (x = 57 to 78, 108 to 129,
+159 to 182 and 212 to 233 um), where the rail above it has one every
+3 um. The spans are the four bank channels: the grid script trims the M5
+straps over each channel's placement blockage, whose box ends at y =
+155.192 um, 0.058 um below that rail, which is the lower rail of the first
+row above the channels. Cells in that row over a channel, the clock root
+among them over the third, draw their VDD along the rails from about 10 um
+away.
 
 M1's views
 ----------
@@ -372,9 +380,19 @@ the routed partition's views.
      - partition pins 597.3 to 600.1 ps, spine 1,213.5 ps behind 14
        chain buffers (target the pins' mean plus 619.3 ps); setup
        -430.7 ps after repair, then -1,427.3 ps after 101 hold buffers
-       and legalization, which moved one cell 572.9 um; hold -1,785.2 ps
-       (both corners in one session)
+       and legalization; hold -1,785.2 ps (both corners in one session)
    * - global route
      - 1,249
      - 371,724 overflows after five passes (G3: 445,417), 2.78 million
        um; setup -2,186.8 ps on the global routes (G3: -2,371.9)
+
+Legalization in the tree stage moved one cell more than 50 um: the
+``cfg_clk`` divider's gate, a member of the west-end fence since global
+placement, stood at x = 582.3 um in the tree's database (``5_1_tree``),
+where the stage's hook had built its tree and sized it to ICGx5 for a net
+reaching 23.4 um, and was put back into the fence at x = 9.4 um, 572.9 um
+from its tree. The hook moves only gates outside a fence, and its log does
+not list this one, so what took it to 582 um is not found yet. Its
+``cfg_clk`` registers are the worst of that clock after the tree
+(``axi_rdata[22]`` at -169.6 ps).
+
