@@ -249,7 +249,47 @@ SRAM pin is an estimate.
      - not reported
      - worst 20,000 gcells: 101,795 after 5 passes, 58,632 after 10,
        49,797 after 15
+   * - M1 top
+     - ``make signoff`` at 3360981, top on the placed partition's views
+       (ideal clocks), since the make after the views did not keep
+       ``VIEW_SOURCE``
+     - clock tree, then stopped
+     - -3,740.2 after the tree (both corners in one session)
+     - -16,394.6
+     - -4,265.3
+     - 156 buffers in the spine's delay chain
+   * - M2
+     - ``make signoff``'s top at 6c4a840 on the routed partition's views,
+       M1's partition
+     - placement
+     - -1.2
+     - -0.001 (one endpoint)
+     - -91.6 (ideal clocks)
+     -
+   * - M2
+     - as above
+     - clock tree and its repair
+     - -1,427.3 (both corners in one session)
+     - -123.5
+     - -1,785.2
+     - spine 14 chain buffers, 1,213.5 ps against pins at 597 to 600 ps
+   * - M2
+     - as above
+     - global route, five passes
+     - -2,186.8 on the global routes
+     - -269.4
+     - -2,221.4
+     - 371,724 overflows
+   * - M2
+     - as above
+     - detailed route, the router's first pass alone on 12 threads, in
+       8,433 s; final database and GDS
+     - -2,489.6 on extracted parasitics (flow report, both corners in one
+       session)
+     - -627.0
+     - -2,265.0 (corners mixed on cfg_clk)
+     - 1,206,150 router violations (411,691 shorts)
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T5) and Clock tree and
-routing of the top (C3a to C3g, G1 to G4, D1, D2).
+routing of the top (C3a to C3g, G1 to G4, D1, D2), Sign-off runs (M1, M2).

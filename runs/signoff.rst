@@ -385,6 +385,15 @@ the routed partition's views.
      - 1,249
      - 371,724 overflows after five passes (G3: 445,417), 2.78 million
        um; setup -2,186.8 ps on the global routes (G3: -2,371.9)
+   * - detailed route, the first pass alone on 12 threads
+     - 8,433
+     - 1,206,150 violations (D2: 1,196,245), 411,691 of them shorts, 2.52
+       million um and 1.49 million vias; peak 10.7 GB
+   * - final
+     - 190
+     - setup -2,489.6 ps (TNS -627.0 ns) and hold -2,265.0 ps in ``func``
+       in the flow's report, both corners in one session; ``shift``
+       setup +451.9 ps, hold -1,617.5 ps
 
 Legalization in the tree stage moved one cell more than 50 um: the
 ``cfg_clk`` divider's gate, a member of the west-end fence since global
@@ -396,3 +405,54 @@ not list this one, so what took it to 582 um is not found yet. Its
 ``cfg_clk`` registers are the worst of that clock after the tree
 (``axi_rdata[22]`` at -169.6 ps).
 
+
+M2's checks
+-----------
+
+From 22:50 UTC, as soon as M2's final files were written, two groups of
+the top's checks ran on its final database, GDS and netlists, each with an
+``--out`` of its own: ``signoff run signoff/broach_sm.toml --only
+sdc,constrained,exceptions,clocks -j 3`` and, once the GDS was written,
+``--only routing,lvs,macros,structure,levels -j 3``. Beside them ran the
+project's flat timing and skew scripts (``tests/flat_timing.tcl`` and
+``tests/clock_skew.tcl``, as ``make check-flat-timing`` and ``make
+check-skew`` run them) on the final netlists of M1's partition and M2's
+top with the flow's extracted parasitics, which equal those that
+sign-off extracts (the partition's SPEF files differ only in their date
+line). The four flat sessions together took the machine's 47 GB and 27 GB
+of swap within 15 minutes, so those of the FF corner were stopped and the
+skew at FF started again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - structure
+     - pass
+     - 7 of 8 items, the 8th the pending row of S2, which no longer
+       failed and was taken out: the two constant AXI response bits are
+       allowed (0b44e4b), four latches listed
+   * - macros
+     - pass
+     - 7 of 8 items, the 8th the pending row of S2, taken out: the
+       abstract that the top was built with is the final partition's
+   * - skew at SS (own script)
+     - fail
+     - 2,115.9 ps over every pin against 100 ps; 378.8 ps inside
+       ``u_slice7`` against 50; 79.2 ps between partition pins against 20;
+       the spine 1,960.2 ps off the partitions against 30
+
+The skew script's own lines at SS::
+
+    skew slow total: 2115.9 ps, limit 100 ps, over every pin, earliest u_slice7/u_datapath.col_imm[2]$_DFF_P_/CLK, latest members[609]$_DFF_P_/CLK  FAIL, over 100 ps
+    skew slow spread inside a partition: 378.8 ps, limit 50 ps, inside u_slice7  FAIL, over 50 ps
+    skew slow between partition pins: 79.2 ps, limit 20 ps, between u_slice7/core_clk and u_slice5/core_clk  FAIL, over 20 ps
+    skew slow spine against partitions: 1960.2 ps, limit 30 ps, members[609]$_DFF_P_/CLK against the partitions' mean  FAIL, over 30 ps
+    skew slow mean arrival: partitions 1676.2 ps, spine 2158.2 ps
+
+The latest pins are the configuration registers of the thread-block
+barrier's membership (``members``), on ``cfg_clk``, whose divider gate the
+tree stage put back into the west-end fence 572.9 um from its tree (M2,
+above).
