@@ -456,3 +456,40 @@ The latest pins are the configuration registers of the thread-block
 barrier's membership (``members``), on ``cfg_clk``, whose divider gate the
 tree stage put back into the west-end fence 572.9 um from its tree (M2,
 above).
+
+The skew script's lines at FF::
+
+    skew fast total: 1601.3 ps, limit 100 ps, over every pin, earliest u_slice7/u_datapath.g_bank[2].u_write_queue.entry[338]$_DFF_P_/CLK, latest members[425]$_DFF_P_/CLK  FAIL, over 100 ps
+    skew fast spread inside a partition: 230.8 ps, limit 50 ps, inside u_slice5  FAIL, over 50 ps
+    skew fast between partition pins: 68.0 ps, limit 20 ps, between u_slice7/core_clk and u_slice5/core_clk  FAIL, over 20 ps
+    skew fast spine against partitions: 1482.3 ps, limit 30 ps, members[425]$_DFF_P_/CLK against the partitions' mean  FAIL, over 30 ps
+
+Flat timing in mode ``func`` at SS took 2,056 s and 22.3 GB::
+
+    flat timing func slow: worst setup slack -2363.3 ps, total negative slack -6351565.4 ps, propagated clocks, parasitics  FAIL
+
+Its worst endpoint is the thread-block barrier's ``ready_q[7]``, as in the
+flow's final report (-2,489.6 ps on the partition's view) and in S2.
+
+The top's GDS
+-------------
+
+The first ``lvs`` of M2 (1,884 s) traced nothing::
+
+    fail gds/cells: 8 cells differ between the GDS and the database: u_slice4 (broach_slice) is not at its place in the GDS, ...
+
+The four partitions of the south row, flipped (FS), lay in the GDS their
+own height below their rows, from y = -235.17 to 6.21 um. The GDS step
+passed the partition's abstract to KLayout as a relative path, which its
+DEF reader takes from the DEF's folder, so it did not find it (``Macro not
+found in LEF file: broach_slice - creating dummy macro`` in the step's log)
+and flipped each copy about an outline of no height. D2's GDS, on which
+S2 ran, was written the same way. ``flow/scripts/gds.py`` now gives the
+block LEFs in full and stops when a copy of a block lies outside the die;
+with the abstract's path broken on purpose it stopped::
+
+    error: a copy of broach_slice lies outside the die at (11.664,-235.17;301.266,6.21)
+
+and with the fix it wrote M2's GDS again, with the south copies at
+y = 6.21 to 247.59 um. That GDS replaced M2's first one, and ``lvs`` ran
+on it again (``--only lvs`` with an ``--out`` of its own).

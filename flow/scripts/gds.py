@@ -16,7 +16,10 @@ options = tech.load_layout_options
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
 lefs += sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
 lefs += [f"{platform}/lef/{name}.lef" for name in ("fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32")]
-lefs += os.environ.get("BLOCK_LEFS", "").split()
+# The reader takes a relative LEF path from the DEF's folder, and a block
+# whose LEF it does not find becomes an empty dummy macro, which places
+# every flipped copy of the block its own height below its row.
+lefs += [os.path.abspath(path) for path in os.environ.get("BLOCK_LEFS", "").split()]
 options.lefdef_config.lef_files = lefs
 
 layout = pya.Layout()
@@ -29,6 +32,30 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in sorted(glob.glob(f"{platform}/gds/asap7sc7p5t_28_*_220121a.gds")) + merged:
     layout.read(gds)
+
+# Each copy of a block must lie inside the die once its layout is in: a
+# block read as a dummy macro puts its flipped copies below their rows.
+die = None
+units = None
+with open(os.environ["DEF"]) as def_file:
+    for line in def_file:
+        found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if found:
+            units = float(found.group(1))
+        found = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if found and units:
+            die = pya.DBox(*(int(value) / units for value in found.groups()))
+            break
+if die is None:
+    print("error: no UNITS and DIEAREA in the DEF")
+    raise SystemExit(1)
+blocks = {os.path.basename(path)[:-4] for path in os.environ.get("BLOCK_LEFS", "").split()}
+for inst in layout.cell(top).each_inst():
+    if inst.cell.name not in blocks:
+        continue
+    if not (die.contains(inst.dbbox().p1) and die.contains(inst.dbbox().p2)):
+        print(f"error: a copy of {inst.cell.name} lies outside the die at {inst.dbbox()}")
+        raise SystemExit(1)
 
 final = pya.Layout()
 final.dbu = layout.dbu
