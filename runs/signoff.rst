@@ -262,7 +262,8 @@ The two checks that had not reported were run again on M1's final
 database, GDS and netlists, with the rest of the layout checks beside them,
 each group with an ``--out`` of its own: ``signoff run
 signoff/broach_slice.toml --only sdc,clocks -j 4`` (5,302 s), ``--only
-routing,antenna,lvs,drc,ir -j 4`` and ``--only gatesim -j 2``.
+routing,antenna,lvs,drc,ir -j 4``, ``--only gatesim -j 2`` and ``--only
+constrained,exceptions -j 1``.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +275,10 @@ routing,antenna,lvs,drc,ir -j 4`` and ``--only gatesim -j 2``.
      - pass
      - 20 of 21 items, the 21st the pending row of S1, which no longer
        failed and was taken out: the scan ports' budgets of de7d3ba hold
+   * - constrained, exceptions
+     - pass
+     - 19 of 19 and 3 of 3 items (``--only constrained,exceptions -j 1``,
+       11,026 s): 85,634 timed endpoints, four exceptions
    * - gatesim
      - pass
      - 24 of 24 items (``--only gatesim -j 2``, 2,085 s): every run on the

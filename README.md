@@ -18,8 +18,8 @@ of four on either side of the spine, the north row R0 and the south row
 mirrored, each showing its register-file row. The placed partition itself
 is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
 routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
-in `runs/broach_sm_routed.png` (D2), whose wires crowd within about 60 um of
-the spine.
+in `runs/broach_sm_routed.png` (M2, drawn by `make top-routed-picture`),
+whose wires crowd within about 60 um of the spine.
 
 The design is described in `doc/specification.rst`, its ports and registers
 in `doc/interface.rst`, and the review of its plan in
@@ -50,23 +50,23 @@ checks that did not report, are listed in `signoff/pending`.
 | partition slack on the global routes | met | setup -244.8 ps, hold -169.0 ps, no repair in the stage (estimate) | 40f3b4a, R5 |
 | partition slack after routing, every mode and corner | met | setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
 | partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves | 3360981, M1 and `signoff --only electrical` |
-| partition routing | no violation, no short | 19,641 router violations after two passes (M1; R7 left 19,953); 748 shorts traced from R7's GDS in S1, VDD to VSS among them | 3360981, M1; 764d169, R7 and S1 |
+| partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -62.2 ps, hold -113.1 ps after repair (-122.4 and -138.6 before) | 9bc03a8, C2 |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | +3.9 ps on views of the partition's repaired tree (op valids into the east column +54 ps); -110.2 ps on views of its tree before repair | 24cc1e7, T5 |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5 | 6c4a840, M2; 24cc1e7, T5 |
 | top hold at FF after placement | met after the clock tree | +0.7 ps at placement; after the top's tree -1,137 ps in a session of one corner, hold not repaired | 24cc1e7, T5; 97dfce1, C3g |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
-| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases) |
-| top global route, M2 to M7 | no overflow | 445,417 after five passes with M6 given back over the partitions, 1,227,874 without; with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | cabe9fc, G3 and G2; 0f55d29, G4 |
-| top routing | no violation, no short | 1,196,245 router violations after its first pass (424,482 shorts) | 0f55d29, D2 |
-| top slack after routing | met | setup -2,892 ps at SS, hold -2,110 ps (flow report, partitions on C2's views, corners mixed on cfg_clk); sign-off S2: setup -2,764 ps at SS, hold -1,476 ps | 0f55d29, D2 and S2 |
+| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 3360981, M1 and `signoff --only ir` |
+| top global route, M2 to M7 | no overflow | 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
+| top slack after routing | met | setup -2,489.6 ps at SS, hold -2,265.0 ps (flow report, corners mixed on cfg_clk), worst into the thread-block barrier's `ready_q`; sign-off S2 on D2: setup -2,764 ps at SS, hold -1,476 ps | 6c4a840, M2; 0f55d29, S2 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
-| core_clk skew across the hierarchy | at most 100 ps | not measured flat (the check on R7 and D2 was cut off with the machine); the routed partition's port registers spread 114.1 ps at SS against its 55.6 ps (S1); the top's tree puts the partition pins within 3 ps and the spine's registers 1 ps from the pins' mean plus the partition's 592 ps, but its cfg_clk branch, whose gate is fenced at the west end 550 um from its registers, and the fenced egress branch are about 1.1 ns late (estimate) | 97dfce1, C3g |
-| flat timing across the hierarchy | met in both modes | setup -2,763.8 ps at SS in `func` (TNS -7,833.8 ns), fails; the other modes and corners were cut off with the machine | b7e9718 on R7 and D2 with S1's and S2's parasitics, `make check-flat-timing` (record Own checks, On the final databases) |
+| core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
+| flat timing across the hierarchy | met in both modes | setup -2,363.3 ps at SS in `func` (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`, fails; FF and mode `shift` not reported (each flat session takes 13 to 22 GB and 20 to 35 minutes) | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (record M2's checks) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
-| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks passed and 11 failed (mutants, gatesim, structure, routing, ir, drc, lvs, slack, clocks, electrical, sdc), each in `signoff/pending`; top: cut off after 14 checks passed and 6 failed (structure, gatesim, macros, slack, electrical, ir), with routing, drc, lvs, clocks, sdc, exceptions, constrained and levels not reported | 764d169, S1; 0f55d29, S2 (`runs/signoff.rst`) |
+| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in S1 (16 passed, 11 failed); on M1 by `--only` groups, `structure`, `equiv`, `sdc`, `gatesim`, `constrained` and `exceptions` pass, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail, each in `signoff/pending`; top: S2 cut off after 14 checks passed and 6 failed; on M2, `structure` and `macros` pass and the rest have not reported | 764d169, S1; 0f55d29, S2; 3360981, M1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
 ## State
 
@@ -85,17 +85,31 @@ four-state reset simulation, the SLVT count and the flat IR drop on those,
 and the partition's whole sign-off run (S1); the RTL freeze.
 
 Open:
-- The top's sign-off run (S2) was cut off after 20 of its checks, and the
-  flat timing and skew checks after one mode and corner, when the machine
-  that held every build was shut down at about 12:05 UTC on 2026-12-21.
-  The databases of R7, D2 and G4 and the runs' reports went with it. The
-  checks of S2 that did not report, and the two fixed since (the top's
-  constant AXI response bits, now allowed, and its supply sources, now the
-  bumps), stand in `signoff/pending`. `make signoff` was then started from
-  a clean clone of 3360981 (M1). It rebuilt the partition (setup
-  -219.7 ps and hold -256.7 ps at SS in sign-off, 19,641 router
-  violations) and placed the top on its final views (setup -7.6 ps), and
-  was stopped in the top's clock-tree stage, before routing.
+- The top has had no whole sign-off run. S2 was cut off after 20 of its
+  checks, and the flat timing and skew checks after one mode and corner,
+  when the machine that held every build was shut down at about 12:05 UTC
+  on 2026-12-21; the databases went with it. `make signoff` was then
+  started from a clean clone of 3360981 (M1). It rebuilt the partition to
+  GDS and views; on that partition sign-off's `sdc` check now passes, and
+  `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail
+  with the figures in `signoff/pending`. M1's top was built on the placed
+  partition's views, since the make after the views did not keep
+  `VIEW_SOURCE` (fixed in 6c4a840), and its tree on their ideal clock
+  missed setup by 3.7 ns; it was stopped. M2 built the top again on the
+  routed partition's views, from M1's partition, to its final database
+  and GDS: placed at -1.2 ps, 371,724 global-route overflows, 1,206,150
+  violations (411,691 shorts) after the router's first pass, setup
+  -2,489.6 ps in the flow's final report. On M2, sign-off's `structure`
+  and `macros` now pass, `lvs` traced nothing on its first GDS, which put
+  the flipped partitions below their rows (GDS step fixed in 27c2a52),
+  and the other checks had not reported when the session's runs ended.
+  The partition's `sdc`, `gatesim`, `constrained` and `exceptions` pass
+  on M1.
+- The partition's IR drop in sign-off (1.540% on VDD against 0.3%) is one
+  rail: the grid script trims the M5 straps over the bank channels'
+  placement blockages, and the row just above the channels, where the
+  clock root buffers stand, keeps no via stack over them (record M1's
+  other partition checks).
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
   with its clock tree, five global-route passes leave 1,587 overflows
   (R5). The router's first two passes on those routes took 90 minutes at
@@ -108,19 +122,21 @@ Open:
   hold by 113 ps (run C2). The remaining setup skew is that of each clock
   gate against its enable register, and the worst hold paths are scan
   hops into the SRAM wrappers' BIST fail flops.
-- The top's placement meets setup on views of the partition's repaired
-  tree (T5). Its clock tree (C3g) balances the trunk and the spine, but
-  the cfg_clk branch, whose gate is fenced at the west end 550 um from its
-  registers, and the fenced egress branch come out about 1.1 ns late,
-  and hold is not repaired. Its global route leaves 445,417 overflows in
-  five passes, even with M6 given back over the partitions (G3, 1.23
-  million before); twenty passes bring the worst 20,000 gcells from
-  101,795 to 49,797 by the fifteenth (G4). The wires crowd within about
-  60 um of the spine. The router's first pass on G3's routes took 9,870 s
-  on twelve threads and left 1,196,245 violations, 424,482 of them shorts
-  (D2), and the top was routed with the abstract of the partition's
-  clock-tree stage (C2), which differs from the final one. Setup misses
-  by 2,764 ps and hold by 1,476 ps at SS (S2).
+- The top's placement meets setup on the routed partition's views
+  (-1.2 ps, M2). Its tree balances the trunk and puts the spine behind a
+  delay chain at the partitions' insertion, but its stage's legalization
+  put the `cfg_clk` divider's gate, a member of the west-end fence, back
+  into the fence 572.9 um from the tree built for it, and hold is not
+  repaired. Its global route leaves 371,724 overflows in five passes
+  (M2; G3 445,417), the wires crowding within about 60 um of the spine,
+  and the router's first pass on them took 8,433 s on twelve threads and
+  left 1,206,150 violations, 411,691 of them shorts. Setup misses by
+  2,489.6 ps in the flow's report and by 2,363.3 ps flat at SS, into the
+  thread-block barrier's `ready_q`; flat `core_clk` skew is 2,115.9 ps at
+  SS, led by the `cfg_clk` registers.
+- The top's GDS placed the four flipped partitions their own height below
+  their rows until 27c2a52 (the abstract's path was relative), D2's and
+  M2's first GDS among them.
 - RTL changes after the freeze are listed in the specification (RTL
   freeze): the partition's assertions now wait for a reset, since S2's
   gate-level runs of the top failed on them before the first reset
