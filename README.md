@@ -80,7 +80,8 @@ on the placed views; the clock tree stage with balanced clock-gate branches
 and scan chains walked by clock leaf; the project's own checks (four-state
 reset, SLVT, flat timing, skew, flat IR, channels, floorplan), each with a
 fault case; the first pass of both levels through detailed routing to
-their final databases and GDS (R7, D2), the scan shift simulation, the
+their final databases and GDS (R7, D2; again from a clean clone in M1 and
+M2), the scan shift simulation, the
 four-state reset simulation, the SLVT count and the flat IR drop on those,
 and the partition's whole sign-off run (S1); the RTL freeze.
 
