@@ -474,7 +474,15 @@ Flat timing in mode ``func`` at SS took 2,056 s and 22.3 GB::
     flat timing func slow: worst setup slack -2363.3 ps, total negative slack -6351565.4 ps, propagated clocks, parasitics  FAIL
 
 Its worst endpoint is the thread-block barrier's ``ready_q[7]``, as in the
-flow's final report (-2,489.6 ps on the partition's view) and in S2.
+flow's final report (-2,489.6 ps on the partition's view) and in S2. At
+FF, run alone once memory allowed, hold misses by 1,405.8 ps, worst the
+``cfg_clk`` registers of the AXI port (``axi_rvalid``), and by 800.6 ps on
+``core_clk`` at a scan hop in the fetch arbiter's egress::
+
+    flat timing func fast: worst hold slack -1405.8 ps, total negative slack -3260549.7 ps, propagated clocks, parasitics  FAIL
+
+Mode ``shift`` was not run: each flat session took 13 to 22 GB and 20 to
+35 minutes, and the session's runs ended first.
 
 The top's GDS
 -------------

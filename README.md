@@ -64,7 +64,7 @@ checks that did not report, are listed in `signoff/pending`.
 | top slack after routing | met | setup -2,489.6 ps at SS, hold -2,265.0 ps (flow report, corners mixed on cfg_clk), worst into the thread-block barrier's `ready_q`; sign-off S2 on D2: setup -2,764 ps at SS, hold -1,476 ps | 6c4a840, M2; 0f55d29, S2 |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
-| flat timing across the hierarchy | met in both modes | setup -2,363.3 ps at SS in `func` (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`, fails; FF and mode `shift` not reported (each flat session takes 13 to 22 GB and 20 to 35 minutes) | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (record M2's checks) |
+| flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; both fail; mode `shift` not reported (each flat session takes 13 to 22 GB and 20 to 35 minutes) | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (record M2's checks) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
 | whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in S1 (16 passed, 11 failed); on M1 by `--only` groups, `structure`, `equiv`, `sdc`, `gatesim`, `constrained` and `exceptions` pass, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail, each in `signoff/pending`; top: S2 cut off after 14 checks passed and 6 failed; on M2, `structure` and `macros` pass and the rest have not reported | 764d169, S1; 0f55d29, S2; 3360981, M1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
