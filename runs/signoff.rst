@@ -506,3 +506,18 @@ with the abstract's path broken on purpose it stopped::
 and with the fix it wrote M2's GDS again, with the south copies at
 y = 6.21 to 247.59 um. That GDS replaced M2's first one, and ``lvs`` ran
 on it again (``--only lvs`` with an ``--out`` of its own).
+
+Not reported on M2
+------------------
+
+When the session's runs were stopped at about 00:30 UTC on 2026-12-22,
+the top's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` (started
+22:50, still in the exception audit of mode ``func`` at SS), ``routing``
+and ``levels`` (started 22:56) and ``lvs`` on the second GDS (started
+23:36) had not reported, and ``slack``, ``electrical``, ``ir``,
+``gatesim``, ``drc``, ``power`` and the other checks of a whole run had
+not been started on M2. The top therefore still has no whole sign-off
+run. M2's databases stay in its build folder on this machine, where
+``make signoff`` at 27c2a52 or later would redo only the final stage of
+both levels, whose GDS step changed, and what follows it; from a clean
+clone it takes about nine hours (M1 and M2).
