@@ -443,6 +443,11 @@ skew at FF started again alone.
      - pass
      - 7 of 8 items, the 8th the pending row of S2, taken out: the
        abstract that the top was built with is the final partition's
+   * - routing
+     - fail
+     - 43 of 47 items (4,671 s), 273,791 violations listed: metal spacing
+       39,509, M6 shorts 34,232, M4 end-of-line keep-outs 26,299, cut
+       shorts 19,016 and the rest
    * - skew at SS (own script)
      - fail
      - 2,115.9 ps over every pin against 100 ps; 378.8 ps inside
@@ -512,9 +517,9 @@ Not reported on M2
 
 When the session's runs were stopped at about 00:30 UTC on 2026-12-22,
 the top's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` (started
-22:50, still in the exception audit of mode ``func`` at SS), ``routing``
-and ``levels`` (started 22:56) and ``lvs`` on the second GDS (started
-23:36) had not reported, and ``slack``, ``electrical``, ``ir``,
+22:50, still in the exception audit of mode ``func`` at SS), ``levels``
+(started 22:56 with ``routing``, which reported at 00:20) and ``lvs`` on
+the second GDS (started 23:36) had not reported, and ``slack``, ``electrical``, ``ir``,
 ``gatesim``, ``drc``, ``power`` and the other checks of a whole run had
 not been started on M2. The top therefore still has no whole sign-off
 run. M2's databases stay in its build folder on this machine, where

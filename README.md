@@ -66,7 +66,7 @@ checks that did not report, are listed in `signoff/pending`.
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; both fail; mode `shift` not reported (each flat session takes 13 to 22 GB and 20 to 35 minutes) | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (record M2's checks) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
-| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in S1 (16 passed, 11 failed); on M1 by `--only` groups, `structure`, `equiv`, `sdc`, `gatesim`, `constrained` and `exceptions` pass, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail, each in `signoff/pending`; top: S2 cut off after 14 checks passed and 6 failed; on M2, `structure` and `macros` pass and the rest have not reported | 764d169, S1; 0f55d29, S2; 3360981, M1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
+| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in S1 (16 passed, 11 failed); on M1 by `--only` groups, `structure`, `equiv`, `sdc`, `gatesim`, `constrained` and `exceptions` pass, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail, each in `signoff/pending`; top: S2 cut off after 14 checks passed and 6 failed; on M2, `structure` and `macros` pass, `routing` fails (273,791 violations) and the rest have not reported | 764d169, S1; 0f55d29, S2; 3360981, M1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
 ## State
 
@@ -101,7 +101,8 @@ Open:
   and GDS: placed at -1.2 ps, 371,724 global-route overflows, 1,206,150
   violations (411,691 shorts) after the router's first pass, setup
   -2,489.6 ps in the flow's final report. On M2, sign-off's `structure`
-  and `macros` now pass, `lvs` traced nothing on its first GDS, which put
+  and `macros` now pass, `routing` fails with 273,791 violations, `lvs`
+  traced nothing on its first GDS, which put
   the flipped partitions below their rows (GDS step fixed in 27c2a52),
   and the other checks had not reported when the session's runs ended.
   The partition's `sdc`, `gatesim`, `constrained` and `exceptions` pass
