@@ -518,7 +518,7 @@ Not reported on M2
 When the session's runs were stopped at about 00:30 UTC on 2026-12-22,
 the top's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` (started
 22:50, still in the exception audit of mode ``func`` at SS), ``levels``
-(started 22:56 with ``routing``, which reported at 00:20) and ``lvs`` on
+(started 22:56 with ``routing``, which reported) and ``lvs`` on
 the second GDS (started 23:36) had not reported, and ``slack``, ``electrical``, ``ir``,
 ``gatesim``, ``drc``, ``power`` and the other checks of a whole run had
 not been started on M2. The top therefore still has no whole sign-off
