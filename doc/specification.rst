@@ -896,3 +896,17 @@ Changes after the freeze:
   removed, and the design's function is unchanged; the synthesized
   netlist's structure still changes, since the mapper sees its input in
   another order.
+
+- The partition's assertions wait for a reset of the specification's
+  length. The register of each checking module is now ``reset_cycles``,
+  which counts the cycles for which ``rst_n`` has been low in a row and
+  stops at 16; the checks run while it stands at 16 and ``rst_n`` is high.
+  Reason: in the top's gate-level simulation of its final netlist (whole
+  sign-off run S4), every run from the first random start failed at 2 ns,
+  in the instruction buffer of ``u_slice1``. That is before the reset,
+  held at the pins from time zero, can pass the synchronizer and the reset
+  pipeline, whose registers start at random: a low bit among them set
+  ``reset_seen``, and the spine's registers, not yet reset, wrote into the
+  buffer (inferred from the time of the failure; no waveform was drawn).
+  With the change, all 24 gate-level runs of the top pass on the same
+  netlist. The function is unchanged, as with the previous change.

@@ -1022,14 +1022,16 @@ module slice_convergence (
   assign fold_mask_check = pick(fold_mask_bus, min_hot);
 
   integer k;
-  // The checks start once a reset has acted: simulation begins with
-  // registers at random, and above the partition rst_n is high until
-  // the first reset has come down the top's reset pipeline.
-  reg reset_seen = 1'b0;
+  // The checks start once rst_n has been low for 16 cycles in a row, the
+  // shortest reset that the specification allows. Simulation begins with
+  // registers at random, and above the partition the top's reset pipeline
+  // starts at random too, so rst_n can fall for a few cycles and rise
+  // again before the first reset comes down it.
+  reg [4:0] reset_cycles = 5'd0;
 
   always @(posedge core_clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-    if (rst_n && reset_seen) begin
+    if (reset_cycles != 5'd16) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    if (rst_n && reset_cycles == 5'd16) begin
       assert (!(write_go && quarter_active != row_active));
       assert (!(min_valid && fold_min_ahead != fold_min_check));
       assert (!(min_valid && fold_mask_ahead != fold_mask_check));

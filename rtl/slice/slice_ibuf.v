@@ -225,14 +225,16 @@ module slice_ibuf (
                      | (state[12] == PENDING) | (state[13] == PENDING) | (state[14] == PENDING)
                      | (state[15] == PENDING);
 
-  // The checks start once a reset has acted: simulation begins with
-  // registers at random, and above the partition rst_n is high until
-  // the first reset has come down the top's reset pipeline.
-  reg reset_seen = 1'b0;
+  // The checks start once rst_n has been low for 16 cycles in a row, the
+  // shortest reset that the specification allows. Simulation begins with
+  // registers at random, and above the partition the top's reset pipeline
+  // starts at random too, so rst_n can fall for a few cycles and rise
+  // again before the first reset comes down it.
+  reg [4:0] reset_cycles = 5'd0;
 
   always @(posedge core_clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-    if (rst_n && reset_seen) begin
+    if (reset_cycles != 5'd16) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+    if (rst_n && reset_cycles == 5'd16) begin
       for (i = 0; i < 16; i = i + 1) begin
         assert (!((write_port0[i] | write_port1[i]) && state[i] != PENDING));
         assert (!(write_request[i] && state[i] != FREE));
