@@ -526,3 +526,143 @@ run. M2's databases stay in its build folder on this machine, where
 ``make signoff`` at 27c2a52 or later would redo only the final stage of
 both levels, whose GDS step changed, and what follows it; from a clean
 clone it takes about nine hours (M1 and M2).
+
+S3: the partition's whole run on M1
+-----------------------------------
+
+``signoff run signoff/broach_slice.toml -j 7 --record --out ...`` at
+2038fea, from 01:29 UTC on 2026-12-22, in the clone that holds M1's
+partition (final database, GDS, netlists and views of 3360981), beside S4
+on the same machine. It ran every check in both modes at SS, TT and FF,
+with the power virus as the power workload, and took 2 hours 1 minute::
+
+    SIGNOFF OPEN broach_slice (not signed off): 19 passed; open: mutants, routing, ir, drc, lvs, slack, electrical, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - lock, size, design, structure, placement, grid, coverage, equiv,
+       crossings, bench, parasitics, corners, rtl, macros, power, gatesim,
+       exceptions, constrained, sdc
+     - pass
+     - 82,079 cells at synthesis; bench 15 of 15 (82 s of runs on a loaded
+       machine); 100% lines and branches; 48.2 mW on the virus (estimate:
+       SRAM views); gatesim 24 of 24; 85,634 timed endpoints, four
+       exceptions
+   * - slack
+     - open
+     - setup -219.7 ps at SS in ``func`` (2,333 endpoints), -55.5 ps at
+       TT; hold -256.7 ps at SS, -172.2 ps at TT, -134.8 ps at FF in both
+       modes; output hold -5.4 ps at FF
+   * - electrical
+     - open
+     - 9,299 slew violators at SS, the scan flops' ``SE`` pins
+   * - clocks
+     - open
+     - ``core_clk`` port skew 129.7 ps at SS against 55.6 ps; clock slew
+       338 ps at TT on 207 pins
+   * - routing
+     - open
+     - 25 of 29 rule items fail, 18,759 violations; 2,777 shorts in the
+       trace
+   * - lvs
+     - open
+     - 744 shorts, VDD to VSS among them
+   * - drc
+     - open
+     - nine rules in 145 of 725 windows (1,400 markers)
+   * - ir
+     - open
+     - VDD 1.540% (10.8 mV at ``delaybuf_42_core_clk``) against 0.3%
+   * - mutants
+     - open
+     - the partition's own draw, 24 of 30 (80%) and 18 of 20 in control
+   * - antenna, rebuilt, frozen, levels, goals, faults, record
+     - not applicable
+     - no antenna rules in the kit; nothing listed; the run wrote 15
+       figures to ``runs/signoff.csv``
+
+Every figure equals M1's ``--only`` runs above. Every miss is a row of
+``signoff/pending``, so the verdict is OPEN, not PASS.
+
+S4: the top's whole run on M2
+-----------------------------
+
+``signoff run signoff/broach_sm.toml -j 8 --record --out ...`` at 2038fea,
+from 01:29 UTC, on M2's final database, netlists and corrected GDS, with
+M1's partition views. The machine's kernel stopped it at 03:56 UTC, out of
+memory (the tool's own process held 45.9 GB, with 47 GB of memory and a
+32 GB swap file), when 27 checks had reported and ``routing``, ``lvs``,
+``drc`` and ``levels`` had not; no report.json or ``runs/signoff.csv``
+figures were written. The lines that it printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - lock, size, structure, placement, design, crossings, equiv,
+       coverage, bench, grid, macros, parasitics, power, corners, mutants,
+       rtl
+     - pass
+     - bench 16 of 16; the top's draw of mutants over every module 2 of 2
+       items; power 3 of 3 items, with the partitions at no power (below)
+   * - gatesim
+     - open
+     - 12 of 24: the synthesized netlist passed every run, the final
+       netlist failed all 12 from the first random start at 2 ns, an
+       assertion in ``u_slice1``'s instruction buffer (fixed, below)
+   * - slack
+     - open
+     - setup -2,363.3 ps at SS in ``func`` into
+       ``u_thread_block_barrier.ready_q[7]`` (4,195 endpoints); hold
+       -1,684.7 ps at SS and -1,405.8 ps at FF, ``axi_rvalid`` on
+       ``cfg_clk``; output hold -193.8 ps; pulse width -15.5 ps
+   * - electrical
+     - open
+     - 11,694 slew violators at SS, worst the partitions' ``op0_valid``
+       and ``op1_valid`` at 2.65 ns; 168 over their capacitance limit
+   * - clocks
+     - open
+     - ``core_clk`` port skew 258.0 ps at SS against 55.6 ps;
+       ``scan_clk`` 1,438.9 ps against 250 ps; clock slew 409 ps at TT on
+       668 of 8,321 pins
+   * - ir
+     - pass, but for the stale pending row
+     - VDD 0.63% (4.44 mV), VSS 0.60%, fed at the specification's bumps;
+       the partitions drew nothing (below)
+   * - sdc, constrained, exceptions
+     - pass, but for the stale pending rows
+     - 22, 20 and 4 items; the four scan multicycles of mode ``func``
+       carry their written proof in the SDC
+   * - routing, lvs, drc, levels
+     - not reported
+     - the run was stopped before they ended
+   * - antenna, rebuilt, frozen
+     - not applicable
+     - no antenna rules in the kit; nothing listed
+
+Its slack, electrical and clock figures replace S2's in
+``signoff/pending``; the rows of ``sdc``, ``constrained``, ``exceptions``
+and ``gatesim`` are taken out.
+
+The gate-level failure was in the partition's assertions, not in the
+design: the reset pipeline above the partitions starts at random in
+simulation, and a low bit in it set the assertions' guard before the real
+reset came through. 29fc2f3 starts the checks only after 16 low cycles of
+``rst_n`` in a row, the specification's shortest reset (Broach-SM
+specification, RTL freeze). With it, ``signoff run signoff/broach_sm.toml
+--only bench,gatesim`` on the same M2 netlist passed gatesim 24 of 24 (768
+s), ``--only lock,design,bench,coverage,mutants`` passed every item, the
+draw of mutants 2 of 2, and ``make check-reset`` passed on RTL and both
+final netlists (18 minutes).
+
+The top's power and drop in S4 leave the partitions out: their Liberty
+views carry no power, and a hardened block's power comes from its own
+run's report, which S3, running beside it, had not yet written. The power
+check's instance table sums to 11.0 mW, the top's own cells. The 0.63% is
+therefore the top's own share alone, not the drop of the whole die.
