@@ -666,3 +666,57 @@ views carry no power, and a hardened block's power comes from its own
 run's report, which S3, running beside it, had not yet written. The power
 check's instance table sums to 11.0 mW, the top's own cells. The 0.63% is
 therefore the top's own share alone, not the drop of the whole die.
+
+S4a and S4b: the top's checks that S4 did not finish
+----------------------------------------------------
+
+Both ran in the same clone on M2, each with an ``--out`` of its own, after
+a second swap file of 16 GB had been added (48 GB of swap in all).
+
+- S4a, ``--only lvs,drc,levels -j 12``, from 04:22 UTC: the kernel stopped
+  it out of memory again at 05:36 UTC, its process at 37.5 GB resident
+  and 88.7 GB virtual, having written the deck's windows but reported
+  nothing. M2's GDS holds the router's 411,691 shorts, which the trace has
+  to merge. ``lvs`` and ``drc`` of the top have therefore never reported,
+  and stand in ``signoff/pending`` as such.
+- ``--only levels`` alone, after S3 had ended (18 s): open, since S3 says
+  OPEN.
+- S4b, ``--only power,ir -j 3``, from 04:33 UTC, once S3's report stood
+  where the tool looks for a hardened block's own run: each of the eight
+  partitions then counts with S3's 48.25 mW, and the whole die draws
+  397.0 mW on the virus (the top's own cells 11.0 mW; estimate: SRAM
+  views). The static drop, fed at the specification's 120 VDD and 120 VSS
+  bumps, is 1.541% on VDD (10.8 mV, in ``u_slice5``) and 1.501% on VSS,
+  against the top's limit of 2.1%: both items pass, and the pending row
+  ``broach_sm:ir`` is taken out. The partitions enter the top's grid as
+  current sinks at their supply pins; their own drop, 1.540% on VDD in
+  S3 against their 0.3%, comes on top and stands in its own row.
+
+Own checks after S4
+-------------------
+
+``tests/flat_timing.tcl`` in mode ``shift``, one corner a session, on
+M1's and M2's final netlists with the flow's extracted parasitics (the
+same inputs as the ``func`` runs in M2's checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - result
+     - worst path
+     - time, peak memory
+   * - SS, setup
+     - -254.5 ps, TNS -1,862.2 ps
+     - ``scan_en`` into the ``SE`` pins of the clock gates of
+       ``u_slice3``'s write-queue entries, behind the unsized scan-enable
+       tree (the partition's electrical row)
+     - 1,792 s, 26.8 GB
+   * - FF, hold
+     - -1,350.8 ps, TNS -3,939.1 ns
+     - into the ``cfg_clk`` registers (``axi_rdata[19]``), whose
+       divider gate was legalized 572.9 um from its tree
+     - 2,408 s, 18.2 GB
+
+Both fail, and stand in the ``flat_timing`` row of ``signoff/pending``
+with the ``func`` figures.

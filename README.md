@@ -31,9 +31,11 @@ Figures name the commit and the run that made them; runs are recorded in
 `runs/`. Figures that rest on the SRAMs' typical-only views, on a
 partition's timing view or on estimated parasitics are estimates. Nothing
 is signed off. Both levels have been routed to GDS, dirty. The partition
-has had one whole `signoff run` (S1); the top's (S2) was cut off after 20
-of its checks when its machine was shut down. Their misses, and the top's
-checks that did not report, are listed in `signoff/pending`.
+has had two whole `signoff run`s (S1, and S3 on M1, which ends OPEN with
+every miss pending). The top's whole runs have not finished: S2 was cut
+off when its machine was shut down, and S4 on M2 was stopped out of
+memory after 27 checks, its `lvs` and `drc` twice. Their misses, and the
+top's checks that did not report, are listed in `signoff/pending`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -58,15 +60,17 @@ checks that did not report, are listed in `signoff/pending`.
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
-| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 3360981, M1 and `signoff --only ir` |
+| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 2038fea, S3 on M1; 2038fea, S4b on M2 |
 | top global route, M2 to M7 | no overflow | 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
-| top slack after routing | met | setup -2,489.6 ps at SS, hold -2,265.0 ps (flow report, corners mixed on cfg_clk), worst into the thread-block barrier's `ready_q`; sign-off S2 on D2: setup -2,764 ps at SS, hold -1,476 ps | 6c4a840, M2; 0f55d29, S2 |
+| top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
-| flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; both fail; mode `shift` not reported (each flat session takes 13 to 22 GB and 20 to 35 minutes) | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (record M2's checks) |
-| antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1 |
-| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in S1 (16 passed, 11 failed); on M1 by `--only` groups, `structure`, `equiv`, `sdc`, `gatesim`, `constrained` and `exceptions` pass, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail, each in `signoff/pending`; top: S2 cut off after 14 checks passed and 6 failed; on M2, `structure` and `macros` pass, `routing` fails (273,791 violations) and the rest have not reported | 764d169, S1; 0f55d29, S2; 3360981, M1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
+| flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
+| antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
+| gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | partition 24 of 24 (S3); top 24 of 24 on M2's netlists with 29fc2f3, after S4 failed the final netlist's 12 runs from one random start on the partitions' assertions | 2038fea, S3; 29fc2f3, `signoff --only bench,gatesim` on M2 |
+| power on the virus | recorded | partition 48.2 mW (internal 37.3, switching 9.5, leakage 1.5; SRAMs 27.0); top 397.0 mW with its partitions (estimate: SRAM views, partitions at their run's figure) | 2038fea, S3 on M1 and S4b on M2 |
+| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
 ## State
 
@@ -83,30 +87,25 @@ fault case; the first pass of both levels through detailed routing to
 their final databases and GDS (R7, D2; again from a clean clone in M1 and
 M2), the scan shift simulation, the
 four-state reset simulation, the SLVT count and the flat IR drop on those,
-and the partition's whole sign-off run (S1); the RTL freeze.
+and the partition's whole sign-off runs (S1, S3); the RTL freeze.
 
 Open:
-- The top has had no whole sign-off run. S2 was cut off after 20 of its
-  checks, and the flat timing and skew checks after one mode and corner,
-  when the machine that held every build was shut down at about 12:05 UTC
-  on 2026-12-21; the databases went with it. `make signoff` was then
-  started from a clean clone of 3360981 (M1). It rebuilt the partition to
-  GDS and views; on that partition sign-off's `sdc` check now passes, and
-  `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc` and `ir` fail
-  with the figures in `signoff/pending`. M1's top was built on the placed
-  partition's views, since the make after the views did not keep
-  `VIEW_SOURCE` (fixed in 6c4a840), and its tree on their ideal clock
-  missed setup by 3.7 ns; it was stopped. M2 built the top again on the
-  routed partition's views, from M1's partition, to its final database
-  and GDS: placed at -1.2 ps, 371,724 global-route overflows, 1,206,150
-  violations (411,691 shorts) after the router's first pass, setup
-  -2,489.6 ps in the flow's final report. On M2, sign-off's `structure`
-  and `macros` now pass, `routing` fails with 273,791 violations, `lvs`
-  traced nothing on its first GDS, which put
-  the flipped partitions below their rows (GDS step fixed in 27c2a52),
-  and the other checks had not reported when the session's runs ended.
-  The partition's `sdc`, `gatesim`, `constrained` and `exceptions` pass
-  on M1.
+- The top has had no complete whole sign-off run. S2 was cut off when the
+  machine that held every build was shut down on 2026-12-21. M1 rebuilt
+  the partition from a clean clone; M2 built the top on the routed
+  partition's views to its final database and GDS (placed at -1.2 ps,
+  371,724 global-route overflows, 1,206,150 violations after the router's
+  first pass). S3, the partition's whole run on M1, ends OPEN with 19
+  checks passed. S4, the top's whole run on M2, was stopped by the kernel
+  out of memory after 27 checks: `slack` (setup -2,363.3 ps at SS into
+  the thread-block barrier's `ready_q`), `electrical` and `clocks` fail,
+  `gatesim` failed on the partitions' assertions (fixed in 29fc2f3, then
+  24 of 24), and the others passed; the top's `ir` passes at 1.541% with
+  each partition at its own run's power (S4b). The top's `lvs` and `drc`
+  ran out of memory a second time on their own (S4a) and have never
+  reported; `routing` fails on M2 with 273,791 violations. `make
+  signoff` from a clean clone takes about nine hours and has not been run
+  to its end in one session.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) is one
   rail: the grid script trims the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
@@ -142,7 +141,9 @@ Open:
 - RTL changes after the freeze are listed in the specification (RTL
   freeze): the partition's assertions now wait for a reset, since S2's
   gate-level runs of the top failed on them before the first reset
-  (3360981).
+  (3360981), and now wait for 16 low cycles of `rst_n` in a row, since
+  S4's runs of the top's final netlist failed from one random start on a
+  low bit of the reset pipeline (29fc2f3).
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
