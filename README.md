@@ -169,10 +169,10 @@ illegal macro or an unconnected supply pin stops it), the floorplan check
 and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
-failed`. A rehearsal on a fresh clone of e14fb22 passed all 16 steps in 65 minutes
-with an empty HOME, beside `make signoff` and the partition's sign-off
-checks (the top's function step 14 minutes, the partition's placement
-27).
+failed`. A rehearsal on a fresh clone of 536f8a9 passed all 16 steps in 72
+minutes with an empty HOME, beside the top's sign-off runs S4a and S4b and
+a flat timing session (the top's function step 14 minutes, the
+partition's placement 36).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on each and
 then the own checks. It has not yet run to its end. On a new machine, from
