@@ -96,3 +96,58 @@ The picture ``broach_slice_placed.png`` beside this record is P3's placed
 partition (``make picture LEVEL=broach_slice``): the register-file row
 south of the middle with its blocked channels, the PC and barrier memories
 in the north-east corner.
+
+P7: the scan enable repaired and the straps over the channels' ends
+-------------------------------------------------------------------
+
+Two causes that the whole sign-off run S3 left open were put right in the
+flow, and P7 reran the partition from synthesis through placement in the
+main build folder (``make place LEVEL=broach_slice``, four threads, commit
+after 68f00ba with these two changes):
+
+- The scan-enable tree is clustered after the first, quick placement; the
+  timing-driven placement then spread the loads of its leaves, so that a
+  BUFx4 leaf drove 40 ``SE`` pins from y = 24 to 196 um and S3 read slews
+  of up to 2.76 ns on them (9,299 pins over 0.32 ns). ``repair_design`` in
+  the placement stage now sees ``scan_en`` and ``test_mode`` free
+  (``REPAIR_TEST_INPUTS=1``, as the top already had), and inserted 487
+  buffers on 209 nets::
+
+      [INFO RSZ-0034] Found 209 slew violations.
+      [INFO RSZ-0038] Inserted 487 buffers in 209 nets.
+
+- The grid script trims the M5 straps over each bank channel's placement
+  blockage; they ended 0.058 um short of the VDD rail of the first row
+  above the channels (y = 155.25 um in M1), which then had no via stack
+  there, and S3's drop of 1.540% sat on that rail under the clock root
+  buffers. The obstruction now stops 0.6 um short of each end of the
+  channel (``CHANNEL_STRAP_REACH``). Counted on the grid databases, the
+  VDD stacks up to M5 nearest the upper end of the first channel stood at
+  y = 155.79 um in M1 and stand at y = 155.25 um in P7, on the first rail
+  above the channel (six straps a channel, at each of the four channels).
+
+The figures of the placement stage, mode ``shift`` with ``scan_en`` held at
+1 on the scan flops, and mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M1 (3360981)
+     - P7
+   * - max-slew violators, ``shift``
+     - 4,283
+     - 92
+   * - worst slew (ps)
+     - 2,291 (``SE`` in the instruction buffer)
+     - 543 (``SE`` of the collectors' immediates)
+   * - setup WNS at SS, ``func`` (ps)
+     - +2.2
+     - -0.5
+   * - hold WNS at FF, ideal clocks (ps)
+     - -19.2
+     - -16.5
+
+The synthesis of P7 gave 80,662 cells (M1's read 82,089 before the
+partition's assertions changed in 29fc2f3), die 289.3 x 241.1 um at 40.0%.
+The 92 pins still over are the leaves that repair left at about 540 ps.

@@ -7,7 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps run over the macros and are the partition's supply pins. They
 # stay out of the bank channels (the placement blockages), which carry the
 # register file buses: an M5 obstruction over each channel trims them and is
-# removed once the grid is in.
+# removed once the grid is in. The obstruction stops CHANNEL_STRAP_REACH short
+# of each end of the channel, so that the straps reach over the rails of the
+# rows beside it: trimmed at the blockage's own edge, they ended 0.058 um short
+# of the first rail above the channels, which then had no via stack there and
+# dropped 1.540% of VDD under the clock root buffers in sign-off's analysis.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(STRAP_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,8 +29,9 @@ set keep_out {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
+  set reach [expr {round($::env(CHANNEL_STRAP_REACH) * $dbu)}]
   lappend keep_out [odb::dbObstruction_create $block $strap_layer \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    [$box xMin] [expr {[$box yMin] + $reach}] [$box xMax] [expr {[$box yMax] - $reach}]]
 }
 pdngen
 foreach obstruction $keep_out {

@@ -27,11 +27,17 @@ broach_slice_floorplan = \
   PIN_LAYER=M5
 
 # power grid
+# the straps reach 0.6 um into each bank channel, over the rails of its two
+# end rows (a row is 0.27 um), so that the rows beside it get via stacks
 broach_slice_pdn = \
   STRAP_LAYER=M5 \
-  MACRO_HALO=2.0
+  MACRO_HALO=2.0 \
+  CHANNEL_STRAP_REACH=0.6
 
-# placement
+# placement; repair_design frees scan_en and test_mode (REPAIR_TEST_INPUTS),
+# since the scan-enable tree is clustered at the first placement and its leaf
+# nets spread over up to 170 um after the last, which gave scan flops' SE pins
+# slews of up to 2.76 ns in sign-off while both modes held scan_en constant
 SLICE_DENSITY ?= 0.50
 SLICE_ROUTABILITY ?= 1
 broach_slice_place = \
@@ -40,6 +46,7 @@ broach_slice_place = \
   PIN_LAYER=M5 \
   PORT_FLAVOR=LVT \
   SCAN_ENABLE_FANOUT=40 \
+  REPAIR_TEST_INPUTS=1 \
   REPAIR_TIMING=1 \
   SETUP_MARGIN=0 \
   MAX_UTILIZATION=70 \
