@@ -467,3 +467,53 @@ Not run or not checked
 - Timing repair of any kind after the tree, and a second pass of the
   detailed router: D2's database goes to sign-off as the router left it.
 - Routing with the routed partition's abstract: D2 used C2's.
+
+G5: the CUGR router, and the nets across the spine
+--------------------------------------------------
+
+G5 routed M2's clock-tree database (``5_cts.odb``, built at 6c4a840 on the
+routed partition's views) globally with OpenROAD's other global router
+(``global_route -use_cugr -allow_congestion``) in a scratch session, with
+the stage's layer adjustments and the clock nets' rules taken off, on four
+threads. It took 8.3 minutes and 3.7 GB::
+
+    Stage 1: Pattern routing.
+    Nets with overflow: 36662.
+    Stage 2: Pattern routing with detours.
+    Nets with overflow: 31545.
+    Stage 3: Maze routing on sparsified graph.
+    Nets with overflow: 34508.
+    Total wire overflow:   175208
+    [INFO GRT-0018] Total wirelength: 2955731 um
+
+CUGR counts overflow in its own units, so its total is not set against
+FastRoute's 371,724; a third of the top's 57,241 nets still overflow, so
+the other router is no cure and the flow keeps FastRoute.
+
+The demand behind the bands was counted on the same database: the signal
+nets whose pins lie on both sides of a vertical cut across the die
+(scratch script on the placed pins, power and clock nets left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets across it
+   * - x = 300 um (west half)
+     - 1,388
+   * - x = 640 um (middle of the spine)
+     - 2,469
+   * - x = 900 um (east half)
+     - 1,191
+
+The architecture plans about 1,200 spine wires. Most of the nets across
+the middle are driven by repeaters and unnamed gates; 236 are the
+configuration registers (``members``), which stand at the middle of the
+spine, and 33 the thread-block barrier's. After the layer adjustments,
+M2 and M4 give about 420 tracks across the 11.6 um spine and M6 about 12
+a micron over the partitions (7 a gcell of 0.57 um), so 2,469 wires need
+M6 over about 170 um of the partitions' height, while FastRoute's passes
+spread them no further than 40 um on either side of the spine. The next step is
+the spine's placement: the configuration registers and the barrier's
+logic at the middle, whose nets reach both ends, and the repeaters of the
+west-to-east groups, so that fewer nets cross the middle.
