@@ -506,14 +506,17 @@ nets whose pins lie on both sides of a vertical cut across the die
    * - x = 900 um (east half)
      - 1,191
 
-The architecture plans about 1,200 spine wires. Most of the nets across
-the middle are driven by repeaters and unnamed gates; 236 are the
-configuration registers (``members``), which stand at the middle of the
-spine, and 33 the thread-block barrier's. After the layer adjustments,
+The architecture plans about 1,200 spine wires. Traced back through
+their repeaters to the cell that drives them, the nets across the middle
+come from the load-return path's middle entry registers
+(``u_load_return.mid_entry``, 549), the configuration registers
+(``members``, 236), the fetch arbiter's middle stage (76), the thread-block
+barrier (65), the partitions' status outputs (about 130), the
+``scan_en`` tree (40) and some 1,100 nets of unnamed gates. After the layer adjustments,
 M2 and M4 give about 420 tracks across the 11.6 um spine and M6 about 12
 a micron over the partitions (7 a gcell of 0.57 um), so 2,469 wires need
 M6 over about 170 um of the partitions' height, while FastRoute's passes
 spread them no further than 40 um on either side of the spine. The next step is
-the spine's placement: the configuration registers and the barrier's
-logic at the middle, whose nets reach both ends, and the repeaters of the
-west-to-east groups, so that fewer nets cross the middle.
+the spine's placement and pipeline: where the load-return entries and the
+configuration registers stand, so that fewer nets cross the middle, judged
+by these cut counts and a global route.
