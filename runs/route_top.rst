@@ -507,16 +507,44 @@ nets whose pins lie on both sides of a vertical cut across the die
      - 1,191
 
 The architecture plans about 1,200 spine wires. Traced back through
-their repeaters to the cell that drives them, the nets across the middle
-come from the load-return path's middle entry registers
-(``u_load_return.mid_entry``, 549), the configuration registers
-(``members``, 236), the fetch arbiter's middle stage (76), the thread-block
-barrier (65), the partitions' status outputs (about 130), the
-``scan_en`` tree (40) and some 1,100 nets of unnamed gates. After the layer adjustments,
+their repeaters to the cell that drives them, and for unnamed gates
+forward to the first named cell that they feed, the nets across the
+middle belong to these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - nets across x = 640 um
+   * - gates of the thread-block barrier's ready terms (into ``ready_q``,
+       ``waiting``, ``waiting_id``, ``any_arrived``)
+     - 734
+   * - load-return middle entry registers (``u_load_return.mid_entry``)
+     - 549
+   * - barrier member registers (``members``)
+     - 236
+   * - the partitions' status outputs and their gates
+     - about 200
+   * - math-pipe column data and the AXI read data
+     - 275
+   * - fetch arbiter's middle stage
+     - 76
+   * - ``scan_en`` and ``scan_in``
+     - 56
+
+The barrier's ready term for each of its 16 barriers is an AND over the
+64 warps of (arrived, done or not a member), so 1,024 member registers and
+about as many gates feed ``ready_q``. Global placement packs them where
+the spine crosses the middle channel, at a density of 1.0, and
+legalization spreads them up to 300 um along the spine, so about 970 of
+the nets across the middle are the barrier's and its members'. The same
+cone is the top's worst setup path (``ready_q[7]``, -2,363.3 ps in S4). After the layer adjustments,
 M2 and M4 give about 420 tracks across the 11.6 um spine and M6 about 12
 a micron over the partitions (7 a gcell of 0.57 um), so 2,469 wires need
 M6 over about 170 um of the partitions' height, while FastRoute's passes
 spread them no further than 40 um on either side of the spine. The next step is
-the spine's placement and pipeline: where the load-return entries and the
-configuration registers stand, so that fewer nets cross the middle, judged
-by these cut counts and a global route.
+the barrier: its ready terms computed by partition column beside each
+column's status pins, with each column's member bits kept there, so that
+only a partial term a barrier and column crosses the spine. That is an
+RTL change after the freeze, whose reason is this count and S4's worst
+path, and it is to be judged by these cut counts and a global route.
