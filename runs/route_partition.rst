@@ -371,3 +371,43 @@ so ``repair_design`` treats its net as constant and never buffered it. The
 flow needs a repair SDC with ``scan_en`` free, as the scan notes of the
 sign-off tool's closing advice say. No timing repair ran after routing, and
 the router's violations stand. Each of these goes to the next pass.
+
+C5 and R8: tree and global route after b09faf3
+----------------------------------------------
+
+P7's placement (b09faf3, record P7 in Placing the partition) was taken
+through the clock tree (C5) and global route (R8) by ``make groute
+LEVEL=broach_slice`` on a new machine, from synthesis, in 54 minutes on four
+threads (eight for the route). The tree's stage repeats C2's steps; its
+own lines::
+
+    worst slack max -314.55
+    worst slack min -120.32
+    worst slack max -15.09
+    [INFO RSZ-0032] Inserted 10083 hold buffers.
+    worst slack max -13.17
+    tns max -162.72
+    worst slack min -85.45
+
+The stage's report, in a session of its own that estimates the parasitics
+again, reads -45.5 ps of setup (TNS -2.17 ns), worst on SRAM write data,
+and the same -85.5 ps of hold. R8, five passes as in R5, left 2,353
+overflows in 2 minutes 54 seconds::
+
+    M2             1365932        611499           44.77%             5 /  1 / 875
+    M3             1961303        991416           50.55%             2 /  4 / 181
+    M4             1502392        665748           44.31%             4 /  1 / 1265
+    M5             1550528        367523           23.70%             1 /  3 / 32
+    Total          6380155       2636186           41.32%            12 /  9 / 2353
+
+    worst slack max -137.92
+    tns max -27513.38
+    worst slack min -221.73
+
+Against R5 (C2's tree, 40f3b4a), setup on the routes is better by 107 ps
+(-137.9 against -244.8 ps), hold worse by 53 ps (-221.7 against -169.0 ps,
+worst the collectors' operand registers' scan inputs), and the overflow
+is 766 higher, mostly on M2 and M4, with the 487 buffers of the scan-enable
+tree and the 64 more clock-gate delay buffers among the routes. The worst
+setup paths still end on the SRAMs' ``wd_in``. The overflow rule holds the
+partition at global route: no detailed route was started on R8.

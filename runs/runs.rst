@@ -129,6 +129,29 @@ SRAM pin is an estimate.
      - -256.7
      - 82,089 synthesized; 1,894 global-route overflows; 19,641 router
        violations left
+   * - P7
+     - ``broach_slice``, b09faf3 (``scan_en`` free in ``repair_design``, M5
+       straps into the channel ends), from synthesis on a new machine
+     - placement with ``repair_timing``
+     - -0.5
+     - -0.0005
+     - -16.5
+     - 80,662 synthesized; 40.0% at the floorplan
+   * - C5
+     - ``broach_slice``, b09faf3, P7's placement
+     - clock tree with setup and hold repair
+     - -13.2 at the stage's end, -45.5 in the stage's report session
+       (-314.6 before repair)
+     - -0.16 at the stage's end, -2.17 in the report session
+     - -85.5 (-120.3 before repair; 10,083 hold buffers)
+     - 2.5% area in hold buffers
+   * - R8
+     - ``broach_slice``, b09faf3, C5's tree
+     - global route, five passes, no repair in the stage
+     - -137.9
+     - -27.5
+     - -221.7
+     - 2,353 global-route overflows (R5: 1,587)
 
    * - T1
      - ``broach_sm``, 7626674, with P3's abstract and timing views
