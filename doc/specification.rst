@@ -339,8 +339,9 @@ Top
      - east skid buffers, a credit counter per slice, both ports broadcast
        along the spine, each column stop selects its slices' rows
    * - thread-block barrier
-     - 16 barriers with 64-bit arrival vectors, release broadcast to every
-       slice
+     - 16 barriers with 64-bit arrival vectors, the ready term of each
+       formed by slice column beside the column, release broadcast to
+       every slice
    * - configuration registers
      - AXI4-Lite on ``cfg_clk`` at the west end, copies retimed on
        ``core_clk`` along the spine
@@ -910,3 +911,17 @@ Changes after the freeze:
   buffer (inferred from the time of the failure; no waveform was drawn).
   With the change, all 24 gate-level runs of the top pass on the same
   netlist. The function is unchanged, as with the previous change.
+
+- The thread-block barrier forms its ready term by slice column. For each
+  barrier, the term over the 64 warps (arrived, done or not a member) is
+  now the AND of four partial terms, one a column (the warps of slices c
+  and c + 4), held as a kept net, ``column_ready``, so that synthesis
+  leaves them as they are written; the top's floorplan fences each
+  column's part, with its member bits, on the spine in front of that
+  column. Reason: on the top's routed database of run M2 (global route G5),
+  2,469 signal nets cross the middle of the spine, against the plan's
+  1,200, and about 970 of them are the barrier's 1,024-term ready cone and
+  its member registers, which placement packed at mid-spine; the same cone
+  is the top's worst setup path in whole sign-off run S4 (``ready_q[7]``,
+  -2,363.3 ps). The function and the cycle timing are unchanged: the
+  release is the same AND, registered in ``ready_q`` as before.

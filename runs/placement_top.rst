@@ -339,3 +339,65 @@ views and so on the SRAMs' typical views, and is an estimate.
      - not run
      - -525.4
      - +473.6
+
+T6: the thread-block barrier's ready term by column
+---------------------------------------------------
+
+T6 placed the top with the barrier's ready term formed by slice column
+(``column_ready``, kept through synthesis) and each column's part, with
+its 256 member registers, their 32 clock gates, the column's waiting
+warps and its mid-spine done bits, fenced on the spine in front of the
+column at a density of 0.5 (specification, RTL freeze). Its floorplan::
+
+    barrier column 0: 1087 cells, 200.6 um2, fenced in 42.5 x 9.4 um
+    barrier column 3: 1120 cells, 202.0 um2, fenced in 42.8 x 9.4 um
+
+The partition's views for both runs below come from P7's placement
+(``VIEW_SOURCE=4_place``), built on the same machine; T6-base is the
+commit before the change (4f9a79e) placed on the same views. The nets
+across vertical cuts were counted on each ``4_place`` database by a
+scratch script, as in G5 (signal nets whose pins lie on both sides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6-base (4f9a79e)
+     - T6
+   * - nets across x = 300 um
+     - 1,260
+     - not kept
+   * - nets across x = 640 um (middle of the spine)
+     - 1,779
+     - 1,281
+   * - nets across x = 900 um
+     - 1,091
+     - 1,172
+   * - setup WNS at SS, ``func`` (ps)
+     - -28.2, ``cfg_clk``, a member byte's clock-gate enable
+     - -196.9, ``cfg_clk``, ``axi_rdata[28]``
+   * - worst ``core_clk`` setup slack (ps)
+     - +3.3 (``axi_phase``)
+     - +6.5 (``fetch_req1[23]``); ``ready_q[2]`` +12.2
+   * - hold WNS at FF (ps)
+     - +0.6
+     - +1.1
+
+The middle cut loses 498 nets (28%), and ``core_clk`` meets. The new
+worst path is the AXI read of the member masks: the read address enters
+at the west pins with its 890 ps input delay, runs about 1,000 um east to
+the read multiplexer of byte lane 3, whose registers now stand at column
+3, and its data comes back to ``axi_rdata``; the run east alone takes
+956 ps through 13 placement buffers. The fix is in the configuration
+registers' read path (a registered read address, with a write deferred
+when a read is accepted in the same cycle so that the read still returns
+the value before the write), an RTL change not yet made. A variant with
+the member registers left out of the fences was started and had not
+reported when this record was written.
+
+Both databases were taken on towards global route; the clock tree stage
+first stopped in both on legalization after hold repair (DPL-0036, 54
+cells beyond the default displacement on the spine), which the stage now
+avoids by taking the level's ``CTS_DISPLACEMENT``. Neither global route had
+finished when this record was written, so the change is judged at
+placement only.

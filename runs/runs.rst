@@ -219,6 +219,21 @@ SRAM pin is an estimate.
      - -1,816.5; -1,137.4 in a session of one corner (cfg_clk registers
        at the west end and the fenced egress branch 1.1 ns late)
      - partition pins 594.5 to 597.5 ps, spine 1,189.3 ps at SS
+   * - T6-base
+     - ``broach_sm``, 4f9a79e on P7's placed views
+     - placement with ``repair_timing``
+     - -28.2
+     - -0.12
+     - +0.6
+     - 1,779 nets across the middle of the spine
+   * - T6
+     - ``broach_sm``, the barrier's ready term by column, fenced, on P7's
+       placed views
+     - placement with ``repair_timing``
+     - -196.9 (``cfg_clk``, member read-back); ``core_clk`` +6.5
+     - -2.10
+     - +1.1
+     - 24,716 cells synthesized; 1,281 nets across the middle of the spine
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on

@@ -84,6 +84,82 @@ dict for {name inst} $fenced {
 }
 puts "west end: [dict size $fenced] cells fenced"
 
+# The thread-block barrier's ready term is formed by partition column
+# (column_ready, kept through synthesis). Each column's part, the logic back
+# from its 16 partial terms to the registers that feed them (the waiting
+# warps of the column's two slices, their member bits and the mid-spine
+# done bits) with the member bytes' clock gates, is fenced on the spine in
+# front of that column, so that only the partial terms and the column's
+# own traffic run along the spine instead of all 1,024 member terms.
+set spine_low [expr {$south_y + $slice_height + $halo}]
+set spine_high [expr {$north_y - $halo}]
+set barrier_density $::env(BARRIER_FENCE_DENSITY)
+set fence_members $::env(BARRIER_FENCE_MEMBERS)
+set column_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^u_thread_block_barrier[./]column_ready\\?\[([0-9]+)\\?\]$} [$net getName] -> bit]} {
+    dict lappend column_nets [expr {$bit / 16}] $net
+  }
+}
+for {set column 0} {$column < 4} {incr column} {
+  if {![dict exists $column_nets $column] || [llength [dict get $column_nets $column]] != 16} {
+    error "barrier column $column: the 16 column_ready nets are not all in the netlist"
+  }
+  set nets [dict get $column_nets $column]
+  set members {}
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[dict exists $fenced [$inst getName]]} continue
+        if {!$fence_members && [$master isSequential] && [regexp {^members\\?\[} [$inst getName]]} continue
+        dict set members [$inst getName] $inst
+        if {[$master isSequential]} {
+          # the clock gate of a member byte goes with its flops
+          foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getName] eq "CLK" && [$pin getNet] ne "NULL"} {
+              set driver [[$pin getNet] getFirstOutput]
+              if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                dict set members [[$driver getInst] getName] [$driver getInst]
+              }
+            }
+          }
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set area 0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set width [expr {int(ceil($area / $barrier_density / ($spine_high - $spine_low) / $site_width)) * $site_width}]
+  set centre [expr {[lindex $columns $column] + $slice_width / 2}]
+  set region [odb::dbRegion_create $block barrier_column$column]
+  odb::dbBox_create $region [expr {$centre - $width / 2}] $spine_low [expr {$centre + $width / 2}] $spine_high
+  set group [odb::dbGroup_create $region barrier_column$column]
+  dict for {name inst} $members {
+    $group addInst $inst
+    dict set fenced $name $inst
+  }
+  puts [format "barrier column %d: %d cells, %.1f um2, fenced in %.1f x %.1f um" $column [dict size $members] \
+    [expr {$area / [$block getDbUnitsPerMicron] ** 2}] [ord::dbu_to_microns $width] \
+    [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]]
+}
+
 # The top's cells start on the spine's rows. Left unplaced, they all start
 # at the die's centre, and global placement pushes a few thousand of them
 # deep into the partitions around it, where it cannot bring them out.

@@ -23,7 +23,9 @@ broach_sm_floorplan = \
   PORT_BAND=60 \
   MACRO_HALO=1.08 \
   TAP_DISTANCE=25 \
-  TAP_FLAVOR=LVT
+  TAP_FLAVOR=LVT \
+  BARRIER_FENCE_DENSITY=0.5 \
+  BARRIER_FENCE_MEMBERS=1
 broach_sm_floorplan_INPUTS = flow/broach_sm/outline.tcl $(broach_sm_VIEWS)/broach_slice.lef
 
 # power grid

@@ -127,7 +127,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilizatio
       -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "hold repair stopped: $message"
 }
-detailed_placement
+# A level may let legalization move the repair's buffers further than the
+# default: the top's spine, where its repair lands, is a few rows high.
+if {[info exists ::env(CTS_DISPLACEMENT)]} {
+  detailed_placement -max_displacement $::env(CTS_DISPLACEMENT)
+} else {
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max

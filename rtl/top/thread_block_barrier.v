@@ -55,11 +55,25 @@ module thread_block_barrier (
     end
   end
 
-  // release when a warp arrived and every member has arrived or is done
+  // release when a warp arrived and every member has arrived or is done;
+  // the term is formed by partition column (slices c and c + 4, warps 8c to
+  // 8c + 7 and 32 + 8c to 32 + 8c + 7) and kept, so that synthesis leaves
+  // one partial term a barrier and column and placement can put each
+  // column's part beside that column's stretch of the spine
+  wire [1023:0] satisfied;
+  (* keep *) wire [63:0] column_ready;
+
   genvar index;
+  genvar column;
   generate
     for (index = 0; index < 16; index = index + 1) begin : g_ready
-      assign ready[index] = any_arrived[index] & (&(at_barrier[index] | done | ~members[64*index +: 64]));
+      assign satisfied[64*index +: 64] = at_barrier[index] | done | ~members[64*index +: 64];
+      for (column = 0; column < 4; column = column + 1) begin : g_column
+        assign column_ready[16*column + index] = &{satisfied[64*index + 32 + 8*column +: 8],
+                                                   satisfied[64*index + 8*column +: 8]};
+      end
+      assign ready[index] = any_arrived[index] & column_ready[index] & column_ready[16 + index]
+                            & column_ready[32 + index] & column_ready[48 + index];
     end
   endgenerate
 
