@@ -48,14 +48,14 @@ top's checks that did not report, are listed in `signoff/pending`.
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
-| partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
+| partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 2,353 after five passes on b09faf3's flow (R8; setup on the routes -137.9 ps, hold -221.7 ps, estimate); 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
 | partition slack on the global routes | met | setup -244.8 ps, hold -169.0 ps, no repair in the stage (estimate) | 40f3b4a, R5 |
 | partition slack after routing, every mode and corner | met | setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
-| partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves | 3360981, M1 and `signoff --only electrical` |
+| partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
 | partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -62.2 ps, hold -113.1 ps after repair (-122.4 and -138.6 before) | 9bc03a8, C2 |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5 | 6c4a840, M2; 24cc1e7, T5 |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base |
 | top hold at FF after placement | met after the clock tree | +0.7 ps at placement; after the top's tree -1,137 ps in a session of one corner, hold not repaired | 24cc1e7, T5; 97dfce1, C3g |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
@@ -106,6 +106,16 @@ Open:
   reported; `routing` fails on M2 with 273,791 violations. `make
   signoff` from a clean clone takes about nine hours and has not been run
   to its end in one session.
+- The top's congestion: the nets across the middle of the spine were
+  2,469 on M2 against the plan's 1,200, about 970 of them the
+  thread-block barrier's ready cone and member registers (G5). From
+  9e0b891 the ready term is formed by slice column and fenced in front of
+  each column; at placement the middle cut falls from 1,779 to 1,281 on the
+  same views, but the AXI read of the member masks now misses by
+  196.9 ps on `cfg_clk` (T6), and the fix, a registered read address,
+  is not made. The top has not been globally routed with the change.
+  The partition's flow of b09faf3 (P7, C5, R8) gives 2,353 overflows and
+  setup -137.9 ps on the routes, against R5's 1,587 and -244.8 ps.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) is one
   rail: the grid script trims the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
