@@ -349,7 +349,12 @@ AXI4-Lite
 The port follows AXI4-Lite with 12-bit addresses and 32-bit data, on
 ``cfg_clk``. ``axi_awprot`` and ``axi_arprot`` are not provided. One write and
 one read may be outstanding at a time. A read accepted in the same cycle as a
-write to the same register returns the value before the write. ``axi_wstrb``
+write to the same register returns the value before the write. A read of a
+member mask (TBAR_MEMBERS_LO or TBAR_MEMBERS_HI) answers one ``cfg_clk``
+cycle later than a read of any other register, and a write to a member mask
+reaches the thread-block barrier one ``cfg_clk`` cycle after ``axi_bvalid``
+rises; the order of reads and writes is the same as for every other
+register. ``axi_wstrb``
 selects the bytes written. An access to an address that is not in the map
 below, or not a multiple of 4, gets ``SLVERR`` (2'b10), reads return 0, and
 writes change nothing. A write to a read-only register gets ``OKAY`` and

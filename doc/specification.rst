@@ -925,3 +925,14 @@ Changes after the freeze:
   is the top's worst setup path in whole sign-off run S4 (``ready_q[7]``,
   -2,363.3 ps). The function and the cycle timing are unchanged: the
   release is the same AND, registered in ``ready_q`` as before.
+
+- The AXI4-Lite read of a member mask samples the masks one ``cfg_clk``
+  cycle after the read is accepted, from a registered word number, and a
+  member write takes effect one cycle after it fires. Reason: with the
+  member registers fenced in front of their columns, the read mux spans
+  about 1,000 um of the spine, and in placement run T6 the path from
+  ``axi_araddr`` (890 ps of input delay) through it to ``axi_rdata``
+  missed setup by 196.9 ps. Both sides move by one cycle, so a read still
+  sees exactly the writes that fired before the cycle that accepted it,
+  and the testbench's same-cycle cases pass unchanged; a member read's
+  response comes one cycle later (Broach-SM interface, AXI4-Lite).

@@ -65,6 +65,10 @@ module config_registers (
   reg [31:0] read_value;
   reg read_mapped;
   wire [31:0] strobe_mask;
+  reg member_write;
+  wire read_member;
+  reg member_read;
+  reg [4:0] member_read_word;
 
   // write address decode, by 32-bit word
   assign write_ctrl = write_aligned & (write_word == 10'h000);
@@ -146,6 +150,20 @@ module config_registers (
   end
 
   // member masks, one clock gate a byte, loaded with zero during a full reset
+  // A member write takes effect one cycle after it fires, and a member read
+  // samples the masks one cycle after it is accepted, from a registered word
+  // number: the masks stand in four fences along the spine, and the read mux
+  // across them gets a whole cycle. The delays are equal, so a read still
+  // sees exactly the writes that fired before the cycle that accepted it.
+  // The write's address, data and strobes stay put in that cycle, since
+  // neither awready nor wready rises while bvalid is due.
+  always @(posedge cfg_clk) begin
+    if (!full_reset_n)
+      member_write <= 1'b0;
+    else
+      member_write <= write_fire & write_members;
+  end
+
   assign write_value = write_data & {32{full_reset_n}};
 
   genvar word;
@@ -157,7 +175,7 @@ module config_registers (
         wire lane_clk;
         reg [7:0] value;
 
-        assign load = ~full_reset_n | (write_fire & write_members & (write_word[4:0] == word) & write_strobe[lane]);
+        assign load = ~full_reset_n | (member_write & (write_word[4:0] == word) & write_strobe[lane]);
 
         clock_gate u_gate (
           .clk(cfg_clk),
@@ -179,7 +197,8 @@ module config_registers (
   assign read_word = axi_araddr[11:2];
   assign read_aligned = (axi_araddr[1:0] == 2'b00);
   assign ar_fire = axi_arvalid & axi_arready;
-  assign rvalid_next = ar_fire | (axi_rvalid & ~axi_rready);
+  assign read_member = read_aligned & (read_word[9:5] == 5'b00001);
+  assign rvalid_next = (ar_fire & ~read_member) | member_read | (axi_rvalid & ~axi_rready);
 
   always @(*) begin
     read_value = 32'd0;
@@ -195,12 +214,7 @@ module config_registers (
       10'h040: read_value = bist_fail[31:0];
       10'h041: read_value = bist_fail[63:32];
       10'h042: read_value = {16'd0, bist_fail[79:64]};
-      default: begin
-        if (read_word[9:5] == 5'b00001)
-          read_value = members[32*read_word[4:0] +: 32];
-        else
-          read_mapped = 1'b0;
-      end
+      default: read_mapped = read_word[9:5] == 5'b00001;
     endcase
   end
 
@@ -210,14 +224,24 @@ module config_registers (
       axi_rvalid <= 1'b0;
       axi_rdata <= 32'd0;
       axi_rresp <= RESPONSE_OKAY;
+      member_read <= 1'b0;
     end else begin
-      axi_arready <= ~rvalid_next;
+      axi_arready <= ~rvalid_next & ~(ar_fire & read_member);
       axi_rvalid <= rvalid_next;
-      if (ar_fire) begin
+      member_read <= ar_fire & read_member;
+      if (member_read) begin
+        axi_rdata <= members[32*member_read_word +: 32];
+        axi_rresp <= RESPONSE_OKAY;
+      end else if (ar_fire & ~read_member) begin
         axi_rdata <= read_aligned ? read_value : 32'd0;
         axi_rresp <= (read_mapped & read_aligned) ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end
     end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (ar_fire)
+      member_read_word <= read_word[4:0];
   end
 
 endmodule
