@@ -1400,9 +1400,10 @@ module broach_sm_tb;
     end
     expect_register(LAUNCH_PC, 32'h0, "axi wstrb, one byte at a time");
     u_axi.write(TBAR_MEMBERS + 12'h44, 32'h12345678, 4'b0101, write_response);
-    expect_register(TBAR_MEMBERS + 12'h44, {patterns[18][31:24], 8'h34, patterns[18][15:8], 8'h78}, "axi wstrb 0101");
+    patterns[18] = {patterns[18][31:24], 8'h34, patterns[18][15:8], 8'h78};
+    expect_register(TBAR_MEMBERS + 12'h44, patterns[18], "axi wstrb 0101");
     u_axi.write(TBAR_MEMBERS + 12'h44, 32'hcafef00d, 4'b0000, write_response);
-    expect_register(TBAR_MEMBERS + 12'h44, {patterns[18][31:24], 8'h34, patterns[18][15:8], 8'h78}, "axi wstrb 0000");
+    expect_register(TBAR_MEMBERS + 12'h44, patterns[18], "axi wstrb 0000");
 
     // read-only registers ignore writes
     expect_response(1'b1, STATUS, 32'hffffffff, 4'hf, 2'b00, "write");
@@ -1452,10 +1453,14 @@ module broach_sm_tb;
       expect_response(1'b0, unmapped[i], 32'h0, 4'h0, 2'b10, "read");
       expect_response(1'b1, unmapped[i], 32'hffffffff, 4'hf, 2'b10, "write");
     end
+
+    // the unmapped words 0x060 to 0x07f share their low five bits with the member words 0x020 to 0x03f,
+    // and each is written with the inverse of its member word so that a stray load changes every bit
+    for (int word = 'h060; word < 'h080; word++)
+      expect_response(1'b1, 12'(4 * word), ~patterns[1 + word - 'h060], 4'hf, 2'b10, "write");
     expect_register(LAUNCH_PC, 32'h0, "axi after unmapped writes");
-    for (int b = 1; b < 32; b++)
-      if (b != 17)
-        expect_register(TBAR_MEMBERS + 12'(4 * b), patterns[1 + b], "axi after unmapped writes");
+    for (int b = 0; b < 32; b++)
+      expect_register(TBAR_MEMBERS + 12'(4 * b), patterns[1 + b], "axi after unmapped writes");
 
     // a read in the same cycle as a write to the same register returns the old value
     axi_write(LAUNCH_PC, 32'h11111111);
