@@ -340,3 +340,47 @@ partition's 0.3% share by 0.042 points, at the root of a collector's
 clock-gate branch, which the placed grid of I2 had no tree to show. The
 flat drop was not computed, since the top has no routed database. The
 figures rest on the typical SRAM views and are estimates.
+
+Run I4: the partition's grid with the straps over the channels
+--------------------------------------------------------------
+
+Sign-off's drop of the partition alone on M1's final database (1.540% on
+VDD) stood at one rail, the row just above the bank channels, which the
+grid left without via stacks because the M5 straps were trimmed at the
+channels' placement blockages. From b09faf3 the straps reach 0.6 um into
+each channel, over the rails of the rows on either side. I4 measures the
+partition's own drop on that grid, on the clock tree database of C5
+(P7's placement with its tree and hold repair, rebuilt at 81c89a4 with the
+partition unchanged), at 1.25 times the virus power of slice 0 from a
+fresh trace::
+
+    make build/ir_cts/partition_VDD.txt build/ir_cts/partition_VSS.txt \
+      IR_DIR=build/ir_cts IR_SLICE_DB=build/broach_slice/5_cts.odb
+
+    power_w 0.05381321803033354
+    VDD drop_pct 0.1381428571428486  worst_at hold31166_(249.6690,_130.9500)
+    VSS drop_pct 0.11885714285714286 worst_at clkbuf_leaf_38_core_clk_regs_(276.1560,_149.0400)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - I3 (R7's final database, old grid)
+     - I4 (C5, straps over the channels)
+   * - partition's own drop, VDD
+     - 0.342%
+     - 0.138%
+   * - partition's own drop, VSS
+     - 0.108%
+     - 0.119%
+   * - share
+     - 0.3%
+     - 0.3%
+
+The partition now meets its share on both nets. I4 has no detailed routes,
+so the rails are as the grid script draws them and the signal wires take
+no tracks from it. Sign-off's own drop of the partition has not been run
+on this grid, since that needs a routed database. The maps are
+``ir_partition_c5_vdd.png`` and ``ir_partition_c5_vss.png``, drawn by
+``tests/ir_partition.tcl`` in the run above (1 um a pixel, red at 0.3%).
+The figures rest on the typical SRAM views and are estimates.

@@ -401,3 +401,55 @@ cells beyond the default displacement on the spine), which the stage now
 avoids by taking the level's ``CTS_DISPLACEMENT``. Neither global route had
 finished when this record was written, so the change is judged at
 placement only.
+
+T7: the member masks read a cycle later
+---------------------------------------
+
+T7 is T6 with the configuration registers' change of 81c89a4: a member
+mask read is answered from a registered word number one ``cfg_clk`` cycle
+after it is accepted, and a member write takes effect one cycle after it
+fires, so the order of reads and writes is unchanged (specification, RTL
+freeze). It was placed on P7's placed views, rebuilt from a clean build
+folder on this machine (P7 reproduced exactly: 80,662 cells, setup
+-0.50 ps). The top synthesized to 25,393 cells (T6 24,716), the difference
+being the read register and its 32 multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6
+     - T7
+   * - nets across x = 300 um
+     - not kept
+     - 1,354
+   * - nets across x = 640 um (middle of the spine)
+     - 1,281
+     - 1,293
+   * - nets across x = 900 um
+     - 1,172
+     - 1,148
+   * - setup WNS at SS, ``func`` (ps)
+     - -196.9, ``cfg_clk``, ``axi_rdata[28]``
+     - +2.79, ``core_clk``, ``u_slice7/fetch_ready``
+   * - worst ``cfg_clk`` setup slack (ps)
+     - -196.9
+     - +18.28, ``axi_rdata[18]``; the member registers' own inputs +75.0
+   * - hold WNS at FF (ps)
+     - +1.1
+     - +0.63
+
+The flow's report (``reports/4_place_func.rpt``)::
+
+    worst slack max 2.79
+    tns max 0.00
+    worst slack min 0.63
+    axi_rdata[18]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 2163.16 2144.88   18.28 (MET)
+    u_slice7/fetch_ready (broach_slice)   617.18  614.39    2.79 (MET)
+
+The cut counts were taken by the same scratch script as T6's, rewritten on
+this machine, which counts a partition's pin at the pin and not at the
+partition's centre. The top's placement meets setup and hold at the
+placement stage with the barrier fenced by column, so both are carried to
+global route (record Clock tree and routing of the top, G6).
+

@@ -234,6 +234,14 @@ SRAM pin is an estimate.
      - -2.10
      - +1.1
      - 24,716 cells synthesized; 1,281 nets across the middle of the spine
+   * - T7
+     - ``broach_sm``, T6 with the member masks read a cycle later (81c89a4),
+       on P7's placed views
+     - placement with ``repair_timing``
+     - +2.79 (``u_slice7/fetch_ready``); ``cfg_clk`` +18.28
+     - 0.00
+     - +0.63
+     - 25,393 cells synthesized; 1,293 nets across the middle of the spine
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -329,5 +337,5 @@ SRAM pin is an estimate.
      - 1,206,150 router violations (411,691 shorts)
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T5) and Clock tree and
+R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
 routing of the top (C3a to C3g, G1 to G4, D1, D2), Sign-off runs (M1, M2).
