@@ -9,9 +9,11 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # cfg_clk
 # The divider's clock gate opens for every other core_clk pulse, so cfg_clk
 # rises with core_clk edges 1 and 5 and falls with edge 2. The clock is
-# declared on the gate's output, behind the divider register.
+# declared on the gate's output, behind the divider register. The tree
+# builder clones the gate for a distant group of its loads (clone_N_ ahead
+# of its name), so the pattern takes the copies too.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
-  [get_pins u_cfg_clock_divider.u_gate.u_icg/GCLK]
+  [get_pins *u_cfg_clock_divider.u_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
