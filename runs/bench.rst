@@ -308,3 +308,33 @@ Not run
 
 The runs as changed in 98a4edc were not simulated on a netlist, and no
 other mutant draw was tried.
+
+Survivor 92
+-----------
+
+With the member masks read a cycle later (81c89a4), the top's draw of
+``signoff run signoff/broach_sm.toml --only mutants -j 3`` caught 27 of 30
+and 17 of 20. The draw changed with the code, and one new survivor had a
+test gap behind it: survivor 92, the delayed member write enable stuck at 1
+in the load of member word 13, byte 2, which lets any write whose word
+number ends in 13 load that byte. The axi run wrote no such address. It
+now writes the unmapped words 0x060 to 0x07f, whose low five bits take
+every value, each with the inverse of the member word that shares them,
+and reads all 32 member masks back. On a copy of the RTL with the survivor
+put in by hand, the axi run failed with::
+
+    BENCH FAIL axi after unmapped writes: register 0b4 reads f9ff434f, expected f959434f
+
+(that copy's run wrote all ones, before the data became the inverse). On
+ee69f50 the bench passes 16 of 16 and the draw catches::
+
+    all | 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The messages of commits 81c89a4 and ee69f50 give the control figures as 18
+and 19 of 20, one too many each; the reports read 17 and 18. The survivors
+left are 5, 17, 29, 90 and 108. Survivor 108 (``iss_dst == dst`` inverted in
+the scheduler of slice 0, warp 1) names the same change as survivor 107 of
+the earlier draws, and the reasons for all five are given in Testbench
+coverage. The inverse data was not tried again on the broken copy, since
+the draw's catch of 92 on ee69f50 shows it.

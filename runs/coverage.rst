@@ -206,3 +206,21 @@ The runs were not checked on a quiet machine against the 40 s of the
 command's advice, and gate-level simulation of the new stimulus was not run.
 The run time was later brought under 40 s (run record Testbench run time and
 the R5 and R8 reports).
+
+Coverage after the reset counters
+---------------------------------
+
+The partition's assertions wait for 16 low cycles of ``rst_n`` in a row
+from 29fc2f3, each checking module counting them in ``reset_cycles``. From
+then on the top's coverage is 100% of lines and about 98.5% of branches:
+on 1376c7f (CI rehearsal) 707 of 718 branches, and on 81c89a4
+(``signoff run signoff/broach_sm.toml --only lock,design,bench,coverage``)
+1,489 of 1,489 lines and 710 of 721 branches. The 11 branches missed are
+one in each of the 11 counting modules::
+
+    rtl/slice/slice_barriers.v:344	slice_barriers	cond_then	if (reset_cycles != 5'd16) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+
+that is, ``rst_n`` rising again before the count reaches 16. Every run
+holds its resets longer than that, so no run takes the branch. The
+figure stays above the 90% bar, and no test was added for it.
+

@@ -548,3 +548,94 @@ column's status pins, with each column's member bits kept there, so that
 only a partial term a barrier and column crosses the spine. That is an
 RTL change after the freeze, whose reason is this count and S4's worst
 path, and it is to be judged by these cut counts and a global route.
+
+G6: the barrier by column at global route
+-----------------------------------------
+
+G6 takes the barrier's ready term by column (9e0b891) and the member masks
+read a cycle later (81c89a4) through the clock tree and five global-route
+passes. G6-base takes 4f9a79e, the commit before the barrier change, through
+the same stages with the clock tree stage's legalization of 9e0b891 applied
+by hand, since without it that stage stops in DPL-0036. Both use one set
+of partition views, written from C5's clock tree database (P7 with its
+tree and repair, ``VIEW_SOURCE=5_cts``) on this machine, and are placed
+afresh on them: T8 and T8-base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G6-base (4f9a79e)
+     - G6 (81c89a4)
+   * - nets across x = 300 um, placed
+     - 1,278
+     - 1,351
+   * - nets across x = 640 um (middle of the spine), placed
+     - 1,932
+     - 1,289
+   * - nets across x = 900 um, placed
+     - 1,120
+     - 1,151
+   * - setup WNS at SS after placement, ``func`` (ps)
+     - -23.65, ``cfg_clk``, a member byte's clock-gate enable (TNS -0.23 ns)
+     - +1.87, ``cfg_clk``, ``axi_rdata[18]``; ``core_clk`` +3.93
+   * - hold WNS at FF after placement (ps)
+     - -7.12
+     - +0.69
+   * - overflow after five passes, M2 / M3 / M4 / M5
+     - 121,427 / 31,060 / 103,206 / 40,141
+     - 19,746 / 5,810 / 23,110 / 20,178
+   * - overflow, M6 / M7
+     - 636,677 / 63,594
+     - 382,746 / 37,677
+   * - overflow, total
+     - 996,105
+     - 489,267
+   * - wirelength
+     - 3,164,801 um
+     - 3,112,260 um
+   * - global route run time, four threads
+     - 839 s
+     - 719 s
+
+FastRoute's final report for G6::
+
+    M2             1544287        321530           20.82%            10 /  2 / 19746
+    M4             1556790        373082           23.96%             9 /  2 / 23110
+    M6            13373349       2398245           17.93%            39 /  1 / 382746
+    Total         32245734       4873891           15.11%            63 / 32 / 489267
+
+The change halves the overflow, and takes about 80% of it off M2 and M4,
+the layers of the spine. M6 over the partitions still carries four fifths
+of what is left, so the top does not route yet. These overflows are not
+comparable with M2's 371,724 and G3's 445,417, which were taken on other
+views and an older clock tree stage.
+
+Timing after the clock tree is not judged by these runs. In both, the
+stage's hold repair stopped at its buffer limit (RSZ-0060), setup after
+the stage was -1,494.8 ps in G6 and -1,457.1 ps in G6-base, and the worst
+paths are those of ``cfg_clk`` against ``core_clk``. Two faults of the
+``cfg_clk`` tree lie behind them, traced in C6, G6's tree:
+
+- The tree builder cloned the divider's gate (``clone_1_u_cfg_clock_divider.u_gate.u_icg``,
+  at 758.9 um, fed from a spine leaf at 813.8 um) for the AXI read data
+  registers that placement had drawn east to the member masks. The
+  constraints declared ``cfg_clk`` on the original gate alone, so the
+  registers behind the clone were timed on ``core_clk``: ``axi_rdata[28]``
+  at -1,500.9 ps. The constraints now declare ``cfg_clk`` on the copies
+  too. With that, the same database reads -607.7 ps (``axi_rdata[28]``,
+  ``cfg_clk``) and the G6 report, run with it, -1,432.0 ps at global
+  route.
+- The original gate stands in the west-end fence at 9.4 um, clocked from
+  a spine leaf at 281.1 um, and its tree starts at 263.1 um, so its clock
+  runs about 270 um west and its gated clock about 254 um back east. The
+  ``cfg_clk`` registers are clocked at about 1,650 ps against 994 ps for
+  the spine's ``core_clk`` registers, so the paths between the two clocks
+  miss hold by up to 842 ps (``launch_pc[1]``) and setup by up to 536 ps
+  (``hold_slices``), and the barrier's ``ready_q``, fed from the member
+  masks on ``cfg_clk``, by 475 ps.
+
+The next fix is in the top's clock tree stage: the divider's gate taken
+out of the west-end fence and split into one gate a column, each beside
+its registers and fed from its column's spine leaf, with the stage's
+latency measure taking each register's own copy of the gate as its source.

@@ -242,6 +242,43 @@ SRAM pin is an estimate.
      - 0.00
      - +0.63
      - 25,393 cells synthesized; 1,293 nets across the middle of the spine
+   * - T8-base
+     - ``broach_sm``, 4f9a79e on C5's views (``VIEW_SOURCE=5_cts``)
+     - placement with ``repair_timing``
+     - -23.65 (``cfg_clk``, a member byte's clock-gate enable)
+     - -0.23
+     - -7.12
+     - 1,932 nets across the middle of the spine
+   * - T8
+     - ``broach_sm``, 81c89a4 on C5's views
+     - placement with ``repair_timing``
+     - +1.87 (``axi_rdata[18]``, ``cfg_clk``); ``core_clk`` +3.93
+     - 0.00
+     - +0.69
+     - 1,289 nets across the middle of the spine
+   * - C6
+     - T8's database, ``make cts``
+     - clock tree, hold repair stopped at its buffer limit
+     - -1,494.8 at the stage's end; -1,500.9 in the report, -607.7 with
+       ``cfg_clk`` declared on the tree builder's copy of the divider's gate
+     - -127.8
+     - -842.4 (``cfg_clk`` registers 650 ps late)
+     - spine 10 chain buffers, 1,094.1 ps against pins at 602.0 to 604.8 ps
+   * - G6-base
+     - T8-base through the clock tree (-1,457.1 ps) and five global-route
+       passes
+     - global route
+     - -2,424.2 on the global routes
+     - -463.8
+     - -1,758.0
+     - 996,105 overflows
+   * - G6
+     - C6's database, five global-route passes
+     - global route
+     - -1,432.0 on the global routes (``cfg_clk`` on the copies)
+     - -924.0
+     - -1,269.4
+     - 489,267 overflows
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -338,4 +375,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, G1 to G4, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, G1 to G6, D1, D2), Sign-off runs (M1, M2).

@@ -10,12 +10,13 @@ hardened once as the partition `broach_slice` (10 SRAMs) and placed eight
 times in the top level `broach_sm`, whose spine carries the instruction,
 fetch, load-return, barrier, configuration and memory BIST traffic.
 
-![The top level broach_sm after placement, run T5](runs/broach_sm_placed.png)
+![The top level broach_sm after placement, run T8](runs/broach_sm_placed.png)
 
-The picture is the placed top (run T5, its `4_place` database drawn by
-`flow/scripts/picture.tcl`): eight placements of the partition in two rows
-of four on either side of the spine, the north row R0 and the south row
-mirrored, each showing its register-file row. The placed partition itself
+The picture is the placed top (run T8 on 81c89a4, its `4_place` database
+drawn by `flow/scripts/picture.tcl`): eight placements of the partition in
+two rows of four on either side of the spine, the north row R0 and the
+south row mirrored, with the thread-block barrier's four column fences on
+the spine between them. The placed partition itself
 is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
 routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
 in `runs/broach_sm_routed.png` (M2, drawn by `make top-routed-picture`),
@@ -42,8 +43,8 @@ top's checks that did not report, are listed in `signoff/pending`.
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
-| coverage, lines and branches | at least 90% | 100% and 100% (top); 100% and 100% (partition) | 2500174, CI rehearsal (top); a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 24 of 30 (misses), 18 of 20 | 98a4edc, `signoff --only mutants` at both levels (record Testbench run time, Survivors of the partition's own draw) |
+| coverage, lines and branches | at least 90% | top: 100% of lines (1,489) and 98.5% of branches (710 of 721); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | 81c89a4, `signoff --only coverage` (record Coverage after the reset counters); 2500174, CI rehearsal; a28ad1f, record Testbench coverage (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 24 of 30 (misses), 18 of 20 | top: ee69f50, `signoff --only mutants`; partition: 98a4edc (record Testbench run time, Survivors of the partition's own draw, Survivor 92) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
@@ -54,17 +55,17 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
 | partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
-| partition slack after the clock tree | met | setup -62.2 ps, hold -113.1 ps after repair (-122.4 and -138.6 before) | 9bc03a8, C2 |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement; after the top's tree -1,137 ps in a session of one corner, hold not repaired | 24cc1e7, T5; 97dfce1, C3g |
+| partition slack after the clock tree | met | setup -45.5 ps, hold -85.5 ps after repair, in the report's session (-13.2 ps setup at the stage's end; -314.6 and -120.3 before repair); C2 read -62.2 and -113.1 | b09faf3, C5, rebuilt at 81c89a4 with the same figures |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8 |
+| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -842.4 ps in C6 with the `cfg_clk` registers about 650 ps late and hold repair stopped at its buffer limit | 24cc1e7, T5; 97dfce1, C3g; 81c89a4, T8 and C6 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
-| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD misses its 0.3% (estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
+| top global route, M2 to M7 | no overflow | with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 81c89a4, G6 and G6-base; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
-| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 24,850 | bc0f50d, synthesis of T5 |
+| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,393; 24,850 before the barrier by column and the member read register | 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
@@ -110,17 +111,31 @@ Open:
   2,469 on M2 against the plan's 1,200, about 970 of them the
   thread-block barrier's ready cone and member registers (G5). From
   9e0b891 the ready term is formed by slice column and fenced in front of
-  each column; at placement the middle cut falls from 1,779 to 1,281 on the
-  same views, but the AXI read of the member masks now misses by
-  196.9 ps on `cfg_clk` (T6), and the fix, a registered read address,
-  is not made. The top has not been globally routed with the change.
+  each column, and from 81c89a4 the member masks are read a cycle later,
+  which mends the read-back that T6 missed by 196.9 ps. On C5's views the
+  middle cut falls from 1,932 to 1,289, placement meets setup (+1.87 ps,
+  T8), and five global-route passes leave 489,267 overflows against
+  996,105 before the change (G6, G6-base). M6 over the partitions holds
+  382,746 of them, so the top still does not route.
+- The top's `cfg_clk` tree (C6): the tree builder cloned the divider's
+  gate, and the constraints declared `cfg_clk` on the original only, so the
+  registers behind the copy were timed on `core_clk` (now declared on the
+  copies too); the original gate stands in the west-end fence about 270 um
+  from the spine leaf that clocks it and 254 um from its own tree, so the
+  `cfg_clk` registers are clocked about 650 ps after the spine's, and
+  hold misses by up to 842 ps and setup by up to 608 ps after the tree.
+  The next fix, one divider gate a column beside its registers, is not
+  made.
   The partition's flow of b09faf3 (P7, C5, R8) gives 2,353 overflows and
   setup -137.9 ps on the routes, against R5's 1,587 and -244.8 ps.
-- The partition's IR drop in sign-off (1.540% on VDD against 0.3%) is one
-  rail: the grid script trims the M5 straps over the bank channels'
+- The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
+  rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
-  clock root buffers stand, keeps no via stack over them (record M1's
-  other partition checks).
+  clock root buffers stand, kept no via stack over them (record M1's
+  other partition checks). From b09faf3 the straps reach 0.6 um into each
+  channel, and the partition's own drop on C5 is 0.138% on VDD (I4);
+  sign-off's drop has not been run on that grid, which needs a routed
+  partition.
 - The partition does not route at 53% utilization on M1 to M5. At 40%,
   with its clock tree, five global-route passes leave 1,587 overflows
   (R5). The router's first two passes on those routes took 90 minutes at
