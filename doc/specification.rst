@@ -476,9 +476,13 @@ SRAM clock pin of both levels at each corner. It is shared out as follows.
 
 The shares add in the worst case, so 50 + 20 + 30 = 100 ps.
 
-``cfg_clk`` is the output of a clock gate at the west end whose enable, from
-a divider flop, toggles every core cycle. It is a generated clock on the
+``cfg_clk`` is the output of a clock gate whose enable, from a divider flop
+at the west end, toggles every core cycle. It is a generated clock on the
 gate's output, and the gate's test enable passes every shift pulse. The
+clock tree stage places one copy of the gate in front of each partition
+column, beside that column's ``cfg_clk`` registers (the member masks among
+them) and clocked from the column's stretch of the spine, and ``cfg_clk`` is
+declared on every copy. The
 divider's registered enable leaves the block as ``axi_phase``, so that the
 AXI4-Lite master knows which ``core_clk`` edges are ``cfg_clk`` edges.
 Crossings between ``cfg_clk`` and ``core_clk`` are synchronous.

@@ -639,3 +639,56 @@ The next fix is in the top's clock tree stage: the divider's gate taken
 out of the west-end fence and split into one gate a column, each beside
 its registers and fed from its column's spine leaf, with the stage's
 latency measure taking each register's own copy of the gate as its source.
+
+C7: one cfg_clk gate a column
+-----------------------------
+
+C7 is that fix, run on T8's scan database with the stage's script
+(``flow/scripts/cts.tcl`` and the hook ``flow/broach_sm/cts.tcl``) by hand
+in a build folder of its own. Each ``cfg_clk`` load goes to the copy of
+the gate for its nearest partition column, and the stage's latency
+measure now takes a register's ``cfg_clk`` source from the copy that
+clocks it::
+
+    cfg_clk gate for column 0 at 182.2 um, 104 loads
+    cfg_clk gate for column 2 at 756.2 um, 81 loads
+    cfg_clk gate for column 1 at 459.5 um, 57 loads
+    cfg_clk gate for column 3 at 1035.2 um, 32 loads
+
+The one-corner reports (``flow/broach_sm/timing.tcl``, ``func``) of C6's
+database with the constraints of 63c23bc, and of C7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C6
+     - C7
+   * - setup WNS at SS (ps)
+     - -454.3
+     - -292.9, ``u_load_return.u_east1.u_main_gate.u_icg/ENA``
+   * - setup TNS at SS (ns)
+     - -27.6
+     - -5.3
+   * - worst ``cfg_clk`` setup slack at SS (ps)
+     - not kept
+     - +83.0 (``axi_rdata[18]``)
+   * - hold WNS at FF (ps)
+     - -350.0
+     - -290.4, ``u_instruction_spine.ingress_op0[47]`` from the west pins
+   * - worst ``cfg_clk`` hold slack at FF (ps)
+     - not kept
+     - -59.4 (``axi_rdata[10]`` from ``status_done[10]``)
+   * - setup WNS at SS in the stage's report, both corners (ps)
+     - -607.7
+     - -310.7
+
+``cfg_clk`` now meets setup at SS and misses hold by 59 ps against the
+``core_clk`` status registers, within reach of hold repair, which in both
+runs stopped at its buffer limit (RSZ-0060, 102 and 105 buffers). The
+worst setup paths left are ``core_clk`` clock-gate enables of the load
+return's east gates and the fetch arbiter's egress gates, which the stage
+moved to their loads and the tree builder cloned, and the worst hold
+paths are the spine's ingress registers from the west pins (input delay
+0 ps at its minimum, against about 958 ps of clock latency). Both were
+outside this change.

@@ -279,6 +279,14 @@ SRAM pin is an estimate.
      - -924.0
      - -1,269.4
      - 489,267 overflows
+   * - C7
+     - T8's scan database, the clock tree stage with one ``cfg_clk`` gate a
+       column, by hand in a build of its own
+     - clock tree, hold repair stopped at its buffer limit
+     - -292.9 in a session of one corner (-310.7 with both corners loaded)
+     - -5.3
+     - -290.4 in a session of one corner (``cfg_clk`` -59.4)
+     - four ``cfg_clk`` gates, 104, 57, 81 and 32 loads
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -375,4 +383,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, G1 to G6, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G6, D1, D2), Sign-off runs (M1, M2).

@@ -201,6 +201,57 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
 }
 
+# the cfg_clk divider's gate, one copy a column
+# The gate stood in the west-end fence, about 270 um from the spine leaf
+# that clocked it, while its registers lie along the whole spine, the
+# member masks in the barrier's column fences. Each column's registers get
+# a copy of the gate at their centre, out of the fence and clocked from that
+# column's spine leaf. The copies keep the gate's name after a prefix, and
+# the constraints declare cfg_clk on each.
+set divider [$block findInst u_cfg_clock_divider.u_gate.u_icg]
+set divider_loads {}
+foreach iterm [[[$divider findITerm GCLK] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+      set nearest $column
+    }
+  }
+  dict lappend divider_loads $nearest $iterm
+}
+if {[$divider getGroup] ne "NULL"} {
+  [$divider getGroup] removeInst $divider
+}
+dict for {column loads} $divider_loads {
+  if {$column == 0} {
+    set gate $divider
+  } else {
+    set gate [odb::dbInst_create $block [$divider getMaster] column${column}_u_cfg_clock_divider.u_gate.u_icg]
+    foreach pin {CLK ENA SE} {
+      [$gate findITerm $pin] connect [[$divider findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block column${column}_cfg_clk]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend spine_sinks [$gate findITerm CLK]
+  }
+  set xs {}
+  foreach iterm $loads {
+    lappend xs [lindex [[$iterm getInst] getLocation] 0]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  $gate setLocation $x [expr {$spine_y - 1 * $dbu}]
+  $gate setPlacementStatus PLACED
+  $gate setSourceType TIMING
+  puts [format "cfg_clk gate for column %d at %.1f um, %d loads" $column [expr {$x / double($dbu)}] [llength $loads]]
+}
+
 # trunk root beside the clock mux, then a run to the spine's middle
 set ::trunk_nets {}
 foreach iterm [$root getITerms] {
@@ -320,6 +371,33 @@ proc arrival_ps {pin clock} {
   expr {[dict get $arrival $clock slow] * 1e12}
 }
 
+# the source pin of a generated clock that a register's clock passes
+proc source_of {pin clock} {
+  set sources [get_property $clock sources]
+  set names [lmap source $sources {get_full_name $source}]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set hop 0} {$hop < 100 && $net ne "NULL"} {incr hop} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} break
+    set index [lsearch -exact $names "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$index >= 0} {
+      return [lindex $sources $index]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  lindex $sources 0
+}
+
 proc latency_ps {pin} {
   set core [arrival_ps $pin core_clk]
   if {$core ne ""} {
@@ -330,7 +408,7 @@ proc latency_ps {pin} {
     set name [get_name $clock]
     set generated [arrival_ps $pin $name]
     if {$generated eq ""} continue
-    set source [lindex [get_property $clock sources] 0]
+    set source [source_of $pin $clock]
     regsub {/[^/]+$} [get_full_name $source] /CLK gate_pin
     set gate_clock [arrival_ps [get_pins $gate_pin] core_clk]
     return [expr {$gate_clock + $::env(GATE_CLOCK_DELAY) + $generated - [arrival_ps $source $name]}]
