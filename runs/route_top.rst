@@ -692,3 +692,12 @@ moved to their loads and the tree builder cloned, and the worst hold
 paths are the spine's ingress registers from the west pins (input delay
 0 ps at its minimum, against about 958 ps of clock latency). Both were
 outside this change.
+
+G7 takes C7's database through the same five global-route passes, again
+by hand. It leaves 506,063 overflows (M2 20,291, M3 6,041, M4 23,352, M5
+20,948, M6 397,442, M7 37,989; G6 489,267) over 3,133,130 um of wire in
+703 s. The stage's report on the global routes, both corners loaded, reads
+setup -838.9 ps (TNS -934.9 ns) and hold -957.0 ps, against G6's -1,432.0
+and -1,269.4 ps. The one-corner session of ``flow/broach_sm/timing.tcl``
+estimates parasitics from placement at this stage too, so its figures
+for G7 (-292.5 ps at SS) are not those of the global routes.

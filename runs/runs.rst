@@ -287,6 +287,13 @@ SRAM pin is an estimate.
      - -5.3
      - -290.4 in a session of one corner (``cfg_clk`` -59.4)
      - four ``cfg_clk`` gates, 104, 57, 81 and 32 loads
+   * - G7
+     - C7's database, five global-route passes, by hand
+     - global route
+     - -838.9 on the global routes (both corners loaded)
+     - -934.9
+     - -957.0
+     - 506,063 overflows
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -383,4 +390,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G6, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, D1, D2), Sign-off runs (M1, M2).

@@ -57,12 +57,12 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -45.5 ps, hold -85.5 ps after repair, in the report's session (-13.2 ps setup at the stage's end; -314.6 and -120.3 before repair); C2 read -62.2 and -113.1 | b09faf3, C5, rebuilt at 81c89a4 with the same figures |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8 |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -842.4 ps in C6 with the `cfg_clk` registers about 650 ps late and hold repair stopped at its buffer limit | 24cc1e7, T5; 97dfce1, C3g; 81c89a4, T8 and C6 |
+| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 81c89a4, G6 and G6-base; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| top global route, M2 to M7 | no overflow | with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,393; 24,850 before the barrier by column and the member read register | 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
@@ -116,18 +116,23 @@ Open:
   middle cut falls from 1,932 to 1,289, placement meets setup (+1.87 ps,
   T8), and five global-route passes leave 489,267 overflows against
   996,105 before the change (G6, G6-base). M6 over the partitions holds
-  382,746 of them, so the top still does not route.
-- The top's `cfg_clk` tree (C6): the tree builder cloned the divider's
-  gate, and the constraints declared `cfg_clk` on the original only, so the
-  registers behind the copy were timed on `core_clk` (now declared on the
-  copies too); the original gate stands in the west-end fence about 270 um
-  from the spine leaf that clocks it and 254 um from its own tree, so the
-  `cfg_clk` registers are clocked about 650 ps after the spine's, and
-  hold misses by up to 842 ps and setup by up to 608 ps after the tree.
-  The next fix, one divider gate a column beside its registers, is not
-  made.
-  The partition's flow of b09faf3 (P7, C5, R8) gives 2,353 overflows and
-  setup -137.9 ps on the routes, against R5's 1,587 and -244.8 ps.
+  382,746 of them, so the top still does not route. The partition's flow
+  of b09faf3 (P7, C5, R8) gives 2,353 overflows and setup -137.9 ps on
+  the routes, against R5's 1,587 and -244.8 ps.
+- The top's clock tree. In C6 the tree builder cloned the `cfg_clk`
+  divider's gate while the constraints declared `cfg_clk` on the original
+  only (now on the copies too), and the original gate stood in the
+  west-end fence about 270 um from the spine leaf that clocked it, so the
+  `cfg_clk` registers were clocked about 650 ps after the spine's. From
+  6031621 the stage puts one copy of the gate in front of each column.
+  In C7, on the same placement, setup at SS after the tree is -292.9 ps
+  (C6 -454.3 ps) and hold at FF -290.4 ps (C6 -350.0 ps), one corner a
+  session; `cfg_clk` meets setup (+83.0 ps) and misses hold by 59.4 ps.
+  The worst setup paths left are `core_clk` clock-gate enables in the
+  load return and fetch arbiter, the worst hold paths the spine's ingress
+  registers from the west pins, and hold repair stops at its buffer
+  limit. C7's global route leaves 506,063 overflows (G7). C7 and G7 were
+  run by hand on T8's database, not by `make`.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
