@@ -701,3 +701,9 @@ setup -838.9 ps (TNS -934.9 ns) and hold -957.0 ps, against G6's -1,432.0
 and -1,269.4 ps. The one-corner session of ``flow/broach_sm/timing.tcl``
 estimates parasitics from placement at this stage too, so its figures
 for G7 (-292.5 ps at SS) are not those of the global routes.
+
+``make groute LEVEL=broach_sm VIEW_SOURCE=5_cts`` at f75efcc, with the
+hook committed, rebuilt the top from its floorplan and reproduced T8's
+placement (+1.87 ps), C7's tree (the same four gates, the stage's report
+at -310.65 ps) and G7's global route (506,063 overflows, -838.87 ps)
+exactly.

@@ -132,7 +132,9 @@ Open:
   load return and fetch arbiter, the worst hold paths the spine's ingress
   registers from the west pins, and hold repair stops at its buffer
   limit. C7's global route leaves 506,063 overflows (G7). C7 and G7 were
-  run by hand on T8's database, not by `make`.
+  first run by hand on T8's database; `make groute LEVEL=broach_sm
+  VIEW_SOURCE=5_cts` at f75efcc, from the floorplan on, gave the same
+  placement, tree and global route, with the same figures.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
@@ -173,7 +175,11 @@ Open:
   gate-level runs of the top failed on them before the first reset
   (3360981), and now wait for 16 low cycles of `rst_n` in a row, since
   S4's runs of the top's final netlist failed from one random start on a
-  low bit of the reset pipeline (29fc2f3).
+  low bit of the reset pipeline (29fc2f3). The thread-block barrier
+  forms its ready term by slice column, for the nets across the middle
+  of the spine (9e0b891, record G5), and the member masks are read and
+  written a cycle later, for T6's read-back path (81c89a4). Gate-level
+  simulation has not been run on either change.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
@@ -199,10 +205,10 @@ illegal macro or an unconnected supply pin stops it), the floorplan check
 and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
-failed`. A rehearsal on a fresh clone of 536f8a9 passed all 16 steps in 72
-minutes with an empty HOME, beside the top's sign-off runs S4a and S4b and
-a flat timing session (the top's function step 14 minutes, the
-partition's placement 36).
+failed`. Rehearsals on fresh clones with an empty HOME passed all 16
+steps on 97c3ce1 in 45 minutes and on f75efcc in 46 (the top's function
+step about 10 minutes, the partition's placement 15, its floorplan check
+14), beside placement and clock tree runs of the top on four threads.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on each and
 then the own checks. It has not yet run to its end. On a new machine, from
