@@ -338,3 +338,201 @@ the scheduler of slice 0, warp 1) names the same change as survivor 107 of
 the earlier draws, and the reasons for all five are given in Testbench
 coverage. The inverse data was not tried again on the broken copy, since
 the draw's catch of 92 on ee69f50 shows it.
+
+Partition draw after the stopped BIST pass and the late launch
+--------------------------------------------------------------
+
+On 7f38b5c, ``signoff run signoff/broach_slice.toml --only mutants -j 3``
+took 631 s. Its log and ``report.json`` read::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+It names seven survivors, every one of them in all eight slices, since the
+partition is mutated as one module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 3
+     - the op register of instruction-buffer entry 3 (warp 1, entry 1)
+       clocked by its gate on the inverted ``core_clk``
+     - survives
+   * - 7
+     - ``|unread_hit | staged_hit`` stuck at 0 in the scheduler's hazard
+       term for warp 6, which removes the write-after-read check
+     - survives
+   * - 24
+     - ``bist_addr[6]`` inverted in the PC memory's range check, so that
+       the memory takes BIST rows 64 to 127 as its rows 0 to 63
+     - caught by the bist run
+   * - 26
+     - ``~|col_valid & (&queue_empty)`` stuck at 1 in ``datapath_idle``
+     - survives
+   * - 29
+     - ``held[4]`` stuck at 0 in the convergence unit's ``idle``
+     - survives
+   * - 90 (control)
+     - ``select_first`` stuck at 1 in ``first_here`` of warp 6
+     - survives
+   * - 105 (control)
+     - ``launch_valid`` inverted in ``launch_here`` of warp 0's barrier set
+       vector
+     - caught by the axi run
+
+Two runs gained a check.
+
+**Memory BIST stopped by a core reset.** After its four fault passes, the
+bist run starts memory BIST once more with the stuck bit in row 40 of the PC
+memory of slice 3 (memory 38), and asserts ``core_rst_n`` 928 cycles after
+the BIST_START write, when the controller is near row 80 of the third
+element, up (r1, w0). A memory takes only the rows below its depth
+(Broach-SM interface, Memory BIST), so the PC memory has read row 40 in that
+element and failed by then, and the result bits keep their values through a
+core reset alone (Broach-SM interface, Registers). HOLD is still 1, so the
+slices are held again after the reset (Broach-SM specification, Memory BIST
+and hold), and BIST_FAIL0 to 2 must then read memory 38 alone. Mutant 24
+reads that row at BIST row 104, after the reset.
+
+**Warp 0 launched last in bset_error.** The axi run launches warps 1 to 7
+of case ``bset_error`` with one LAUNCH and warp 0 with a second one, so that
+the last launch every slice has seen names warp 0, the warp that sets and
+waits at barrier 13 in slice 2. Mutant 105 then clears warp 0's set vector in
+every cycle without a launch, so the wait parks no thread, the second BSET
+finds none parked, and ERROR reads 0xFB.
+
+Every survivor was also put by hand into a copy of the RTL outside the
+repository, each switched on by a plusarg of its own, so that one build
+serves them all. With mutant 24 or 105 on, the bench of this record fails
+with::
+
+    BENCH FAIL bist, stopped by a core reset near row 80 of the third element: register 104 reads 00000000, expected 00000040
+    BENCH FAIL axi: ERROR reads 000000fb after the BSET over parked threads, expected 000000ff
+
+and with none on it passes all twelve runs. The bist run gives the same
+outcome with seeds 1 to 3, with mutant 24 on and off. The same command on the
+work tree with these changes took 555 s, and its ``report.json`` and log
+read::
+
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    fail pending/*: nothing fails under the pending row broach_slice:mutants: remove the row
+
+The check fails on that row alone, so the row of ``signoff/pending`` is to
+be removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 26 of 30 (86.7%)
+   * - control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+
+Survivors left, with the reason no test was added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run shows it
+   * - 3
+     - The entry's op register takes the same inputs on the falling edge
+       instead of the next rising edge. The entry is still PENDING in that
+       half cycle, and nothing uses its fields before it reads FULL, so a
+       zero-delay simulation shows no difference.
+   * - 7
+     - At three collectors no sequence at the ports shows it. The younger
+       op's row is written from the tail of its bank's write queue, and
+       while the older op's read waits there, the queue writes only when it
+       is forced with four rows. No row is pushed while four are claimed, so
+       every forced write leaves the bank to a read in the next cycle. From
+       the cycle in which the younger op's dispatch reserves its entry to its
+       write, the bank passes at least five such turns, and each would have
+       to go to an older collector. The younger op needs a collector of its
+       own, so at most one older collector, with at most three reads, can
+       still be waiting then. With the check removed in every warp of the
+       copy, the partition's assertion that no write reaches a row a
+       collector has still to read fired in none of the twelve runs, nor in
+       26 runs of the banks, loads and mixed programs with results held
+       back, loads stalled and, in a model change that was not kept, results
+       returned one bank at a time.
+   * - 26
+     - ``cfg_idle`` then rises while a collector holds an op or a write
+       queue holds a row. A queued row keeps its scoreboard bit until it is
+       written, so only a store can make the difference, and a store leaves
+       its collector a few cycles after it issues, within the 12 cycles
+       that the hold sequencer waits after quiesce. Several stores in a row
+       whose sources share a bank, issued just as HOLD reaches the slice,
+       would be needed, and no generated case has two stores in a row.
+   * - 29
+     - ``held`` is set at the last fold of an exit whose barrier recheck is
+       still running, while the barrier sequencer is busy. In the cycle in
+       which the recheck ends, the warp's ``scan_pending`` or
+       ``capture_pending`` is set, and either holds ``idle`` low, so
+       ``idle`` never differs.
+   * - 90
+     - For a control op of warp 6 with more than one quarter, every later
+       quarter repeats the first quarter's steps a cycle later: waiting is
+       set and the claim flag cleared again, and an exit or thread-block
+       wait is applied again with the same active mask and barrier. These
+       values have not changed since the first quarter, and no run shows a
+       difference.
+
+The write-after-read check of finding R1 therefore has no run that fails
+without it at three collectors, and only the partition's assertion guards
+it. The collector and write-queue terms of ``datapath_idle`` have no
+failing run either.
+
+Bench run time was measured with ``signoff run signoff/broach_sm.toml
+--only bench -j 3`` on two clones of 7f38b5c, one with the testbench of this
+record, run in turn twice at a load average of 13 to 15 from other runs on
+the machine. Every run passed 16 of 16 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - simulation, twelve runs
+     - bist run
+     - axi run
+   * - 7f38b5c, first
+     - 33.5 s
+     - 8.3 s, 15 us simulated
+     - 0.93 s
+   * - with the changes, first
+     - 32.6 s
+     - 8.6 s, 16 us simulated
+     - 0.87 s
+   * - 7f38b5c, second
+     - 37.8 s
+     - 8.9 s, 15 us simulated
+     - 1.20 s
+   * - with the changes, second
+     - 36.6 s
+     - 9.9 s, 16 us simulated
+     - 0.96 s
+
+The stopped pass adds about 1,000 cycles to the bist run, the slowest of the
+twelve per cycle because every macro is accessed in every BIST cycle, and so
+adds 0.3 to 1 s. The second LAUNCH of the axi run adds a few
+cycles. The load moves the sum by more than that, in both directions. On the
+work tree, ``--only bench -j 3`` read 35.1 s, and ``signoff run
+signoff/broach_slice.toml --only bench -j 3`` passed 15 of 15 items in
+36.7 s. A later run on the work tree, which by then also held the load return's
+registered idle flag (Broach-SM specification, RTL freeze), passed 16 of 16
+items but printed
+``note: the runs took 42 s in all; over 40 s makes gatesim and mutants
+slow``, with every run about 30% slower than before. Under such a load the sum can
+pass 40 s, so the margin stays as small as Results above gives it.
+
+The changed runs were not simulated on a netlist, and the top's own draw
+and coverage were not run.

@@ -6,6 +6,7 @@ module broach_sm_tb;
   localparam string BANK_FAULT_PATH = "broach_sm_tb.dut.u_slice5.u_datapath.g_bank[2].u_bank.g_half[1].u_sram.u_macro";
   localparam string COLUMN_FAULT_PATH = "broach_sm_tb.dut.u_slice4.u_datapath.g_bank[1].u_bank.g_half[0].u_sram.u_macro";
   localparam int QUIESCE_CYCLES = 32;
+  localparam int BIST_STOP_CYCLES = 256 + 512 + 2 * 80;
   localparam logic [31:0] EXIT_RECHECK_LAUNCH_PC = 32'd30;
 
   // clocks, resets and test pins
@@ -1491,7 +1492,12 @@ module broach_sm_tb;
     case_name = "bset_error";
     read_case();
     configure();
-    launch();
+
+    // Warp 0 is launched last and alone, so that the last launch each slice has seen names the
+    // warp that sets and waits in slice 2.
+    axi_write(LAUNCH, config_words[1] & 32'hfffffffe);
+    launch_cycle = u_axi.write_cycle;
+    axi_write(LAUNCH, config_words[1] & 32'hffffff01);
     start = cycle;
     value = 32'h0;
     while (value != config_words[37]) begin
@@ -1663,6 +1669,31 @@ module broach_sm_tb;
     bench_faults::fault_row = -1;
   endtask
 
+  // A core reset stops memory BIST in its third element, up (r1, w0), near row 80. The PC memory
+  // takes rows 0 to 63 alone, so the stuck bit in its row 40 has failed by then, and the fail bits
+  // are kept through a core reset alone. HOLD is still 1, so the slices are held again afterwards.
+  task automatic stopped_pass(input string path);
+    logic [95:0] expected;
+    string what;
+    what = "bist, stopped by a core reset near row 80 of the third element";
+    expected = 96'h0;
+    expected[38] = 1'b1;
+    bench_faults::fault_instance = path;
+    bench_faults::fault_row = 40;
+    bench_faults::fault_bit = 77;
+    axi_write(CTRL, 32'h3);
+    wait_cycles(BIST_STOP_CYCLES - int'(cycle - u_axi.write_cycle));
+    u_clock_reset.assert_core();
+    wait_cycles(20);
+    u_clock_reset.release_core();
+    wait_status(0, 1'b1, 2000, {what, ", HELD after the reset"});
+    expect_register(BIST_FAIL0, expected[31:0], what);
+    expect_register(BIST_FAIL1, expected[63:32], what);
+    expect_register(BIST_FAIL2, expected[95:64], what);
+    bench_faults::fault_instance = "";
+    bench_faults::fault_row = -1;
+  endtask
+
   task automatic test_bist();
     longint start;
     string fault_path;
@@ -1734,6 +1765,7 @@ module broach_sm_tb;
     fault_pass(BARRIER_FAULT_PATH, 200, 19, 29);
     fault_pass(BANK_FAULT_PATH, 131, 100, 55);
     fault_pass(COLUMN_FAULT_PATH, 77, 3, 42);
+    stopped_pass(fault_path);
     expect_register(DONE0, 32'hffffffff, "bist, DONE0 after the passes");
     expect_register(DONE1, 32'hffffffff, "bist, DONE1 after the passes");
 

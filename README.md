@@ -44,7 +44,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
 | coverage, lines and branches | at least 90% | top: 100% of lines (1,489) and 98.5% of branches (710 of 721); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | 81c89a4, `signoff --only coverage` (record Coverage after the reset counters); 2500174, CI rehearsal; a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 24 of 30 (misses), 18 of 20 | top: ee69f50, `signoff --only mutants`; partition: 98a4edc (record Testbench run time, Survivors of the partition's own draw, Survivor 92) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 26 of 30 and 19 of 20 with the stopped BIST pass and the late launch (25 of 30 and 18 of 20 before them, on 7f38b5c) | top: ee69f50, `signoff --only mutants`; partition: the testbench commit after 7f38b5c, `signoff --only mutants` on its work tree (records Survivor 92, Partition draw after the stopped BIST pass and the late launch) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
