@@ -10,10 +10,78 @@ dict for {number inst} $slices {
   $inst setPlacementStatus FIRM
 }
 
+# registers of the matching ports, with the inverters or buffers between
+# them and their pins
+proc port_registers {block pattern} {
+  set cells {}
+  foreach port [$block getBTerms] {
+    if {![regexp $pattern [$port getName]]} continue
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [dict exists $cells [$inst getName]]} continue
+          set signals [lmap pin [$inst getITerms] {expr {[$pin getSigType] eq "SIGNAL" ? $pin : [continue]}}]
+          if {[$master isSequential]} {
+            dict set cells [$inst getName] $inst
+          } elseif {[llength $signals] == 2} {
+            dict set cells [$inst getName] $inst
+            foreach pin $signals {
+              if {[$pin getNet] ne $net} {
+                lappend next [$pin getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $cells
+}
+
+# the logic from the matching inputs to the registers and clock gate
+# enables that they reach
+proc input_cones {block pattern levels} {
+  set cells {}
+  foreach port [$block getBTerms] {
+    if {![regexp $pattern [$port getName]] || [$port getIoType] ne "INPUT"} continue
+    set nets [list [$port getNet]]
+    set seen {}
+    for {set depth 0} {$depth < $levels && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
+          dict set seen [$inst getName] 1
+          dict set cells [$inst getName] $inst
+          if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $cells
+}
+
 # The registers of the west pins (decoded ops, fetch requests and axi_phase)
 # and the inverters or buffers between them and their pins are fenced into
 # the west end beside the pins, since the 720 ps budget leaves no time to
-# cross the end's logic.
+# cross the end's logic. The logic between the west inputs and the
+# registers they reach goes with them: the handshake of the fetch egress
+# buffers (fetch_ready to their valid and ready registers and clock gate
+# enables) has only the 361 ps that the input budget leaves.
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set band [ord::microns_to_dbu $::env(PORT_BAND)]
 set spine_middle [expr {($south_y + $slice_height + $north_y) / 2}]
@@ -21,68 +89,29 @@ set west_end [odb::dbRegion_create $block west_end]
 odb::dbBox_create $west_end 0 [expr {$spine_middle - $band}] [expr {[lindex $columns 0] - $halo}] \
   [expr {$spine_middle + $band}]
 set west_registers [odb::dbGroup_create $west_end west_end]
-set fenced {}
-foreach port [$block getBTerms] {
-  if {![regexp {^(inst_|fetch_|axi_phase$)} [$port getName]]} continue
-  set nets [list [$port getNet]]
-  for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [dict exists $fenced [$inst getName]]} continue
-        set signals [lmap pin [$inst getITerms] {expr {[$pin getSigType] eq "SIGNAL" ? $pin : [continue]}}]
-        if {[$master isSequential]} {
-          dict set fenced [$inst getName] $inst
-        } elseif {[llength $signals] == 2} {
-          dict set fenced [$inst getName] $inst
-          foreach pin $signals {
-            if {[$pin getNet] ne $net} {
-              lappend next [$pin getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-}
-
-# The logic between the west inputs and the registers they reach goes with
-# them: the handshake of the fetch egress buffers (fetch_ready to their valid
-# and ready registers and clock gate enables) has only the 361 ps that the
-# input budget leaves.
-foreach port [$block getBTerms] {
-  if {![regexp {^(inst_|fetch_)} [$port getName]] || [$port getIoType] ne "INPUT"} continue
-  set nets [list [$port getNet]]
-  set seen {}
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        dict set fenced [$inst getName] $inst
-        if {[$master isSequential] || [string match ICG* [$master getName]]} continue
-        foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend next [$pin getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-}
-
+set fenced [dict merge [port_registers $block {^(inst_|fetch_|axi_phase$)}] [input_cones $block {^(inst_|fetch_)} 6]]
 dict for {name inst} $fenced {
   $west_registers addInst $inst
 }
 puts "west end: [dict size $fenced] cells fenced"
+
+# The load return's east ingress (both skid buffers, their handshake and
+# clock gate enables) is fenced into the east end over the band of its
+# pins. Placed on the spine, its 1,108 registers drew every load return net
+# into the spine's last 30 um, where global routing asked for five times
+# the tracks there, and ld_valid1 crossed about 500 ps of wire to the enable
+# of its clock gate.
+set east_end [odb::dbRegion_create $block east_end]
+odb::dbBox_create $east_end [expr {[lindex $columns end] + $slice_width + $halo}] [expr {$spine_middle - 2 * $band}] \
+  $die_width [expr {$spine_middle + 2 * $band}]
+set east_registers [odb::dbGroup_create $east_end east_end]
+set east [dict merge [port_registers $block {^ld}] [input_cones $block {^ld} 6]]
+dict for {name inst} $east {
+  if {[dict exists $fenced $name]} continue
+  dict set fenced $name $inst
+  $east_registers addInst $inst
+}
+puts "east end: [llength [$east_registers getInsts]] cells fenced"
 
 # The thread-block barrier's ready term is formed by partition column
 # (column_ready, kept through synthesis). Each column's part, the logic back
@@ -159,6 +188,36 @@ for {set column 0} {$column < 4} {incr column} {
     [expr {$area / [$block getDbUnitsPerMicron] ** 2}] [ord::dbu_to_microns $width] \
     [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]]
 }
+
+# The load return's mid-spine stage (both entry registers, their valid bits
+# and clock gates) is fenced at the spine's middle channel. Left free, the
+# placer pulled its 554 registers to the east end beside the skid buffers
+# that feed them, and the column stops of the west columns then missed
+# setup by up to 131.9 ps after the tree (run C9).
+set middle_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_load_return\.(mid_entry[01]|mid_valid)\\?\[} [$inst getName]] ||
+      [regexp {^u_load_return\.u_mid_gate[01]\.} [$inst getName]]} {
+    dict set middle_cells [$inst getName] $inst
+  }
+}
+set area 0
+dict for {name inst} $middle_cells {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set width [expr {int(ceil($area / $::env(LOAD_MID_FENCE_DENSITY) / ($spine_high - $spine_low) / $site_width)) * $site_width}]
+set centre [expr {([lindex $columns 1] + $slice_width + [lindex $columns 2]) / 2}]
+set region [odb::dbRegion_create $block load_return_middle]
+odb::dbBox_create $region [expr {$centre - $width / 2}] $spine_low [expr {$centre + $width / 2}] $spine_high
+set group [odb::dbGroup_create $region load_return_middle]
+dict for {name inst} $middle_cells {
+  $group addInst $inst
+  dict set fenced $name $inst
+}
+puts [format "load return middle: %d cells, %.1f um2, fenced in %.1f x %.1f um" [dict size $middle_cells] \
+  [expr {$area / [$block getDbUnitsPerMicron] ** 2}] [ord::dbu_to_microns $width] \
+  [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]]
 
 # The top's cells start on the spine's rows. Left unplaced, they all start
 # at the die's centre, and global placement pushes a few thousand of them

@@ -25,7 +25,8 @@ broach_sm_floorplan = \
   TAP_DISTANCE=25 \
   TAP_FLAVOR=LVT \
   BARRIER_FENCE_DENSITY=0.5 \
-  BARRIER_FENCE_MEMBERS=1
+  BARRIER_FENCE_MEMBERS=1 \
+  LOAD_MID_FENCE_DENSITY=0.5
 broach_sm_floorplan_INPUTS = flow/broach_sm/outline.tcl $(broach_sm_VIEWS)/broach_slice.lef
 
 # power grid
@@ -116,12 +117,17 @@ broach_sm_cts_INPUTS = flow/broach_sm/cts.tcl $(broach_sm_VIEWS)/broach_slice_sl
 # taken off before global routing (CLOCK_NDR=0), since FastRoute otherwise
 # drops them on three west trunk nets and starts its passes over. The trunk
 # is then routed at the default rule, short of the specification's.
-# FastRoute halves M6 wherever the layer below is a macro obstruction, to
-# leave room for fat vias from M5, so over the partitions M6, the only
-# horizontal layer there, kept 3 of its 8 or 9 tracks a gcell and the
-# spine's buses overflowed by 1.2 million. M6 therefore takes a negative
-# adjustment (x 1.85), which gives 7 tracks over the partitions and
-# overstates M6 in the channels, about a tenth of the die.
+# On gcells of 0.57 um the maze router's reach, about ten gcells a pass
+# beyond a net's box, stopped the spine's buses 30 to 40 um from the spine
+# on M6 over the partitions, where they overflowed in two bands. For the
+# global router alone the horizontal layers therefore get tracks three
+# times the kit's pitch (M2 0.1158, M4 0.144, M6 0.192 um), which makes the
+# gcells three times as wide. Beside rails and obstructions the coarse
+# tracks lose more than their share, so each adjustment gives its layer
+# the resources that the kit's tracks have on the fine grid, with the
+# adjustments before, divided by the gcells' area ratio of 3.18 (read off
+# M3, whose tracks stay): M2 1,544,271 from 182,980 (-1.66), M4 1,556,790
+# from 166,258 (-1.95), M6 13,373,349 from 1,688,291 (-1.49).
 TOP_ROUTE_ITERATIONS ?= 5
 TOP_ROUTE_OVERFLOW ?= -allow_congestion
 TOP_GROUTE_REPAIR ?= 0
@@ -131,7 +137,8 @@ broach_sm_route = \
   SIGNAL_LAYERS=M2-M7 \
   CLOCK_LAYERS=M4-M7 \
   CLOCK_WIRE_LAYER=M5 \
-  LAYER_ADJUSTMENTS="{M2 0.3} {M3 0.2} {M4 0.2} {M5 0.15} {M6 -0.85} {M7 0.15}" \
+  GROUTE_TRACKS="M2 0.045 0.1158 M4 0.012 0.144 M6 0.016 0.192" \
+  LAYER_ADJUSTMENTS="{M2 -1.66} {M3 0.2} {M4 -1.95} {M5 0.15} {M6 -1.49} {M7 0.15}" \
   CONGESTION_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   GLOBAL_ROUTE_ARGS="$(TOP_ROUTE_OVERFLOW)" \
   GROUTE_REPAIR=$(TOP_GROUTE_REPAIR) \

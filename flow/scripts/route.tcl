@@ -30,8 +30,49 @@ if {$part eq "global"} {
   foreach layer_adjustment $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment {*}$layer_adjustment
   }
-  set route_args [list -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$::env(GLOBAL_ROUTE_ARGS)]
-  global_route {*}$route_args -congestion_report_file $results/reports/6_1_congestion.rpt -verbose
+
+  # FastRoute's gcell is 15 pitches of the finest horizontal layer, and its
+  # maze router reaches only about ten gcells further beyond a net's box
+  # each pass. A level may give its horizontal layers coarser tracks for
+  # the global router alone (GROUTE_TRACKS, layer, offset and pitch), which widens
+  # the gcells as much, and its layer adjustments then give each layer its
+  # capacity back. The kit's tracks are made again for the detailed router.
+  proc kit_tracks {layer} {
+    set lines {}
+    set channel [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] eq "make_tracks" && [lindex $line 1] eq $layer} {
+        lappend lines [lrange $line 2 end]
+      }
+    }
+    close $channel
+    return $lines
+  }
+  proc make_layer_tracks {layer lines} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    odb::dbTrackGrid_destroy $grid
+    foreach line $lines {
+      make_tracks $layer {*}$line
+    }
+  }
+  proc route_globally {report} {
+    set tracks {}
+    if {[info exists ::env(GROUTE_TRACKS)]} {
+      set tracks $::env(GROUTE_TRACKS)
+    }
+    foreach {layer offset pitch} $tracks {
+      set line [lindex [kit_tracks $layer] 0]
+      dict set line -y_offset $offset
+      dict set line -y_pitch $pitch
+      make_layer_tracks $layer [list $line]
+    }
+    global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -congestion_report_file $report -verbose
+    foreach {layer offset pitch} $tracks {
+      make_layer_tracks $layer [kit_tracks $layer]
+    }
+  }
+  route_globally $results/reports/6_1_congestion.rpt
 
   # Repair on the routes' parasitics, then the routes again for the moved
   # and new cells. With incremental routing, repair took over 25 minutes
@@ -66,7 +107,7 @@ if {$part eq "global"} {
     if {[file exists flow/$level/groute.tcl]} {
       source flow/$level/groute.tcl
     }
-    global_route {*}$route_args -congestion_report_file $results/reports/6_1_congestion_repair.rpt -verbose
+    route_globally $results/reports/6_1_congestion_repair.rpt
   }
 
   # The kit's LEFs carry no antenna rules and no diode cell, and
