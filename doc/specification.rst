@@ -640,7 +640,8 @@ die areas that closure aims back at.
 
 The west end holds the ingress and egress registers, the configuration
 registers, the memory BIST controller and the clock and reset cells. The
-north and south margins hold the port buffers. The spine's long buses (about
+east end holds the load return's two ingress skid buffers, beside the band
+of their pins. The north and south margins hold the port buffers. The spine's long buses (about
 1,200 wires) run on M6 over the partitions, which have no metal above M5.
 The top routes signals on M1 to M7.
 
@@ -940,3 +941,13 @@ Changes after the freeze:
   sees exactly the writes that fired before the cycle that accepted it,
   and the testbench's same-cycle cases pass unchanged; a member read's
   response comes one cycle later (Broach-SM interface, AXI4-Lite).
+
+- The load return's idle flag is registered in the load return before it
+  joins the hold control's idle term. Reason: with the load return's east
+  ingress fenced into the east end beside its pins (placement run T9), the
+  path from the east skid buffers' valid registers through the idle term
+  to ``hold_slices`` at the west end crosses the whole spine and missed
+  setup by 128.6 ps. Under HOLD the idle term can only rise, since fetch
+  and issue are stopped and every slice's own idle already reaches the
+  hold control three registers late, so the flag's extra cycle only delays
+  STATUS.HELD by one cycle.

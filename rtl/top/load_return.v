@@ -17,7 +17,7 @@ module load_return (
   output [143:0] slice_ld_tag,
   output [2047:0] slice_ld_data,
   input [7:0] slice_ld_credit,
-  output idle
+  output reg idle
 );
 
   localparam ENTRY = 277;
@@ -186,6 +186,12 @@ module load_return (
     end
   end
 
-  assign idle = &east_empty & &credit_full;
+  // the flag crosses the spine to the hold control in a cycle of its own
+  always @(posedge clk) begin
+    if (!east_reset_n)
+      idle <= 1'b0;
+    else
+      idle <= &east_empty & &credit_full;
+  end
 
 endmodule
