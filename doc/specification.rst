@@ -641,7 +641,8 @@ die areas that closure aims back at.
 The west end holds the ingress and egress registers, the configuration
 registers, the memory BIST controller and the clock and reset cells. The
 east end holds the load return's two ingress skid buffers, beside the band
-of their pins. The north and south margins hold the port buffers. The spine's long buses (about
+of their pins, and the load return's mid-spine stage stands at the spine's
+middle channel. The north and south margins hold the port buffers. The spine's long buses (about
 1,200 wires) run on M6 over the partitions, which have no metal above M5.
 The top routes signals on M1 to M7.
 

@@ -536,3 +536,26 @@ pass 40 s, so the margin stays as small as Results above gives it.
 
 The changed runs were not simulated on a netlist, and the top's own draw
 and coverage were not run.
+
+Gate-level runs after the freeze's changes
+------------------------------------------
+
+The RTL changes after the freeze (the barrier by column of 9e0b891, the
+member masks a cycle later of 81c89a4 and the load return's registered
+idle flag) had not been simulated on a netlist. On the top's synthesized
+netlist of the work tree that adds the idle register (25,424 cells,
+``make synth LEVEL=broach_sm``), with the testbench of 74bbe92,
+``signoff run signoff/broach_sm.toml --only gatesim -j 3`` took 207 s::
+
+    ERROR gatesim      12 of 13 items passed, 207 s
+            error final/build: files.odb: there is no file build/broach_sm/final.odb
+
+Every run on the synthesized netlist passes from three random starts and
+from all ones, with the partitions simulated from their RTL. The final
+netlist's half cannot run, since the top has no final database on this
+machine, and the partition's netlists were not simulated.
+
+The top's own draw on the same work tree
+(``signoff run signoff/broach_sm.toml --only mutants -j 3``, 924 s) still
+catches 27 of 30 and 18 of 20, with the survivors 5, 17, 29, 90 and 108
+of the record Survivor 92.

@@ -707,3 +707,283 @@ hook committed, rebuilt the top from its floorplan and reproduced T8's
 placement (+1.87 ps), C7's tree (the same four gates, the stage's report
 at -310.65 ps) and G7's global route (506,063 overflows, -838.87 ps)
 exactly.
+
+G7a to G7e: coarser gcells on C7's database
+-------------------------------------------
+
+The overflow of G3 to G7 stands in two bands over the partitions, about
+35 um north and south of the spine, with little between them and the
+spine. FastRoute's maze router routes each net within its box enlarged by
+a margin that starts at 15 gcells and grows by about ten a pass, so after
+five passes on gcells of 0.57 um it reaches about 37 um, and the buses
+pile up at the edge of that reach. G7a to G7e route C7's database again
+in scratch sessions with the stage's script, five passes each, on
+coarser gcells. FastRoute's gcell is 15 pitches of the finest horizontal
+layer (inferred from these runs: 0.57 um with the kit's M2, 0.72 um, 15
+pitches of M4, once M2 alone was made coarser), so the stage now gives
+the horizontal layers tracks of a coarser pitch for the global router
+alone (``GROUTE_TRACKS``) and makes the kit's tracks again before the
+detailed router. The coarse tracks keep less than their share of
+capacity beside the rails and obstructions: at a pitch of 0.270 um
+FastRoute kept 14,578 M2 resources where the kit's tracks scaled to the
+gcell would give about 309,000. The adjustments of G7c and of the stage
+therefore give each layer the resources of the kit's tracks on the fine
+grid (G7's table), divided by the gcells' area ratio read off M3, whose
+tracks stay as they are.
+
+Overflow counts tracks over gcell edges, so the table also gives it
+times the gcell's size, the length of track that is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - horizontal tracks for the global router (um)
+     - gcell (um)
+     - overflow, M6
+     - overflow, all layers
+     - overflow x gcell (um)
+     - global route time, four threads
+   * - G7
+     - the kit's
+     - 0.57
+     - 397,442
+     - 506,063
+     - 293,000
+     - 741 s
+   * - G7a
+     - M2 0.144
+     - 0.72
+     - 251,975
+     - 329,366
+     - 237,000
+     - 610 s
+   * - G7d
+     - M2 0.077, M4 0.096, M6 0.128
+     - 1.16
+     - 39,254
+     - 126,464
+     - 147,000
+     - 516 s
+   * - G7e
+     - M2 0.1158, M4 0.144, M6 0.192
+     - 1.84
+     - 12,522
+     - 70,491
+     - 130,000
+     - 382 s
+   * - G7b
+     - M2 0.270, M4 0.192, M6 0.256, adjustments from the pitches alone
+     - 2.88
+     - 8,400
+     - 43,456 (M2 11,338)
+     - 125,000
+     - 119 s
+   * - G7c
+     - as G7b, adjustments from G7's resources
+     - 2.88
+     - 6,856
+     - 36,668 (M2 6,868)
+     - 106,000
+     - 143 s
+
+M6 over the partitions, 80% of G7's overflow, falls by a factor of ten
+once the gcells are three times as wide, and the bands spread to 45 um
+at 0.72 um and out of sight beyond. At 2.88 um M2 kept no coarse track
+in many gcells of the spine, which no adjustment can give back (the M2
+overflow of G7c is there), so the stage uses G7e's tracks, with its
+adjustments set from G7's resources as G7c's were. What is left at 1.84
+um is vertical, on M5 and M7 (19,408 and 25,143), where the buses climb
+from the spine, and on the horizontal layers of the spine itself at its
+east end, where the load return's 554 ingress registers stood on the
+spine.
+
+The partition's global route was tried the same way on C5's database
+(R8's settings and G7e's tracks): it left 43,326 overflows with the top's
+adjustments and 25,099 with adjustments from R8's resources (M2 -3.46, M4
+-2.11), against R8's 2,353 on the kit's gcells. Its overflow is local, at
+the register files' pins and in the bank channels, where coarse gcells
+only blur the capacity, so the partition keeps the kit's gcells.
+
+A first pass of the detailed router on G7b's guides, in a scratch session
+on eight threads, reached a fifth of the pass after 29 minutes with no
+violations counted (D2 counted 37,511 at its first tenth) and was stopped
+after 62 minutes, since those guides are not the stage's and the top does
+not yet meet the rule for detailed routing (no overflow, timing nearly
+met). It decided nothing.
+
+T9 and C8: the load return's ingress at the east end
+----------------------------------------------------
+
+In C7 the worst setup path ran from the east pin ``ld_valid1`` through
+about 500 ps of buffered wire to the enable of ``u_load_return.u_east1``'s
+main clock gate (-292.9 ps), and in G7b the east end of the spine
+asked for five times the tracks that it has (G7b). Both come from the load return's two
+ingress skid buffers, whose 1,108 registers placement spread along the
+spine's last 30 um, while their 554 pins stand on the east edge in a
+band of 240 um about the spine. From the work tree after 7f38b5c, the
+floorplan fences them into the east end over the band of their pins, as
+the west end's registers are fenced beside theirs: the registers within
+two buffers or inverters of each ``ld`` port and the logic from each
+``ld`` input to the registers and clock gate enables it reaches (1,690
+cells)::
+
+    west end: 388 cells fenced
+    east end: 1690 cells fenced
+
+T9 is ``make groute LEVEL=broach_sm VIEW_SOURCE=5_cts`` with the fence,
+on 81c89a4's RTL, through placement and the clock tree (C8); its global
+route stopped on a settings fault and is not recorded. The west end's
+cells and the barrier's columns are fenced as before (388 cells; 1,097,
+1,140, 1,102 and 1,095).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T8, C7
+     - T9, C8
+   * - setup WNS at SS after placement (ps)
+     - +1.87
+     - -128.55, ``hold_slices`` from ``u_load_return.u_east1.skid_valid``
+   * - hold WNS at FF after placement (ps)
+     - +0.69
+     - +1.03
+   * - setup WNS at SS after the tree, one corner (ps)
+     - -292.9, ``ld_valid1`` into ``u_east1``'s main gate
+     - -349.8, the fetch arbiter's ``egress1`` skid gate (a copy of the
+       tree builder's), from mid stage 6
+   * - worst load return gate enable after the tree (ps)
+     - -292.9
+     - -175.5 (``u_east0``'s skid gate)
+   * - setup TNS at SS after the tree (ns)
+     - -5.3
+     - -8.7
+   * - hold WNS at FF after the tree, one corner (ps)
+     - -290.4, ``ingress_op0[47]``
+     - -188.8, a scan hop into the fetch arbiter's ``egress0``
+   * - ``cfg_clk`` setup and hold after the tree (ps)
+     - +83.0, -59.4
+     - +124.4, -37.1
+
+With the skid buffers at the east end, the path from their valid
+registers through the load return's idle flag and the hold control's
+idle term to ``hold_slices`` at the west end crosses the whole spine in
+one cycle and misses by 128.6 ps at placement. The load return's idle flag
+is therefore registered before it leaves the load return, an RTL change
+after the freeze (Broach-SM specification, RTL freeze), which T10 takes.
+
+T10, C9 and G8: the registered idle flag and the stage's coarse gcells
+----------------------------------------------------------------------
+
+T10 is ``make groute LEVEL=broach_sm VIEW_SOURCE=5_cts`` from synthesis
+on the work tree of 2325909 and 1067620 without the middle fence below,
+with the east fence, the load return's registered idle flag and the route
+stage's coarse tracks (G7e's, with its adjustments set from G7's
+resources: M2 -1.66, M4 -1.95, M6 -1.49). Synthesis gives 25,424 cells
+(25,393 before). Placement meets setup and hold again, +4.01 ps at SS
+(worst the enable of the fetch arbiter's mid stage 7 skid gate) and
++1.09 ps at FF, with 41,063 cells placed.
+
+After the tree (C9, one corner a session) setup is -238.9 ps at SS, worst
+``hold_slices`` again, now from the instruction spine's ``op1_valid[7]``
+through the spine's empty term, with the capture clock 150 ps ahead of
+the launch. TNS is -33.1 ns against C7's -5.3 ns. Split by endpoint, 463
+of the load return's column stop registers (``slice_ld_data``) carry
+-20.1 ns of it, those of column 0 worst (-131.9 ps): the mid-spine stage
+that feeds them stood at the east end, its 554 entry registers between
+x = 1,077 and 1,185 um (C7: 675 to 1,185 um, median 1,124 um), pulled
+there by the skid buffers that feed them. Hold at FF is -379.1 ps, worst
+the scan hops into the fetch arbiter's ``egress1`` skid data, and
+``cfg_clk`` misses hold by 65.4 ps.
+
+G8, the stage's five passes on the coarse gcells, leaves 59,355
+overflows on gcells of 1.84 um in 325 s, against G7e's 70,491 on the same
+gcells without the east fence::
+
+    M2              472735         37479            7.93%            21 /  1 / 2759
+    M3              628981         88798           14.12%             2 / 25 / 5212
+    M4              478280         79576           16.64%            28 /  1 / 4557
+    M5              478019         97758           20.45%             3 / 25 / 13661
+    M6             4106413        878238           21.39%            30 /  2 / 7434
+    M7             4224102        803443           19.02%             3 / 38 / 25732
+    Total          10388530      1985292           19.11%            87 / 92 / 59355
+
+Three quarters of what is left is vertical, on M5 and M7 within 30 um of
+the spine, and most of it in front of column 1 (x = 300 to 600 um), where
+the buses climb from the spine to M6 over the partitions, which leave
+only M7 for vertical wires. The wire grows to 3,822,519 um (G7
+3,133,130 um, G7e 3,661,701 um), and setup on the global routes, both
+corners in one session, reads -1,633.6 ps (TNS -3,260.8 ns) against
+G7's -838.9 ps (G7e -979.0 ps), worst the fetch arbiter's mid stage 3
+skid gate enable and the column launch PCs. The buses' detours over the
+partitions cost wire and time, and the load return's column stops add to
+it from the east end.
+
+T11, C10 and G9: the mid-spine stage at the middle
+--------------------------------------------------
+
+From 2325909 the floorplan also fences the load return's mid-spine stage
+(both entry registers, their valid bits and clock gates, 558 cells in
+43.0 x 9.4 um) at the spine's middle channel. ``make groute
+LEVEL=broach_sm VIEW_SOURCE=5_cts`` on the files of 1067620 rebuilt the
+top from its floorplan on T10's netlist (42,492 cells placed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T10, C9, G8
+     - T11, C10, G9
+   * - setup and hold WNS after placement (ps)
+     - +4.01, +1.09
+     - +2.99, +1.00
+   * - setup WNS at SS after the tree, one corner (ps)
+     - -238.9, ``hold_slices``
+     - -130.1, the load return's column 4 clock gate enable
+   * - setup TNS at SS after the tree (ns)
+     - -33.1
+     - -1.7
+   * - hold WNS at FF after the tree, one corner (ps)
+     - -379.1
+     - -289.9, scan hops into the fetch arbiter's ``egress1``
+   * - ``cfg_clk`` hold at FF after the tree (ps)
+     - -65.4
+     - -53.1
+   * - overflow after five passes (gcells of 1.84 um)
+     - 59,355 (M5 13,661, M6 7,434, M7 25,732)
+     - 98,072 (M5 26,751, M6 11,883, M7 42,383)
+   * - wire of the global routes (um)
+     - 3,822,519
+     - 4,642,807
+   * - setup WNS and TNS on the global routes, both corners (ps, ns)
+     - -1,633.6, -3,260.8
+     - -1,737.2, -1,492.3
+
+The stage at the middle takes the column stops' misses away (TNS -1.7 ns
+after the tree, the best of any run of the top), but its 554 entries now
+run from the east end to the middle and back out to every column, which
+adds 820,000 um of wire and 65% to the overflow, again mostly vertical
+beside the spine. The floorplan keeps the fence, since timing after the
+tree is what the top is furthest from, and the overflow is to be taken
+down by the buses' own layout: neither G8 nor G9 meets the rule for
+detailed routing, so no detailed route was started.
+
+More passes do not clear G8's overflow. C9's database routed again in a
+scratch session with twenty passes and a congestion report every five
+gave, summed over each report's gcells (before layer assignment, so not
+the final table's figures)::
+
+    after  5 passes: 65,992 in 8,733 gcells
+    after 10 passes: 48,635 in 6,723 gcells
+    after 15 passes: 47,845 in 7,452 gcells
+
+It was stopped in its seventeenth pass, after 78 minutes on four threads.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, timing repair after the tree's hold repair stopped at
+  its buffer limit, and the shift mode's one-corner timing on C8 to C10.
+- The coarse gcells' effect on the detailed router: the guides are
+  coarser, which no finished pass has measured.

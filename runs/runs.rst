@@ -294,6 +294,76 @@ SRAM pin is an estimate.
      - -934.9
      - -957.0
      - 506,063 overflows
+   * - G7a to G7e
+     - C7's database, five global-route passes each in scratch sessions,
+       the horizontal layers on coarser tracks for the global router alone
+       (record G7a to G7e)
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 329,366 on gcells of 0.72 um (G7a), 126,464 on 1.16 um (G7d),
+       70,491 on 1.84 um (G7e), 43,456 and 36,668 on 2.88 um (G7b, G7c);
+       M6 from 251,975 down to 6,856
+   * - T9
+     - 81c89a4 with the load return's ingress fenced into the east end,
+       ``make groute`` on C5's views
+     - placement
+     - -128.6 (``hold_slices``, from the east skid buffers' valid)
+     - -0.1
+     - +1.0
+     - 1,690 cells in the east fence
+   * - C8
+     - T9's scan database, the clock tree stage
+     - clock tree, hold repair stopped at its buffer limit
+     - -349.8 in a session of one corner (the fetch arbiter's egress gate
+       copy; the load return's gates -175.5)
+     - -8.7
+     - -188.8 in a session of one corner (``cfg_clk`` -37.1)
+     - global route stopped on a settings fault, not recorded
+   * - T10
+     - 1067620's RTL and east fence, without the middle fence, coarse
+       gcells for the global router
+     - placement
+     - +4.01
+     - 0.0
+     - +1.09
+     - 41,063 cells placed
+   * - C9
+     - T10's scan database, the clock tree stage
+     - clock tree, hold repair stopped at its buffer limit
+     - -238.9 in a session of one corner (``hold_slices``)
+     - -33.1 (column stops -20.1)
+     - -379.1 in a session of one corner (``cfg_clk`` -65.4)
+     - global route in G8
+   * - G8
+     - C9's database, five passes on gcells of 1.84 um
+     - global route
+     - -1,633.6 on the global routes (both corners loaded)
+     - -3,260.8
+     - -1,088.0
+     - 59,355 overflows, 3,822,519 um of wire
+   * - T11
+     - 1067620, with the load return's mid-spine stage fenced at the middle
+     - placement
+     - +2.99
+     - 0.0
+     - +1.00
+     - 42,492 cells placed
+   * - C10
+     - T11's scan database, the clock tree stage
+     - clock tree, hold repair stopped at its buffer limit
+     - -130.1 in a session of one corner (the load return's column 4 gate)
+     - -1.7
+     - -289.9 in a session of one corner (``cfg_clk`` -53.1)
+     - global route in G9
+   * - G9
+     - C10's database, five passes on gcells of 1.84 um
+     - global route
+     - -1,737.2 on the global routes (both corners loaded)
+     - -1,492.3
+     - -1,003.3
+     - 98,072 overflows, 4,642,807 um of wire
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -390,4 +460,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, D1, D2), Sign-off runs (M1, M2).

@@ -10,13 +10,15 @@ hardened once as the partition `broach_slice` (10 SRAMs) and placed eight
 times in the top level `broach_sm`, whose spine carries the instruction,
 fetch, load-return, barrier, configuration and memory BIST traffic.
 
-![The top level broach_sm after placement, run T8](runs/broach_sm_placed.png)
+![The top level broach_sm after placement, run T11](runs/broach_sm_placed.png)
 
-The picture is the placed top (run T8 on 81c89a4, its `4_place` database
-drawn by `flow/scripts/picture.tcl`): eight placements of the partition in
-two rows of four on either side of the spine, the north row R0 and the
-south row mirrored, with the thread-block barrier's four column fences on
-the spine between them. The placed partition itself
+The picture is the placed top (run T11 on 1067620, its `4_place` database
+drawn by the placement stage's `flow/scripts/image.tcl`): eight placements
+of the partition in two rows of four on either side of the spine, the
+north row R0 and the south row mirrored, with the fences on the spine
+and at its ends: the west end's port registers, the thread-block
+barrier's four column fences, the load return's mid-spine stage at the
+middle channel and its ingress skid buffers at the east end. The placed partition itself
 is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
 routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
 in `runs/broach_sm_routed.png` (M2, drawn by `make top-routed-picture`),
@@ -44,7 +46,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
 | coverage, lines and branches | at least 90% | top: 100% of lines (1,489) and 98.5% of branches (710 of 721); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | 81c89a4, `signoff --only coverage` (record Coverage after the reset counters); 2500174, CI rehearsal; a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 26 of 30 and 19 of 20 with the stopped BIST pass and the late launch (25 of 30 and 18 of 20 before them, on 7f38b5c) | top: ee69f50, `signoff --only mutants`; partition: the testbench commit after 7f38b5c, `signoff --only mutants` on its work tree (records Survivor 92, Partition draw after the stopped BIST pass and the late launch) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 26 of 30 and 19 of 20 with the stopped BIST pass and the late launch (25 of 30 and 18 of 20 before them, on 7f38b5c) | top: ee69f50, `signoff --only mutants`; partition: 74bbe92, `signoff --only mutants` on its work tree (records Survivor 92, Partition draw after the stopped BIST pass and the late launch) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
@@ -56,20 +58,20 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -45.5 ps, hold -85.5 ps after repair, in the report's session (-13.2 ps setup at the stage's end; -314.6 and -120.3 before repair); C2 read -62.2 and -113.1 | b09faf3, C5, rebuilt at 81c89a4 with the same figures |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8 |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7 |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), and with its mid-spine stage fenced at the middle, +2.99 ps (T11) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11 |
+| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), worst scan hops into the fetch arbiter's egress; setup after the tree -349.8, -238.9 and -130.1 ps (TNS -8.7, -33.1 and -1.7 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| top global route, M2 to M7 | no overflow | on gcells three times as wide (1.84 um, the stage from 2325909): 70,491 on C7's tree (G7e, M6 12,522), 59,355 with the east fence (G8) and 98,072 with the mid-spine stage at the middle (G9, M5 and M7 beside the spine 69,134), against 506,063 on the kit's 0.57 um gcells (G7, M6 397,442); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall; before that: with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 2325909 and 1067620, G7e, G8 and G9 (record G7a to G7e); 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
-| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,393; 24,850 before the barrier by column and the member read register | 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
+| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,424 with the registered idle flag; 25,393; 24,850 before the barrier by column and the member read register | 1067620, synthesis of T10; 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
-| gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | partition 24 of 24 (S3); top 24 of 24 on M2's netlists with 29fc2f3, after S4 failed the final netlist's 12 runs from one random start on the partitions' assertions | 2038fea, S3; 29fc2f3, `signoff --only bench,gatesim` on M2 |
+| gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | partition 24 of 24 (S3); top 24 of 24 on M2's netlists with 29fc2f3, after S4 failed the final netlist's 12 runs from one random start on the partitions' assertions; with the RTL changes after the freeze, the top's synthesized netlist passes its 12 runs (partitions as RTL), and its final netlist has not been built | 2038fea, S3; 29fc2f3, `signoff --only bench,gatesim` on M2; the work tree of the load return's idle register, `signoff --only gatesim` (record Gate-level runs after the freeze's changes) |
 | power on the virus | recorded | partition 48.2 mW (internal 37.3, switching 9.5, leakage 1.5; SRAMs 27.0); top 397.0 mW with its partitions (estimate: SRAM views, partitions at their run's figure) | 2038fea, S3 on M1 and S4b on M2 |
 | whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
@@ -116,7 +118,17 @@ Open:
   middle cut falls from 1,932 to 1,289, placement meets setup (+1.87 ps,
   T8), and five global-route passes leave 489,267 overflows against
   996,105 before the change (G6, G6-base). M6 over the partitions holds
-  382,746 of them, so the top still does not route. The partition's flow
+  382,746 of them. That overflow stood in two bands about 35 um from the
+  spine, the reach of FastRoute's maze router after five passes on its
+  0.57 um gcells. From 2325909 the route stage gives the horizontal
+  layers tracks three times the kit's pitch for the global router alone,
+  which triples the gcells and the reach: on C7's tree the overflow falls
+  from 506,063 to 70,491 and M6's from 397,442 to 12,522 (G7e). The same
+  commit fences the load return's east ingress beside its pins and its
+  mid-spine stage at the middle; G9 leaves 98,072 overflows, mostly
+  vertical on M5 and M7 beside the spine where the buses climb to M6,
+  with 4.64 million um of wire and setup -1,737.2 ps on the global
+  routes, so the top still does not route. The partition's flow
   of b09faf3 (P7, C5, R8) gives 2,353 overflows and setup -137.9 ps on
   the routes, against R5's 1,587 and -244.8 ps.
 - The top's clock tree. In C6 the tree builder cloned the `cfg_clk`
@@ -134,7 +146,12 @@ Open:
   limit. C7's global route leaves 506,063 overflows (G7). C7 and G7 were
   first run by hand on T8's database; `make groute LEVEL=broach_sm
   VIEW_SOURCE=5_cts` at f75efcc, from the floorplan on, gave the same
-  placement, tree and global route, with the same figures.
+  placement, tree and global route, with the same figures. With the load
+  return's fences and its registered idle flag (1067620, C10), setup at
+  SS after the tree is -130.1 ps (TNS -1.7 ns), worst the load return's
+  column clock gate enables, and hold at FF -289.9 ps, worst scan hops
+  into the fetch arbiter's egress, with hold repair still stopping at its
+  buffer limit.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
@@ -177,9 +194,11 @@ Open:
   S4's runs of the top's final netlist failed from one random start on a
   low bit of the reset pipeline (29fc2f3). The thread-block barrier
   forms its ready term by slice column, for the nets across the middle
-  of the spine (9e0b891, record G5), and the member masks are read and
-  written a cycle later, for T6's read-back path (81c89a4). Gate-level
-  simulation has not been run on either change.
+  of the spine (9e0b891, record G5), the member masks are read and
+  written a cycle later, for T6's read-back path (81c89a4), and the load
+  return's idle flag is registered, for T9's path to `hold_slices`
+  (1067620). The top's synthesized netlist with all three passes its 12
+  gate-level runs; its final netlist has not been built.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
@@ -206,7 +225,7 @@ and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
 failed`. Rehearsals on fresh clones with an empty HOME passed all 16
-steps on 97c3ce1 in 45 minutes and on f75efcc in 46 (the top's function
+steps on 97c3ce1 in 45 minutes, on f75efcc in 46 and on 1067620 in 42 (the top's function
 step about 10 minutes, the partition's placement 15, its floorplan check
 14), beside placement and clock tree runs of the top on four threads.
 
