@@ -969,6 +969,36 @@ tree is what the top is furthest from, and the overflow is to be taken
 down by the buses' own layout: neither G8 nor G9 meets the rule for
 detailed routing, so no detailed route was started.
 
+In mode ``shift``, C10 misses setup at SS by 308.5 ps (TNS -0.45 ns) at
+``scan_en`` into the ``SE`` pins of the ``cfg_clk`` divider gate's copies
+of columns 3 and 2, and hold at FF by the same 289.9 ps as in ``func``.
+
+H1: hold repair with the fast corner alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst hold paths of C10 are scan hops into the fetch arbiter's
+``egress1`` skid data from the status block's BIST fail registers, whose
+clock arrives at 632 ps against 1,011 ps at the skid data, and the stage's
+hold repair does not run at the top (``HOLD_BUFFER_PERCENT=0``, since with
+both corners loaded ``cfg_clk`` gets the slow corner's latency at the fast
+one too). H1 repaired hold on C10's database in a scratch session with the
+fast corner alone loaded (the kit's FF views and the partition's fast
+view), the kit's HB delay cells freed, a margin of 5 ps and a budget of
+10%, then legalized as the tree's stage does::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 7188 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    delta HPWL                    8 %
+
+In sessions of one corner afterwards, hold at FF is -208.2 ps (TNS -56.2
+ns, against -289.9 ps and -519.2 ns), and setup at SS is -1,043.3 ps (TNS
+-462.5 ns, against -130.1 ps and -1.7 ns), worst the fetch requests'
+egress registers. Repair that sees only the fast corner puts its buffers
+on paths that are critical at SS, and the legalization of 7,188 buffers on
+the spine moves the rest, so hold at the top is to be repaired with the
+slow corner's setup checked in the same step. H1 is not part of the flow.
+
 More passes do not clear G8's overflow. C9's database routed again in a
 scratch session with twenty passes and a congestion report every five
 gave, summed over each report's gcells (before layer assignment, so not
@@ -984,6 +1014,7 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Detailed routing, timing repair after the tree's hold repair stopped at
-  its buffer limit, and the shift mode's one-corner timing on C8 to C10.
+  its buffer limit (H1 tried it outside the flow), and the shift mode's
+  one-corner timing on C8 and C9.
 - The coarse gcells' effect on the detailed router: the guides are
   coarser, which no finished pass has measured.
