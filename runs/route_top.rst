@@ -973,8 +973,8 @@ In mode ``shift``, C10 misses setup at SS by 308.5 ps (TNS -0.45 ns) at
 ``scan_en`` into the ``SE`` pins of the ``cfg_clk`` divider gate's copies
 of columns 3 and 2, and hold at FF by the same 289.9 ps as in ``func``.
 
-H1: hold repair with the fast corner alone
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+H1 and H2: hold repair outside the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst hold paths of C10 are scan hops into the fetch arbiter's
 ``egress1`` skid data from the status block's BIST fail registers, whose
@@ -999,6 +999,42 @@ on paths that are critical at SS, and the legalization of 7,188 buffers on
 the spine moves the rest, so hold at the top is to be repaired with the
 slow corner's setup checked in the same step. H1 is not part of the flow.
 
+H2 repeats it with both corners loaded, as the tree's stage does, and with
+``cfg_clk``'s hold left out of the repair session alone (a false path
+there, not in the constraints), since with both corners ``cfg_clk`` gets
+the slow corner's latency at the fast one. With both corners the worst
+hold is at SS, -519.0 ps on the same scan hops, since the skew between
+the two register groups grows with the slow corner's delays. The repair
+again stopped at 7,188 buffers (RSZ-0060), and legalization moved the
+placement by 6% of its wire. In sessions of one corner afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C10
+     - H1 (fast corner alone)
+     - H2 (both corners)
+   * - hold WNS and TNS at FF (ps, ns)
+     - -289.9, -519.2
+     - -208.2, -56.2
+     - -170.2, -177.5
+   * - hold WNS and TNS at SS (ps, ns)
+     - -519.0, -379.0
+     - -358.0, -12.4
+     - -283.3, -13.3
+   * - setup WNS and TNS at SS (ps, ns)
+     - -130.1, -1.7
+     - -1,043.3, -462.5
+     - -426.9, -36.7
+
+H2 keeps setup within reach but still loses 300 ps on the fetch
+arbiter's gate enables, whose cells legalization moved to make room for
+the buffers on the spine. The scan hops' misses come from a skew of about
+380 ps between the status block's registers and the fetch arbiter's
+egress on the spine, which the tree has to remove before buffers can
+cover what is left. Neither H1 nor H2 is part of the flow.
+
 More passes do not clear G8's overflow. C9's database routed again in a
 scratch session with twenty passes and a congestion report every five
 gave, summed over each report's gcells (before layer assignment, so not
@@ -1014,7 +1050,7 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Detailed routing, timing repair after the tree's hold repair stopped at
-  its buffer limit (H1 tried it outside the flow), and the shift mode's
+  its buffer limit (H1 and H2 tried it outside the flow), and the shift mode's
   one-corner timing on C8 and C9.
 - The coarse gcells' effect on the detailed router: the guides are
   coarser, which no finished pass has measured.

@@ -372,6 +372,14 @@ SRAM pin is an estimate.
      - -462.5
      - -208.2 in a session of one corner
      - 7,188 hold buffers
+   * - H2
+     - as H1 with both corners loaded and ``cfg_clk``'s hold left out of
+       the repair session (not in the flow)
+     - clock tree and hold repair, stopped at its buffer limit
+     - -426.9 in a session of one corner
+     - -36.7
+     - -170.2 in a session of one corner (-283.3 at SS)
+     - 7,188 hold buffers
    * - G1
      - C3g's database, ``make groute`` with five passes and the overflow
        handed on
@@ -468,4 +476,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, D1, D2), Sign-off runs (M1, M2).
