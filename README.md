@@ -151,7 +151,12 @@ Open:
   SS after the tree is -130.1 ps (TNS -1.7 ns), worst the load return's
   column clock gate enables, and hold at FF -289.9 ps, worst scan hops
   into the fetch arbiter's egress, with hold repair still stopping at its
-  buffer limit.
+  buffer limit. Those hops cross about 380 ps of skew between the
+  status block's registers, clocked with the partitions' pins, and the
+  spine's registers behind the delay chain. Hold repair outside the flow
+  (H1 with the fast corner alone, H2 with both and `cfg_clk` left out)
+  spent 7,188 buffers and took hold at FF to -208.2 and -170.2 ps, but
+  setup at SS to -1,043.3 and -426.9 ps, so neither went into the flow.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
