@@ -151,9 +151,10 @@ Open:
   SS after the tree is -130.1 ps (TNS -1.7 ns), worst the load return's
   column clock gate enables, and hold at FF -289.9 ps, worst scan hops
   into the fetch arbiter's egress, with hold repair still stopping at its
-  buffer limit. Those hops cross about 380 ps of skew between the
-  status block's registers, clocked with the partitions' pins, and the
-  spine's registers behind the delay chain. Hold repair outside the flow
+  buffer limit. Those hops cross about 380 ps of skew at FF between the
+  status block's BIST fail registers (clock at 632 ps) and the fetch
+  arbiter's egress skid data (1,011 ps), which the tree has not been
+  traced for yet. Hold repair outside the flow
   (H1 with the fast corner alone, H2 with both and `cfg_clk` left out)
   spent 7,188 buffers and took hold at FF to -208.2 and -170.2 ps, but
   setup at SS to -1,043.3 and -426.9 ps, so neither went into the flow.
