@@ -1035,6 +1035,17 @@ the buffers on the spine. The scan hops' misses come from a skew of about
 egress on the spine, which the tree has to remove before buffers can
 cover what is left. Neither H1 nor H2 is part of the flow.
 
+The clock paths of the worst hop at FF on C10 (``report_checks
+-format full_clock_expanded``) share the trunk, the spine's delay chain
+and ``spine_clock_buffer`` (433.6 ps at the capture). The status register
+then takes five more levels of its own branch to 632.3 ps at the launch,
+while the skid data goes through two buffers that repair put on the
+spine's clock net (``max_length51135``, ``wire51134``, 48.6 ps for the
+second), the skid gate, an ICGx1 with 152.4 ps from its clock to its
+gated clock, and the first buffer of its tree, 174.2 ps for four loads,
+to 1,010.6 ps. The gate and its tree stand in the west end's fence, which
+the gate sizing of the stage leaves alone, and the fix belongs there.
+
 More passes do not clear G8's overflow. C9's database routed again in a
 scratch session with twenty passes and a congestion report every five
 gave, summed over each report's gcells (before layer assignment, so not

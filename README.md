@@ -153,8 +153,9 @@ Open:
   into the fetch arbiter's egress, with hold repair still stopping at its
   buffer limit. Those hops cross about 380 ps of skew at FF between the
   status block's BIST fail registers (clock at 632 ps) and the fetch
-  arbiter's egress skid data (1,011 ps), which the tree has not been
-  traced for yet. Hold repair outside the flow
+  arbiter's egress skid data (1,011 ps), whose gate in the west end's
+  fence is an ICGx1 with 152 ps to its gated clock and whose tree's first
+  buffer takes 174 ps (record H1 and H2). Hold repair outside the flow
   (H1 with the fast corner alone, H2 with both and `cfg_clk` left out)
   spent 7,188 buffers and took hold at FF to -208.2 and -170.2 ps, but
   setup at SS to -1,043.3 and -426.9 ps, so neither went into the flow.
