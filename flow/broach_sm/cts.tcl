@@ -335,17 +335,24 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -apply_n
 # cfg_clk divider's gate, fenced at the west end, drove 106 fF with 1.7 ns
 # of slew. A buffer beside such a gate was legalized out of the fence and
 # away from it, so each gate whose net reaches more than 20 um becomes an
-# ICGx5 in place instead.
+# ICGx5 in place instead. So does each gate that drives a tree's buffers:
+# the fetch arbiter's egress skid gate, an ICGx1 in the west end's fence,
+# took 152 ps to its gated clock and its tree's first buffer 174 ps, and
+# its registers were clocked 380 ps after their scan neighbours (run C10).
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> gate_flavor]} continue
   lassign [$inst getLocation] x y
   set reach 0
+  set drives_tree 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     lassign [[$iterm getInst] getLocation] load_x load_y
     set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_tree 1
+    }
   }
-  if {$reach > 20 * $dbu} {
+  if {$reach > 20 * $dbu || $drives_tree} {
     $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$gate_flavor]
     puts [format "clock gate %s to ICGx5, its net reaching %.1f um" [$inst getName] [expr {$reach / double($dbu)}]]
   }
