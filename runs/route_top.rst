@@ -1046,6 +1046,46 @@ gated clock, and the first buffer of its tree, 174.2 ps for four loads,
 to 1,010.6 ps. The gate and its tree stand in the west end's fence, which
 the gate sizing of the stage leaves alone, and the fix belongs there.
 
+C11 and G10: gates that drive a tree become ICGx5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's stage made a clock gate ICGx5 only where its gated net reached
+more than 20 um, which the egress skid gate's short net to its tree's
+first buffer never did. From e94122e every gate whose
+gated clock drives a buffer of a tree becomes ICGx5 as well (178 gates).
+``make groute LEVEL=broach_sm VIEW_SOURCE=5_cts`` redid the tree (C11)
+and the global route (G10) on T11's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C10, G9
+     - C11, G10
+   * - setup WNS and TNS at SS after the tree, one corner (ps, ns)
+     - -130.1, -1.7
+     - -105.0, -1.8, worst the fetch arbiter's mid stage 7 main gate
+   * - hold WNS and TNS at FF after the tree, one corner (ps, ns)
+     - -289.9, -519.2
+     - -214.1, -514.2, the same scan hop into ``egress1``
+   * - hold WNS at SS after the tree, one corner (ps)
+     - -519.0
+     - -267.1, the load return's ``head1`` data
+   * - ``cfg_clk`` hold at FF (ps)
+     - -53.1
+     - -55.3
+   * - overflow after five passes
+     - 98,072
+     - 97,657
+   * - setup WNS and TNS on the global routes, both corners (ps, ns)
+     - -1,737.2, -1,492.3
+     - -1,617.1, -1,555.7
+
+The scan hop gains 76 ps at FF and hold at SS gains 252 ps, with setup a
+little better and the routes about as before; what is left of the hop's
+skew lies in the skid gate's tree itself. Hold repair in the stage still
+stopped at its budget (102 buffers, RSZ-0060).
+
 More passes do not clear G8's overflow. C9's database routed again in a
 scratch session with twenty passes and a congestion report every five
 gave, summed over each report's gcells (before layer assignment, so not

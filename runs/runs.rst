@@ -364,6 +364,21 @@ SRAM pin is an estimate.
      - -1,492.3
      - -1,003.3
      - 98,072 overflows, 4,642,807 um of wire
+   * - C11
+     - T11's scan database, the tree's stage with every gate that drives a
+       tree made ICGx5 (178 gates)
+     - clock tree, hold repair stopped at its buffer limit
+     - -105.0 in a session of one corner
+     - -1.8
+     - -214.1 in a session of one corner (-267.1 at SS)
+     - global route in G10
+   * - G10
+     - C11's database, five passes on gcells of 1.84 um
+     - global route
+     - -1,617.1 on the global routes (both corners loaded)
+     - -1,555.7
+     - -1,174.5
+     - 97,657 overflows, 4,644,091 um of wire
    * - H1
      - C10's database, hold repair in a session with the fast corner
        alone, in scratch (not in the flow)
@@ -476,4 +491,4 @@ SRAM pin is an estimate.
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, D1, D2), Sign-off runs (M1, M2).

@@ -59,12 +59,12 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -45.5 ps, hold -85.5 ps after repair, in the report's session (-13.2 ps setup at the stage's end; -314.6 and -120.3 before repair); C2 read -62.2 and -113.1 | b09faf3, C5, rebuilt at 81c89a4 with the same figures |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), and with its mid-spine stage fenced at the middle, +2.99 ps (T11) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11 |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), worst scan hops into the fetch arbiter's egress; setup after the tree -349.8, -238.9 and -130.1 ps (TNS -8.7, -33.1 and -1.7 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10 |
+| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; setup after the tree -349.8, -238.9, -130.1 and -105.0 ps (TNS -8.7, -33.1, -1.7 and -1.8 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | on gcells three times as wide (1.84 um, the stage from 2325909): 70,491 on C7's tree (G7e, M6 12,522), 59,355 with the east fence (G8) and 98,072 with the mid-spine stage at the middle (G9, M5 and M7 beside the spine 69,134), against 506,063 on the kit's 0.57 um gcells (G7, M6 397,442); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall; before that: with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 2325909 and 1067620, G7e, G8 and G9 (record G7a to G7e); 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| top global route, M2 to M7 | no overflow | on gcells three times as wide (1.84 um, the stage from 2325909): 70,491 on C7's tree (G7e, M6 12,522), 59,355 with the east fence (G8) and 98,072 with the mid-spine stage at the middle (G9, M5 and M7 beside the spine 69,134) and 97,657 after C11's tree (G10), against 506,063 on the kit's 0.57 um gcells (G7, M6 397,442); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall; before that: with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 2325909 and 1067620, G7e, G8 and G9; e94122e, G10 (record G7a to G7e); 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,424 with the registered idle flag; 25,393; 24,850 before the barrier by column and the member read register | 1067620, synthesis of T10; 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
@@ -149,13 +149,15 @@ Open:
   placement, tree and global route, with the same figures. With the load
   return's fences and its registered idle flag (1067620, C10), setup at
   SS after the tree is -130.1 ps (TNS -1.7 ns), worst the load return's
-  column clock gate enables, and hold at FF -289.9 ps, worst scan hops
+  column clock gate enables, and hold at FF -289.9 ps; with every gate
+  that drives a tree made ICGx5 (e94122e, C11) they are -105.0 ps and
+  -214.1 ps. The worst hold paths are scan hops
   into the fetch arbiter's egress, with hold repair still stopping at its
   buffer limit. Those hops cross about 380 ps of skew at FF between the
   status block's BIST fail registers (clock at 632 ps) and the fetch
-  arbiter's egress skid data (1,011 ps), whose gate in the west end's
-  fence is an ICGx1 with 152 ps to its gated clock and whose tree's first
-  buffer takes 174 ps (record H1 and H2). Hold repair outside the flow
+  arbiter's egress skid data (1,011 ps) in C10, whose gate in the west
+  end's fence was an ICGx1 with 152 ps to its gated clock, the reason for
+  e94122e (record H1 and H2, C11 and G10). Hold repair outside the flow
   (H1 with the fast corner alone, H2 with both and `cfg_clk` left out)
   spent 7,188 buffers and took hold at FF to -208.2 and -170.2 ps, but
   setup at SS to -1,043.3 and -426.9 ps, so neither went into the flow.
