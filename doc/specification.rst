@@ -337,7 +337,8 @@ Top
        egress registers, round robin
    * - load-return crossbar
      - east skid buffers, a credit counter per slice, both ports broadcast
-       along the spine, each column stop selects its slices' rows
+       along the spine with a west stage at the middle channel for columns
+       0 and 1, each column stop selects its slices' rows
    * - thread-block barrier
      - 16 barriers with 64-bit arrival vectors, the ready term of each
        formed by slice column beside the column, release broadcast to
@@ -641,7 +642,7 @@ die areas that closure aims back at.
 The west end holds the ingress and egress registers, the configuration
 registers, the memory BIST controller and the clock and reset cells. The
 east end holds the load return's two ingress skid buffers, beside the band
-of their pins, and the load return's mid-spine stage stands at the spine's
+of their pins, and the load return's west stage stands at the spine's
 middle channel. The north and south margins hold the port buffers. The spine's long buses (about
 1,200 wires) run on M6 over the partitions, which have no metal above M5.
 The top routes signals on M1 to M7.
@@ -952,3 +953,19 @@ Changes after the freeze:
   and issue are stopped and every slice's own idle already reaches the
   hold control three registers late, so the flag's extra cycle only delays
   STATUS.HELD by one cycle.
+
+- The load return broadcasts each port's entries from its broadcast stage
+  straight to the column stops of columns 2 and 3, and through a west
+  stage at the middle channel to those of columns 0 and 1, whose loads
+  therefore reach their slices one cycle later. Reason: with the broadcast
+  stage fenced at the middle channel (global route G9), its 554 entries
+  ran from the east end to the middle and back out to the east columns,
+  and 59% of a sample of 600 nets in G10's vertical overflow beside the
+  spine were the load return's skid heads and broadcast entries. Left
+  free (G8), the broadcast stage stood at the east end, and the column
+  stops of column 0 then missed setup by 131.9 ps after the tree (run C9).
+  Credits are taken when an entry leaves the skid buffer and come back
+  from the slice as before, so the extra cycle only lengthens the credit
+  loop of the west columns, and rows of one slice keep their order. On
+  the same flow, global route G11 leaves 42,475 overflows against G10's
+  97,657.

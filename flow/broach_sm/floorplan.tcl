@@ -189,15 +189,16 @@ for {set column 0} {$column < 4} {incr column} {
     [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]]
 }
 
-# The load return's mid-spine stage (both entry registers, their valid bits
-# and clock gates) is fenced at the spine's middle channel. Left free, the
-# placer pulled its 554 registers to the east end beside the skid buffers
-# that feed them, and the column stops of the west columns then missed
-# setup by up to 131.9 ps after the tree (run C9).
+# The load return's west stage (both entry registers, their valid bits and
+# clock gates) is fenced at the spine's middle channel, where it feeds the
+# column stops of the two west columns. Its broadcast stage stays free
+# between the east skid buffers and the middle. With the broadcast stage
+# itself fenced at the middle, its 554 entries ran from the east end to the
+# middle and back out to the east columns (global route G9).
 set middle_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_load_return\.(mid_entry[01]|mid_valid)\\?\[} [$inst getName]] ||
-      [regexp {^u_load_return\.u_mid_gate[01]\.} [$inst getName]]} {
+  if {[regexp {^u_load_return\.(west_entry[01]|west_valid)\\?\[} [$inst getName]] ||
+      [regexp {^u_load_return\.u_west_gate[01]\.} [$inst getName]]} {
     dict set middle_cells [$inst getName] $inst
   }
 }

@@ -44,6 +44,14 @@ module load_return (
   wire [2:0] mid_slice1;
   wire mid_clk0;
   wire mid_clk1;
+  wire [1:0] west_load;
+  reg [1:0] west_valid;
+  reg [ENTRY-1:0] west_entry0;
+  reg [ENTRY-1:0] west_entry1;
+  wire [2:0] west_slice0;
+  wire [2:0] west_slice1;
+  wire west_clk0;
+  wire west_clk1;
 
   integer slice;
 
@@ -119,7 +127,7 @@ module load_return (
     end
   end
 
-  // mid-spine stage
+  // broadcast stage
   always @(posedge clk) begin
     if (!mid_reset_n)
       mid_valid <= 2'b00;
@@ -152,14 +160,54 @@ module load_return (
   assign mid_slice0 = mid_entry0[ENTRY-1 -: 3];
   assign mid_slice1 = mid_entry1[ENTRY-1 -: 3];
 
+  // west stage at the middle channel, for slice columns 0 and 1
+  // The entries for the west columns take a register at the middle, so
+  // that each port's bus runs once along the spine rather than from the
+  // east end to the middle and back.
+  assign west_load[0] = mid_valid[0] & ~mid_slice0[1];
+  assign west_load[1] = mid_valid[1] & ~mid_slice1[1];
+
+  always @(posedge clk) begin
+    if (!mid_reset_n)
+      west_valid <= 2'b00;
+    else
+      west_valid <= west_load;
+  end
+
+  clock_gate u_west_gate0 (
+    .clk(clk),
+    .enable(west_load[0]),
+    .test_enable(scan_en),
+    .gated_clk(west_clk0)
+  );
+
+  clock_gate u_west_gate1 (
+    .clk(clk),
+    .enable(west_load[1]),
+    .test_enable(scan_en),
+    .gated_clk(west_clk1)
+  );
+
+  always @(posedge west_clk0) begin
+    west_entry0 <= mid_entry0;
+  end
+
+  always @(posedge west_clk1) begin
+    west_entry1 <= mid_entry1;
+  end
+
+  assign west_slice0 = west_entry0[ENTRY-1 -: 3];
+  assign west_slice1 = west_entry1[ENTRY-1 -: 3];
+
   // column stops, each slice selects its own
   generate
     for (index = 0; index < 8; index = index + 1) begin : g_column
+      localparam WEST = (index % 4) < 2;
       wire load_clk;
       reg [273:0] column_entry;
 
-      assign select0[index] = mid_valid[0] & (mid_slice0 == index);
-      assign select1[index] = mid_valid[1] & (mid_slice1 == index);
+      assign select0[index] = WEST ? west_valid[0] & (west_slice0 == index) : mid_valid[0] & (mid_slice0 == index);
+      assign select1[index] = WEST ? west_valid[1] & (west_slice1 == index) : mid_valid[1] & (mid_slice1 == index);
 
       clock_gate u_gate (
         .clk(clk),
@@ -169,7 +217,8 @@ module load_return (
       );
 
       always @(posedge load_clk) begin
-        column_entry <= ({274{select0[index]}} & mid_entry0[273:0]) | ({274{select1[index]}} & mid_entry1[273:0]);
+        column_entry <= ({274{select0[index]}} & (WEST ? west_entry0[273:0] : mid_entry0[273:0])) |
+          ({274{select1[index]}} & (WEST ? west_entry1[273:0] : mid_entry1[273:0]));
       end
 
       assign slice_ld_tag[18*index +: 18] = column_entry[273:256];
