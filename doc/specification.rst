@@ -403,6 +403,8 @@ Clearing HOLD releases the slices, and warps must be launched again.
 BIST_START is taken only while HELD is 1. The controller clears the fail
 bits, broadcasts March C- commands over rows 0 to 255 on ``core_clk`` to
 every SRAM of every slice at once, and each wrapper compares its own reads.
+A slice registers the commands at its pins before they fan out to its
+memories.
 A wrapper enables its macro and comparator only for rows below its depth.
 March C- takes 10 operations a row, so a run takes about 2,560 core cycles
 plus the spine's latency. The 80 fail bits are then held in the top for
@@ -969,3 +971,16 @@ Changes after the freeze:
   loop of the west columns, and rows of one slice keep their order. On
   the same flow, global route G11 leaves 42,475 overflows against G10's
   97,657.
+
+- The partition registers its six BIST command inputs (``bist_active``,
+  ``bist_addr``, ``bist_write``, ``bist_read``, ``bist_data`` and
+  ``bist_clear``) at its pins, and its memories take the registered
+  copies. Reason: in the partition's whole sign-off run S3 and after its
+  clock tree (C5) the worst setup paths ran from ``bist_active``, whose
+  input delay of 350 ps leaves the rest of the cycle for its fan-out to
+  the write data muxes of every SRAM (-219.7 ps at SS in S3, -45.5 ps
+  after C5's repair), and on C5's placement every other path to the
+  SRAMs' write data met setup by 159 ps or more.
+  Every command moves by the same cycle, so a memory sees the same
+  sequence, and its fail bit settles one cycle later, well inside the
+  controller's 31-cycle drain before BIST_DONE.

@@ -83,10 +83,29 @@ module broach_slice #(
   wire [255:0] pc_next;
   wire datapath_idle;
   wire [8:0] unused_scan;
+  reg bist_active_port;
+  reg [7:0] bist_addr_port;
+  reg bist_write_port;
+  reg bist_read_port;
+  reg bist_data_port;
+  reg bist_clear_port;
 
   // chains are stitched in the layout flow
   assign scan_out = 8'd0;
   assign unused_scan = {test_mode, scan_in};
+
+  // bist commands registered at the pins
+  // Each command fans out to the input muxes of every SRAM, so it takes a
+  // register here rather than the port budget in front of that tree. The
+  // controller's drain covers the extra cycle before the fail bits.
+  always @(posedge core_clk) begin
+    bist_active_port <= bist_active;
+    bist_addr_port <= bist_addr;
+    bist_write_port <= bist_write;
+    bist_read_port <= bist_read;
+    bist_data_port <= bist_data;
+    bist_clear_port <= bist_clear;
+  end
 
   slice_control #(
     .NUM_COLLECTORS(N)
@@ -141,12 +160,12 @@ module broach_slice #(
     .pc_quarter(pc_quarter),
     .pc_next(pc_next),
     .datapath_idle(datapath_idle),
-    .bist_active(bist_active),
-    .bist_addr(bist_addr),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_active(bist_active_port),
+    .bist_addr(bist_addr_port),
+    .bist_write(bist_write_port),
+    .bist_read(bist_read_port),
+    .bist_data(bist_data_port),
+    .bist_clear(bist_clear_port),
     .bist_fail(bist_fail[9:8])
   );
 
@@ -199,12 +218,12 @@ module broach_slice #(
     .ld_tag(ld_tag),
     .ld_data(ld_data),
     .ld_credit(ld_credit),
-    .bist_active(bist_active),
-    .bist_addr(bist_addr),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_active(bist_active_port),
+    .bist_addr(bist_addr_port),
+    .bist_write(bist_write_port),
+    .bist_read(bist_read_port),
+    .bist_data(bist_data_port),
+    .bist_clear(bist_clear_port),
     .bist_fail(bist_fail[7:0])
   );
 
