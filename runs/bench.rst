@@ -559,3 +559,129 @@ The top's own draw on the same work tree
 (``signoff run signoff/broach_sm.toml --only mutants -j 3``, 924 s) still
 catches 27 of 30 and 18 of 20, with the survivors 5, 17, 29, 90 and 108
 of the record Survivor 92.
+
+Partition draw after the BIST port registers
+--------------------------------------------
+
+With the six BIST command inputs registered at the partition's pins
+(Broach-SM specification, RTL freeze), the partition's own draw
+(``signoff run signoff/broach_slice.toml --only mutants -j 3``, 563 s) on
+the work tree that became aa2afe1 read::
+
+    all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The survivors are the five of the record Partition draw after the stopped
+BIST pass and the late launch under new numbers, and one more, 18, which
+the draw of 98a4edc had already left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run shows it
+   * - 3
+     - the op register of instruction-buffer entry 3 clocked on the
+       inverted ``core_clk``
+     - as before: the register loads the same inputs half a cycle early,
+       while the entry is still pending and unread
+   * - 7
+     - the write-after-read term of warp 6's hazard removed
+     - the younger op can never write first at three collectors, below
+   * - 18
+     - warp 4's queued thread-block arrival takes the warp's barrier id in
+       every cycle, not only at the arrival
+     - the warp's barrier id changes only when one of its groups issues
+       BSYNC, and no group can issue while every thread that has not
+       exited is parked, which is the condition for the arrival. The
+       arrival leaves within eight cycles, and a LAUNCH drops it.
+   * - 27
+     - ``datapath_idle`` blind to the collectors and write queues
+     - a queued row keeps its scoreboard bit, so only stores differ, and
+       under HOLD no store can be the last work outstanding, below
+   * - 30
+     - ``held[4]`` left out of the convergence unit's idle term
+     - as before: the barrier sequencer is busy for as long as ``held``
+       is set
+   * - 90 (control)
+     - ``select_first`` stuck at 1 for warp 6
+     - as before: each later quarter repeats the first quarter's steps
+       with the same mask, barrier and entry
+
+The write-after-read check (finding R1) needs the younger op's row written
+before the older op reads it. The younger op needs a collector of its own,
+so when it takes one in cycle b, at most two older collectors hold reads,
+six reads at most, and the older op's read comes by b + 5 if the bank
+serves a read every cycle. The younger op's row reaches the write queue in b + 4
+(S1 to S3, the lane output register and the queue), so it is written in
+b + 6 at the earliest, once the bank has no read. A forced write takes the
+row at the head of the queue, and every forced write that passes a row
+ahead of the younger one is followed by a cycle for reads, because no row
+is pushed while four are claimed. The older read wins by at least one
+cycle in every case, so the term is redundant at three collectors.
+
+For ``datapath_idle``, every op in a collector except a store keeps another
+term of ``cfg_idle`` low (its scoreboard bit, the control ops in flight or
+the math-pipe interface's credits). Quiesce reaches the scheduler three
+cycles after the hold control registers it, and the hold control first
+judges the slices as they stood nine cycles after that register, so a
+store must still wait in its collector seven cycles after it could last
+issue. Only older collectors' reads hold it there. An older store's op
+credit comes back from the testbench's math pipe two cycles after the store
+is on ``mp_op_valid``, which is no sooner than the younger store, whose two
+reads follow the older one's, is dispatched. An older op that writes keeps
+its scoreboard bit about as long.
+
+These reasons were tested on a copy of the RTL outside the repository,
+with monitors that compare each mutant's changed signal with the RTL's in
+every cycle, in the twelve runs of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - cycles in which the mutant's signal differs
+   * - 18, queued id against the warp's barrier id while an arrival waits
+     - none
+   * - 27, ``cfg_idle`` with and without the collector term
+     - 12 (banks run 4, relaunch run 8), each just after an issue with all
+       three collectors holding stores and quiesce low
+   * - 30, the convergence unit's idle term
+     - 1,407 in the relaunch run (warps 0, 2 and 5 of ``exit_recheck``,
+       during their rechecks), none with the sequencer idle, so
+       ``cfg_idle`` never differs
+   * - 90, the state that a repeated first quarter would change
+     - none
+
+No new check was added, since none of the six can be made to fail at the
+block's ports from the specification's stated behaviour. The checks worked
+through were a HOLD that meets a store still waiting in a collector, the
+barrier id of a queued arrival, and a younger write racing an older read
+on one bank. The first and the third cannot be reached at three
+collectors, and the second cannot differ, for the reasons above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - survivors caught
+     -
+     - none
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 25 of 30, not run again
+   * - control logic
+     - 19 of 20 (95%)
+     - 19 of 20, not run again
+   * - bench
+     -
+     - 16 of 16 items on aa2afe1, twelve runs in 33.8 s of simulation
+
+The bench was run on aa2afe1, whose RTL is that of the draw, with
+``signoff run signoff/broach_sm.toml --only bench`` (90.5 s with the build,
+at a load average of about 7). The draw was not repeated, since neither
+the testbench nor the RTL changed. The partition's draw therefore stays one
+catch below its bar of 26. No netlist simulation was made.

@@ -411,3 +411,75 @@ is 766 higher, mostly on M2 and M4, with the 487 buffers of the scan-enable
 tree and the 64 more clock-gate delay buffers among the routes. The worst
 setup paths still end on the SRAMs' ``wd_in``. The overflow rule holds the
 partition at global route: no detailed route was started on R8.
+
+R8a: repair on the global routes
+--------------------------------
+
+R8a ran the route stage on C5's database in a scratch session with the
+stage's repair on the routes switched on (``GROUTE_REPAIR=1``), eight
+threads. The first route gave R8's 2,353 overflows and setup of -261.9 ps
+on the routes (hold -221.7 ps, worst the collectors' operand scan
+inputs). ``repair_design`` and three passes of ``repair_timing -setup``
+then left setup worse::
+
+    Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -435.341 |   -79137.7 |  -302045.2 |   4265 | ...u_macro/wd_in[64]
+    final |     282 |    1407 |      152 |     26 |    20 |    +0.0% | -511.988 |   -78724.9 |  -161274.2 |   2298 | ...u_macro/wd_in[63]
+
+Hold repair had not finished its first iteration after 17 minutes and the
+run was stopped. The worst paths end on the SRAMs' write data, from
+``bist_active``: on C5's placement, every path to the write data from a
+register or another input met setup by 159 ps or more (scratch report on
+``5_cts.odb`` with the BIST inputs left out), and the rest of the
+partition's setup misses were within 12 ps. The fix is in the RTL, not in
+repair: the partition registers its BIST command inputs at its pins
+(Broach-SM specification, RTL freeze), and the route stage keeps
+``GROUTE_REPAIR=0``.
+
+P8, C13 and R9: the BIST commands registered at the pins
+--------------------------------------------------------
+
+From the work tree after 2d1d29a the partition registers its six BIST
+command inputs at its pins (Broach-SM specification, RTL freeze). ``make
+groute LEVEL=broach_slice`` rebuilt it from synthesis: 82,583 cells at
+synthesis (P7 80,662), and placement at -23.3 ps of setup on the issue
+registers (P7 -0.5 ps). The tree's stage repeats C5's steps::
+
+    worst slack max -134.66
+    worst slack min -99.38
+    worst slack max 11.14
+    [INFO RSZ-0032] Inserted 5077 hold buffers.
+    worst slack max -29.61
+    tns max -152.84
+    worst slack min -24.58
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C5, R8
+     - C13, R9
+   * - setup WNS before repair after the tree (ps)
+     - -314.6
+     - -134.7
+   * - setup and hold WNS at the tree stage's end (ps)
+     - -13.2, -85.5
+     - -29.6, -24.6
+   * - hold buffers
+     - 10,083
+     - 5,077
+   * - overflow after five passes
+     - 2,353 (M2 875, M4 1,265)
+     - 2,075 (M2 1,130, M4 581)
+   * - setup WNS and TNS on the global routes (ps, ns)
+     - -137.9, -27.5
+     - -81.8, -7.6
+   * - hold WNS and TNS on the global routes (ps, ns)
+     - -221.7, -72.7 (R8a's session)
+     - -75.8, -26.6
+
+The worst setup paths on the routes are now the lanes' carry blocks and
+the result targets (-81.8 ps), and no path from ``bist_active`` is in the
+stage's report (its 20 worst endpoints a group and 10 whole paths). The overflow stands where R8's did, at the register
+files' pins in the bank channels, so the partition still does not meet
+the rule for detailed routing.

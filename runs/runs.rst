@@ -488,7 +488,59 @@ SRAM pin is an estimate.
      - -627.0
      - -2,265.0 (corners mixed on cfg_clk)
      - 1,206,150 router violations (411,691 shorts)
+   * - R8a
+     - ``broach_slice``, C5's database, global route with the stage's repair
+       on the routes (``GROUTE_REPAIR=1``), in scratch
+     - global route, ``repair_design`` and ``repair_timing -setup``; hold
+       repair stopped by hand in its first iteration after 17 minutes
+     - -261.9 on the global routes before repair, -512.0 after it
+     - -302.0 before repair, -161.3 after it (4,265 and 2,298 endpoints)
+     - -221.7 on the global routes
+     - 2,353 overflows, as R8
+   * - T12
+     - ``broach_sm``, 2d1d29a (the load return's west stage), C5's views
+     - placement
+     - +2.79
+     - 0.00
+     - -1.03
+     - 26,545 cells at synthesis
+   * - C12
+     - T12's scan database
+     - clock tree, hold repair stopped at its buffer limit (101 buffers)
+     - -402.7 in a session of one corner
+     - -368.4
+     - -371.1 in a session of one corner
+     - global route in G11
+   * - G11
+     - C12's database, five passes on gcells of 1.84 um
+     - global route
+     - -1,249.1 on the global routes (both corners loaded)
+     - -1,511.2
+     - -958.2
+     - 42,475 overflows, 3,607,930 um of wire
+   * - P8
+     - ``broach_slice``, the work tree after 2d1d29a (BIST commands
+       registered at the pins), from synthesis
+     - placement with ``repair_timing``
+     - -23.3
+     - -0.06
+     - -2.6
+     - 82,583 synthesized; 40.0% at the floorplan
+   * - C13
+     - ``broach_slice``, P8's placement
+     - clock tree with setup and hold repair
+     - -29.6 at the stage's end and in its report session
+     - -0.15
+     - -24.6 (-99.4 before repair; 5,077 hold buffers)
+     - global route in R9
+   * - R9
+     - C13's database, five passes
+     - global route
+     - -81.8 on the global routes
+     - -7.6
+     - -75.8
+     - 2,075 overflows
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, D1, D2), Sign-off runs (M1, M2).
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9), Placement of the top (T1 to T7) and Clock tree and
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, D1, D2), Sign-off runs (M1, M2).

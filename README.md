@@ -44,20 +44,20 @@ top's checks that did not report, are listed in `signoff/pending`.
 |---|---|---|---|
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
-| testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 36.2 s together at a load average of 5.1 to 5.7 on 15 cores (51 s before) | a4668ba, `signoff --only bench` (record Testbench run time and the R5 and R8 reports) |
-| coverage, lines and branches | at least 90% | top: 100% of lines (1,489) and 98.5% of branches (710 of 721); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | 81c89a4, `signoff --only coverage` (record Coverage after the reset counters); 2500174, CI rehearsal; a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20; the partition's own draw 26 of 30 and 19 of 20 with the stopped BIST pass and the late launch (25 of 30 and 18 of 20 before them, on 7f38b5c) | top: ee69f50, `signoff --only mutants`; partition: 74bbe92, `signoff --only mutants` on its work tree (records Survivor 92, Partition draw after the stopped BIST pass and the late launch) |
+| testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's, beside flow runs on up to 12 threads; 36.2 s at a load average of 5.1 to 5.7 before | aa2afe1 and 2d1d29a, `signoff --only bench`; a4668ba (record Testbench run time and the R5 and R8 reports) |
+| coverage, lines and branches | at least 90% | top: 100% of lines (1,510) and 98.5% of branches (718 of 729) on aa2afe1's RTL; the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | aa2afe1, `signoff --only coverage`; 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20 on aa2afe1 and on 2d1d29a; the partition's own draw on aa2afe1's new RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's) | aa2afe1 and 2d1d29a, `signoff --only mutants`; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
-| partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 80,770 | 7655928, synthesis of P2 |
+| partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
-| partition global route, M2 to M5 | no overflow | with the clock tree and hold buffers: 2,353 after five passes on b09faf3's flow (R8; setup on the routes -137.9 ps, hold -221.7 ps, estimate); 1,587 after five passes (43.2% of the tracks); 203 after twenty, whose detours cost over 500 ps of setup (R4) | 40f3b4a, R5 |
-| partition slack on the global routes | met | setup -244.8 ps, hold -169.0 ps, no repair in the stage (estimate) | 40f3b4a, R5 |
+| partition global route, M2 to M5 | no overflow | 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins), 723 after ten passes at -194.5 ps of setup (scratch); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | aa2afe1, R9; b09faf3, R8; 40f3b4a, R4 and R5 |
+| partition slack on the global routes | met | setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | aa2afe1, R9; b09faf3, R8 and R8a |
 | partition slack after routing, every mode and corner | met | setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
 | partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
 | partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
-| partition slack after the clock tree | met | setup -45.5 ps, hold -85.5 ps after repair, in the report's session (-13.2 ps setup at the stage's end; -314.6 and -120.3 before repair); C2 read -62.2 and -113.1 | b09faf3, C5, rebuilt at 81c89a4 with the same figures |
+| partition slack after the clock tree | met | setup -29.6 ps, hold -24.6 ps after repair with 5,077 hold buffers (C13; -134.7 ps setup before repair); C5 -45.5 and -85.5 ps with 10,083 | aa2afe1, C13; b09faf3, C5 |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), and with its mid-spine stage fenced at the middle, +2.99 ps (T11) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11 |
 | top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; setup after the tree -349.8, -238.9, -130.1 and -105.0 ps (TNS -8.7, -33.1, -1.7 and -1.8 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
@@ -67,7 +67,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | top global route, M2 to M7 | no overflow | on gcells three times as wide (1.84 um, the stage from 2325909): 70,491 on C7's tree (G7e, M6 12,522), 59,355 with the east fence (G8) and 98,072 with the mid-spine stage at the middle (G9, M5 and M7 beside the spine 69,134) and 97,657 after C11's tree (G10), against 506,063 on the kit's 0.57 um gcells (G7, M6 397,442); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall; before that: with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 2325909 and 1067620, G7e, G8 and G9; e94122e, G10 (record G7a to G7e); 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
-| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 25,424 with the registered idle flag; 25,393; 24,850 before the barrier by column and the member read register | 1067620, synthesis of T10; 81c89a4, synthesis of T7 and T8; bc0f50d, synthesis of T5 |
+| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 26,545 with the load return's west stage; 25,424 with the registered idle flag; 24,850 before the barrier by column and the member read register | 2d1d29a, synthesis of T12; 1067620, T10; bc0f50d, T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
