@@ -540,7 +540,29 @@ SRAM pin is an estimate.
      - -7.6
      - -75.8
      - 2,075 overflows
+   * - T13
+     - ``broach_sm``, aa2afe1's RTL and C13's views, with the west end's
+       gated registers and the load stops fenced (work tree)
+     - placement
+     - -19.7
+     - -0.02
+     - -26.7
+     - 742 cells in the west end's fence
+   * - C14
+     - T13's scan database
+     - clock tree, hold repair stopped at its buffer limit (101 buffers)
+     - -242.1 in a session of one corner
+     - -0.9
+     - -371.1 in a session of one corner
+     - global route in G12
+   * - G12
+     - C14's database, five passes on gcells of 1.84 um
+     - global route
+     - -1,150.2 on the global routes (both corners loaded)
+     - -1,397.0
+     - -1,033.2
+     - 70,225 overflows, 4,052,023 um of wire
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, D1, D2), Sign-off runs (M1, M2).

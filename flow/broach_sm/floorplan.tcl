@@ -90,6 +90,22 @@ odb::dbBox_create $west_end 0 [expr {$spine_middle - $band}] [expr {[lindex $col
   [expr {$spine_middle + $band}]
 set west_registers [odb::dbGroup_create $west_end west_end]
 set fenced [dict merge [port_registers $block {^(inst_|fetch_|axi_phase$)}] [input_cones $block {^(inst_|fetch_)} 6]]
+
+# The registers behind a fenced clock gate join it. Left out, the fetch
+# egress skid registers stood 230 to 370 um along the spine from their
+# gates in the fence, and their gated clock came about 420 ps after the
+# spine's mean arrival (run C12), with the top's worst hold misses.
+dict for {name inst} $fenced {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm GCLK] getNet]
+  if {$clock eq "NULL"} continue
+  foreach load [$clock getITerms] {
+    set cell [$load getInst]
+    if {[[$cell getMaster] isSequential] && ![dict exists $fenced [$cell getName]]} {
+      dict set fenced [$cell getName] $cell
+    }
+  }
+}
 dict for {name inst} $fenced {
   $west_registers addInst $inst
 }
