@@ -483,3 +483,41 @@ the result targets (-81.8 ps), and no path from ``bist_active`` is in the
 stage's report (its 20 worst endpoints a group and 10 whole paths). The overflow stands where R8's did, at the register
 files' pins in the bank channels, so the partition still does not meet
 the rule for detailed routing.
+
+P9, C15 and R10: bank channels of 22 um
+---------------------------------------
+
+R9's overflow stands in the bank channels, where the 269 pins of each
+macro on its 84 um edge enter on M4 and the two facing macros' 538 nets
+leave through the channel. P9 widened the channels from 18 to 22 um (the
+work tree of aa2afe1 with ``BANK_CHANNEL=22.0``), which keeps the outline,
+and ``make groute LEVEL=broach_slice`` rebuilt the partition from its
+floorplan. The floorplan check passes at 22 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P8, C13, R9 (18 um)
+     - P9, C15, R10 (22 um)
+   * - setup WNS after placement (ps)
+     - -23.3
+     - -78.5
+   * - setup and hold WNS at the tree stage's end (ps)
+     - -29.6, -24.6 (5,077 hold buffers)
+     - -94.0, -152.6 (10,344 hold buffers)
+   * - overflow after five passes
+     - 2,075 (M2 1,130, M4 581)
+     - 1,219 (M2 541, M4 614)
+   * - setup WNS and TNS on the global routes (ps, ns)
+     - -81.8, -7.6
+     - -184.5, -140.1
+   * - hold WNS on the global routes (ps)
+     - -75.8
+     - -137.5
+
+The wider channels take 41% of the overflow away but spread the logic
+around the register file, and every timing figure is worse, so the
+channels stay at 18 um. Ten and twenty passes of the global router on
+C13's database (scratch sessions) left 723 and 224 overflows, with setup
+on the routes at -194.5 and -886.7 ps, so more passes are no cure either.

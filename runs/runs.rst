@@ -562,7 +562,29 @@ SRAM pin is an estimate.
      - -1,397.0
      - -1,033.2
      - 70,225 overflows, 4,052,023 um of wire
+   * - P9
+     - ``broach_slice``, the work tree of aa2afe1 with bank channels of
+       22 um, from the floorplan
+     - placement with ``repair_timing``
+     - -78.5
+     - -3.8
+     - 0.2
+     - 40.0% at the floorplan
+   * - C15
+     - ``broach_slice``, P9's placement
+     - clock tree with setup and hold repair
+     - -94.0
+     - -22.4
+     - -152.6 (10,344 hold buffers)
+     - global route in R10
+   * - R10
+     - C15's database, five passes
+     - global route
+     - -184.5 on the global routes
+     - -140.1
+     - -137.5
+     - 1,219 overflows; the channels stay at 18 um
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9), Placement of the top (T1 to T7) and Clock tree and
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10), Placement of the top (T1 to T7) and Clock tree and
 routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, D1, D2), Sign-off runs (M1, M2).
