@@ -10,14 +10,14 @@ hardened once as the partition `broach_slice` (10 SRAMs) and placed eight
 times in the top level `broach_sm`, whose spine carries the instruction,
 fetch, load-return, barrier, configuration and memory BIST traffic.
 
-![The top level broach_sm after placement, run T11](runs/broach_sm_placed.png)
+![The top level broach_sm after placement, run T14](runs/broach_sm_placed.png)
 
-The picture is the placed top (run T11 on 1067620, its `4_place` database
+The picture is the placed top (run T14 on b7e019d, its `4_place` database
 drawn by the placement stage's `flow/scripts/image.tcl`): eight placements
 of the partition in two rows of four on either side of the spine, the
 north row R0 and the south row mirrored, with the fences on the spine
 and at its ends: the west end's port registers, the thread-block
-barrier's four column fences, the load return's mid-spine stage at the
+barrier's four column fences, the load return's west stage at the
 middle channel and its ingress skid buffers at the east end. The placed partition itself
 is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
 routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
@@ -51,27 +51,27 @@ top's checks that did not report, are listed in `signoff/pending`.
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
-| partition global route, M2 to M5 | no overflow | 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins), 723 after ten passes at -194.5 ps of setup (scratch); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | aa2afe1, R9; b09faf3, R8; 40f3b4a, R4 and R5 |
+| partition global route, M2 to M5 | no overflow | 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins); 723 and 224 after ten and twenty passes at -194.5 and -886.7 ps of setup (scratch); 1,219 with bank channels of 22 um, at -184.5 ps (R10, not kept); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | aa2afe1, R9 and R10 (record P9, C15 and R10); b09faf3, R8; 40f3b4a, R4 and R5 |
 | partition slack on the global routes | met | setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | aa2afe1, R9; b09faf3, R8 and R8a |
 | partition slack after routing, every mode and corner | met | setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
 | partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
 | partition routing | no violation, no short | 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -29.6 ps, hold -24.6 ps after repair with 5,077 hold buffers (C13; -134.7 ps setup before repair); C5 -45.5 and -85.5 ps with 10,083 | aa2afe1, C13; b09faf3, C5 |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), and with its mid-spine stage fenced at the middle, +2.99 ps (T11) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11 |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; setup after the tree -349.8, -238.9, -130.1 and -105.0 ps (TNS -8.7, -33.1, -1.7 and -1.8 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11 |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), with its mid-spine stage fenced at the middle, +2.99 ps (T11), with the west stage +2.79 ps (T12), and with the west end's gated registers fenced, on C13's views, +3.87 ps (T14) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11; 2d1d29a, T12; b7e019d, T14 |
+| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; -371.1 ps with the west stage (C12), the egress skid registers 230 to 370 um from their gates; -175.9 ps with them fenced beside their gates (C16), worst the ingress registers from the west pins; setup after the tree -349.8, -238.9, -130.1, -105.0, -402.7 and -376.8 ps (TNS -8.7, -33.1, -1.7, -1.8, -368.4 and -6.9 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11; 2d1d29a, C12; b7e019d, C16 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | on gcells three times as wide (1.84 um, the stage from 2325909): 70,491 on C7's tree (G7e, M6 12,522), 59,355 with the east fence (G8) and 98,072 with the mid-spine stage at the middle (G9, M5 and M7 beside the spine 69,134) and 97,657 after C11's tree (G10), against 506,063 on the kit's 0.57 um gcells (G7, M6 397,442); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall; before that: with the barrier by column, 489,267 after five passes on C5's views (G6; M2 to M5 68,844) and 506,063 with one `cfg_clk` gate a column (G7, by hand), against 996,105 for 4f9a79e on the same views (G6-base; M2 to M5 295,834); 371,724 after five passes on the routed partition's views (M2); 445,417 in G3, 1,227,874 without M6 given back over the partitions (G2); with twenty passes the worst 20,000 gcells fall from 101,795 to 49,797 by the fifteenth | 2325909 and 1067620, G7e, G8 and G9; e94122e, G10 (record G7a to G7e); 81c89a4, G6 and G6-base; 6031621, G7; 6c4a840, M2; cabe9fc, G3 and G2; 0f55d29, G4 |
+| top global route, M2 to M7 | no overflow | 42,475 after five passes on gcells of 1.84 um with the load return's west stage (G11; M5 11,183, M7 20,580; 3.61 million um of wire), against 97,657 before it (G10) and 70,225 with the load stops fenced beside the barrier (G12, not kept); 51,460 on the committed flow of b7e019d (G13), with the west end's gated registers fenced and C13's partition views; on the kit's 0.57 um gcells 506,063 (G7); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall | 2d1d29a, G11; b7e019d, G13; b7e019d's work tree, G12; e94122e, G10; 6031621, G7 (record T12, C12 and G11 and those after it) |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 26,545 with the load return's west stage; 25,424 with the registered idle flag; 24,850 before the barrier by column and the member read register | 2d1d29a, synthesis of T12; 1067620, T10; bc0f50d, T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
-| gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | partition 24 of 24 (S3); top 24 of 24 on M2's netlists with 29fc2f3, after S4 failed the final netlist's 12 runs from one random start on the partitions' assertions; with the RTL changes after the freeze, the top's synthesized netlist passes its 12 runs (partitions as RTL), and its final netlist has not been built | 2038fea, S3; 29fc2f3, `signoff --only bench,gatesim` on M2; the work tree of the load return's idle register, `signoff --only gatesim` (record Gate-level runs after the freeze's changes) |
+| gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | synthesized netlists on aa2afe1's RTL: partition 12 of 12 runs and top 12 of 12 (partitions as RTL), each from three random starts and all ones; the final netlists of this RTL have not been built, so the check's final item stops on the missing database; partition 24 of 24 on S3's netlists and top 24 of 24 on M2's before the freeze's changes | aa2afe1, `signoff --only gatesim` on both levels; 2038fea, S3; 29fc2f3 on M2 |
 | power on the virus | recorded | partition 48.2 mW (internal 37.3, switching 9.5, leakage 1.5; SRAMs 27.0); top 397.0 mW with its partitions (estimate: SRAM views, partitions at their run's figure) | 2038fea, S3 on M1 and S4b on M2 |
 | whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
@@ -128,9 +128,18 @@ Open:
   mid-spine stage at the middle; G9 leaves 98,072 overflows, mostly
   vertical on M5 and M7 beside the spine where the buses climb to M6,
   with 4.64 million um of wire and setup -1,737.2 ps on the global
-  routes, so the top still does not route. The partition's flow
-  of b09faf3 (P7, C5, R8) gives 2,353 overflows and setup -137.9 ps on
-  the routes, against R5's 1,587 and -244.8 ps.
+  routes. Traced back to their drivers, 59% of a sample of G10's
+  overflowing nets were the load return's skid heads and broadcast
+  entries, which ran from the east end to the middle and back, so from
+  2d1d29a the broadcast stage feeds the east columns directly and the
+  west columns through a west stage at the middle (an RTL change after
+  the freeze). G11 on that RTL leaves 42,475 overflows and 3.61 million
+  um of wire, with setup -1,249.1 ps on the global routes. What is left
+  stands in front of columns 1 and 2 and at the east end; fencing the
+  column stops beside the barrier's fences concentrated it (G12, 70,225)
+  and was not kept. On the committed flow (b7e019d, G13) 51,460 are left, with 13% fewer M2 and M4 resources counted than in G11, not traced. The top still does not route. The
+  partition's flow of aa2afe1 (P8, C13, R9) gives 2,075 overflows and
+  setup -81.8 ps on the routes, against R8's 2,353 and -137.9 ps.
 - The top's clock tree. In C6 the tree builder cloned the `cfg_clk`
   divider's gate while the constraints declared `cfg_clk` on the original
   only (now on the copies too), and the original gate stood in the
@@ -161,6 +170,15 @@ Open:
   (H1 with the fast corner alone, H2 with both and `cfg_clk` left out)
   spent 7,188 buffers and took hold at FF to -208.2 and -170.2 ps, but
   setup at SS to -1,043.3 and -426.9 ps, so neither went into the flow.
+  In C12 the egress skid registers stood 230 to 370 um from their gates
+  in the west end's fence and clocked about 420 ps after the spine's mean;
+  from b7e019d the registers behind a fenced gate join its fence, and in
+  C14 the egress hold misses are gone. The worst hold paths are then the
+  ingress registers from the west pins (-371.1 ps at FF): the port
+  budgets count from the register that `at_mean_arrival` picks when the
+  constraints are read, which the flow does before it estimates the
+  parasitics, so the reference can lie well off the tree's mean once the
+  wires are counted (C12: 1,566.0 ps against a mean of 1,145.5 ps).
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
@@ -206,8 +224,12 @@ Open:
   of the spine (9e0b891, record G5), the member masks are read and
   written a cycle later, for T6's read-back path (81c89a4), and the load
   return's idle flag is registered, for T9's path to `hold_slices`
-  (1067620). The top's synthesized netlist with all three passes its 12
-  gate-level runs; its final netlist has not been built.
+  (1067620). The load return's broadcast reaches the west columns through
+  a west stage at the middle, for G10's overflow (2d1d29a), and the
+  partition registers its BIST commands at its pins, for the paths from
+  `bist_active` that led S3's and C5's setup misses (aa2afe1). On
+  aa2afe1 the synthesized netlists of both levels pass their 12
+  gate-level runs; the final netlists of this RTL have not been built.
 - The partition's chains are about 2,530 flops, twice the plan's 1,250,
   because the partition is about three times the plan's 30,000 cells.
 - RTL freeze is declared at 38c908d (Broach-SM specification, RTL freeze).
