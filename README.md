@@ -256,7 +256,7 @@ and its fault, `signoff run --early` on the placed partition and on the
 top's synthesized netlist, and the top's floorplan with the channel check
 and its fault. It prints one line a step and ends with `ci: N passed, M
 failed`. Rehearsals on fresh clones with an empty HOME passed all 16
-steps on 97c3ce1 in 45 minutes, on f75efcc in 46, on 1067620 in 42 and on 329177c in 49 (the top's function
+steps on 97c3ce1 in 45 minutes, on f75efcc in 46, on 1067620 in 42, on 329177c in 49 and on b7e019d in 37 (the top's function
 step about 10 minutes, the partition's placement 15, its floorplan check
 14), beside placement and clock tree runs of the top on four threads.
 
