@@ -174,11 +174,13 @@ Open:
   in the west end's fence and clocked about 420 ps after the spine's mean;
   from b7e019d the registers behind a fenced gate join its fence, and in
   C14 the egress hold misses are gone. The worst hold paths are then the
-  ingress registers from the west pins (-371.1 ps at FF): the port
-  budgets count from the register that `at_mean_arrival` picks when the
-  constraints are read, which the flow does before it estimates the
-  parasitics, so the reference can lie well off the tree's mean once the
-  wires are counted (C12: 1,566.0 ps against a mean of 1,145.5 ps).
+  ingress registers from the west pins (-175.9 ps at FF in C16), not yet
+  traced. The port budgets count from the register that `at_mean_arrival`
+  picks when the constraints are read, which the flow does before it
+  estimates the parasitics, and in C12 that register clocked at 1,566.0
+  ps against a mean of 1,145.5 ps once the wires were counted; reading the
+  constraints again after the estimate left C16's worst hold at -203.2 ps
+  (scratch session), so the ingress misses have another cause.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
