@@ -180,7 +180,11 @@ Open:
   estimates the parasitics, and in C12 that register clocked at 1,566.0
   ps against a mean of 1,145.5 ps once the wires were counted; reading the
   constraints again after the estimate left C16's worst hold at -203.2 ps
-  (scratch session), so the ingress misses have another cause.
+  (scratch session), so the ingress misses have another cause. Traced
+  at FF, the ingress register's clock leaves its leaf buffer at 789.9 ps
+  and passes three buffers that the tree stage's `repair_design` put on
+  the long leaf net into the west end's fence (137.4 ps), against a
+  reference register at 748.7 ps.
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
