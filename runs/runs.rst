@@ -605,7 +605,15 @@ SRAM pin is an estimate.
      - -1,788.4
      - -738.8
      - 51,460 overflows, 3,752,520 um of wire
+   * - C17
+     - T14's scan database, the tree's nets kept out of the repair after
+       the tree (work tree, not kept)
+     - clock tree, hold repair stopped at its buffer limit
+     - -376.8 in a session of one corner, as C16
+     - -6.9
+     - -175.9 in a session of one corner, as C16
+     - global route not run
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, D1, D2), Sign-off runs (M1, M2).
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, D1, D2), Sign-off runs (M1, M2).

@@ -182,9 +182,9 @@ Open:
   constraints again after the estimate left C16's worst hold at -203.2 ps
   (scratch session), so the ingress misses have another cause. Traced
   at FF, the ingress register's clock leaves its leaf buffer at 789.9 ps
-  and passes three buffers that the tree stage's `repair_design` put on
-  the long leaf net into the west end's fence (137.4 ps), against a
-  reference register at 748.7 ps.
+  and passes three long-wire buffers on the leaf net into the west end's
+  fence (137.4 ps), against a reference register at 748.7 ps; they do not
+  come from the repair after the tree (record C17).
 - The partition's IR drop in sign-off (1.540% on VDD against 0.3%) was one
   rail: the grid script trimmed the M5 straps over the bank channels'
   placement blockages, and the row just above the channels, where the
