@@ -137,8 +137,9 @@ Open:
   um of wire, with setup -1,249.1 ps on the global routes. What is left
   stands in front of columns 1 and 2 and at the east end; fencing the
   column stops beside the barrier's fences concentrated it (G12, 70,225)
-  and was not kept. On the committed flow (b7e019d, G13) 51,460 are left, with 13% fewer M2 and M4 resources counted than in G11, not traced. The top still does not route. The
-  partition's flow of aa2afe1 (P8, C13, R9) gives 2,075 overflows and
+  and was not kept. On the committed flow (b7e019d, G13) 51,460 are
+  left, with 13% fewer M2 and M4 resources counted than in G11, which
+  was not traced, so the top still does not route. The partition's flow of aa2afe1 (P8, C13, R9) gives 2,075 overflows and
   setup -81.8 ps on the routes, against R8's 2,353 and -137.9 ps.
 - The top's clock tree. In C6 the tree builder cloned the `cfg_clk`
   divider's gate while the constraints declared `cfg_clk` on the original
@@ -174,8 +175,8 @@ Open:
   in the west end's fence and clocked about 420 ps after the spine's mean;
   from b7e019d the registers behind a fenced gate join its fence, and in
   C14 the egress hold misses are gone. The worst hold paths are then the
-  ingress registers from the west pins (-175.9 ps at FF in C16), not yet
-  traced. The port budgets count from the register that `at_mean_arrival`
+  ingress registers from the west pins (-175.9 ps at FF in C16). The
+  port budgets count from the register that `at_mean_arrival`
   picks when the constraints are read, which the flow does before it
   estimates the parasitics, and in C12 that register clocked at 1,566.0
   ps against a mean of 1,145.5 ps once the wires were counted; reading the
