@@ -139,8 +139,9 @@ Open:
   column stops beside the barrier's fences concentrated it (G12, 70,225)
   and was not kept. On the committed flow (b7e019d, G13) 51,460 are
   left, with 13% fewer M2 and M4 resources counted than in G11, which
-  was not traced, so the top still does not route. The partition's flow of aa2afe1 (P8, C13, R9) gives 2,075 overflows and
-  setup -81.8 ps on the routes, against R8's 2,353 and -137.9 ps.
+  was not traced, so the top still does not route. The partition's flow
+  of aa2afe1 (P8, C13, R9) gives 2,075 overflows and setup -81.8 ps on
+  the routes, against R8's 2,353 and -137.9 ps.
 - The top's clock tree. In C6 the tree builder cloned the `cfg_clk`
   divider's gate while the constraints declared `cfg_clk` on the original
   only (now on the copies too), and the original gate stood in the
