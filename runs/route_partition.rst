@@ -521,3 +521,15 @@ around the register file, and every timing figure is worse, so the
 channels stay at 18 um. Ten and twenty passes of the global router on
 C13's database (scratch sessions) left 723 and 224 overflows, with setup
 on the routes at -194.5 and -886.7 ps, so more passes are no cure either.
+
+Repeat of P8, C13 and R9
+------------------------
+
+After R10, ``make groute LEVEL=broach_slice`` on the committed settings
+(bank channels of 18 um) rebuilt the partition from its floorplan on the
+same thread counts. Placement (-23.32 ps), the tree stage (-134.66 ps
+before repair, 5,077 hold buffers, -29.61 ps and -24.58 ps at its end)
+and the global route (2,075 overflows, -81.82 ps and -75.78 ps on the
+routes) repeated R9's figures exactly. A first attempt at the repeat
+stopped at the tree stage's last lines, since the stage's script was
+edited while it ran (the C17 trial), and was run again.
