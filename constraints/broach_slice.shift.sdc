@@ -38,12 +38,17 @@ set south_inputs [get_ports {op0_valid op1_valid op0_data op1_data fetch_ready l
   ld_data tbar_release_valid tbar_release_id cfg_slice_id cfg_launch_valid cfg_launch_warp
   cfg_launch_pc cfg_quiesce bist_active bist_addr bist_write bist_read bist_data bist_clear rst_n
   scan_en test_mode}]
-set south_outputs [get_ports {fetch_valid fetch_req ld_credit tbar_arrive_valid tbar_arrive_warp
+set south_outputs [get_ports {ld_credit tbar_arrive_valid tbar_arrive_warp
   tbar_arrive_id cfg_idle cfg_done cfg_error bist_fail}]
 set_input_delay {*}$outside -max 350 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 350 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# fetch request, one cycle to the mid-spine register
+set fetch_outputs [get_ports {fetch_valid fetch_req}]
+set_output_delay {*}$outside -max 400 $fetch_outputs
+set_output_delay {*}$outside -min 0 $fetch_outputs
 
 # scan ports on the south edge: the specification's scan interface gives the
 # partition 1.8 ns in and out at the shift clock (Floorplan and budgets,

@@ -18,9 +18,13 @@ sdc = ["constraints/broach_slice.shift.sdc"]
 # budgets of the partition, derived from the top's in the specification
 # (Floorplan and budgets, partition port budgets)
 [[timing.port]]
-name = ["op*", "fetch_*", "ld_*", "tbar_*", "cfg_*", "bist_*", "rst_n"]
+name = ["op*", "fetch_ready", "ld_*", "tbar_*", "cfg_*", "bist_*", "rst_n"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["fetch_valid", "fetch_req"]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["mp_*"]
