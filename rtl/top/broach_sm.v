@@ -383,6 +383,7 @@ module broach_sm (
   launch_sequencer u_launch_sequencer (
     .clk(core_clock),
     .reset_n(west_reset_n),
+    .full_reset_n(full_reset_n),
     .slices_running(west_slices_running),
     .hold_slices(hold_slices),
     .launch_toggle(launch_toggle),

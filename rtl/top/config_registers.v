@@ -41,6 +41,7 @@ module config_registers (
 
   reg aw_held;
   reg w_held;
+  reg launch_wait;
   reg [9:0] write_word;
   reg write_aligned;
   reg [31:0] write_data;
@@ -53,6 +54,9 @@ module config_registers (
   wire write_read_only;
   wire write_mapped;
   wire write_fire;
+  wire launch_fire;
+  wire launch_wait_next;
+  wire response_due;
   wire aw_fire;
   wire w_fire;
   wire ar_fire;
@@ -87,15 +91,23 @@ module config_registers (
   // write channel, one write outstanding
   assign aw_fire = axi_awvalid & axi_awready;
   assign w_fire = axi_wvalid & axi_wready;
-  assign write_fire = aw_held & w_held & ~axi_bvalid & ~(write_launch & launch_busy);
+  assign write_fire = aw_held & w_held & ~axi_bvalid & ~((write_launch | write_launch_pc) & launch_busy);
   assign aw_held_next = aw_fire | (aw_held & ~write_fire);
   assign w_held_next = w_fire | (w_held & ~write_fire);
-  assign bvalid_next = write_fire | (axi_bvalid & ~axi_bready);
+
+  // a launch is answered once its warps show in the done bits
+  // launch_busy is already high at the next cfg_clk edge, in a core reset or
+  // hold too, so the wait cannot end before the launch has been taken.
+  assign launch_fire = write_fire & write_launch & ~hold;
+  assign launch_wait_next = launch_fire | (launch_wait & launch_busy);
+  assign response_due = (write_fire & ~launch_fire) | (launch_wait & ~launch_busy);
+  assign bvalid_next = response_due | (axi_bvalid & ~axi_bready);
 
   always @(posedge cfg_clk) begin
     if (!axi_reset_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
+      launch_wait <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
@@ -103,8 +115,9 @@ module config_registers (
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      axi_awready <= ~aw_held_next & ~bvalid_next;
-      axi_wready <= ~w_held_next & ~bvalid_next;
+      launch_wait <= launch_wait_next;
+      axi_awready <= ~aw_held_next & ~bvalid_next & ~launch_wait_next;
+      axi_wready <= ~w_held_next & ~bvalid_next & ~launch_wait_next;
       axi_bvalid <= bvalid_next;
       if (write_fire)
         axi_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;

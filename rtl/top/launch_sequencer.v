@@ -1,6 +1,7 @@
 module launch_sequencer (
   input clk,
   input reset_n,
+  input full_reset_n,
   input slices_running,
   input hold_slices,
   input launch_toggle,
@@ -13,10 +14,15 @@ module launch_sequencer (
   output reg [31:0] launch_start_pc
 );
 
+  // cycles from launch_valid until the done bits show the warp
+  localparam STATUS_CYCLES = 3'd6;
+
   reg toggle_seen;
   reg [7:0] slice_mask;
   reg [7:0] warp_pending;
   reg [31:0] pc;
+  reg [2:0] status_count;
+  wire waiting;
   wire request;
   wire issue;
   wire [7:0] warp_next;
@@ -24,12 +30,16 @@ module launch_sequencer (
 
   integer warp;
 
-  // the toggle follows during reset, so a LAUNCH written then is dropped
-  always @(posedge clk) begin
-    toggle_seen <= launch_toggle;
-  end
+  // a launch written during a core reset or hold waits for the slices
+  assign waiting = launch_toggle ^ toggle_seen;
+  assign request = reset_n & ~hold_slices & waiting;
 
-  assign request = reset_n & (launch_toggle ^ toggle_seen);
+  always @(posedge clk) begin
+    if (!full_reset_n)
+      toggle_seen <= 1'b0;
+    else if (request)
+      toggle_seen <= launch_toggle;
+  end
 
   // one warp a cycle, lowest first, to every selected slice
   assign warp_next = warp_pending & (~warp_pending + 8'd1);
@@ -71,6 +81,16 @@ module launch_sequencer (
     end
   end
 
-  assign busy = |warp_pending;
+  // busy until the done bits show the last warp
+  always @(posedge clk) begin
+    if (!reset_n)
+      status_count <= 3'd0;
+    else if (issue)
+      status_count <= STATUS_CYCLES;
+    else if (status_count != 3'd0)
+      status_count <= status_count - 3'd1;
+  end
+
+  assign busy = waiting | (|warp_pending) | (|status_count);
 
 endmodule
