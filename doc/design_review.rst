@@ -346,4 +346,8 @@ Second review
        integration notes state the insertion delay, per corner, that the
        neighbors' clocks must match.
      - sign-off timing of the top at every corner, and the skew script
-     - not run; the constraints count budgets from the mean arrival
+     - fails on run M2: the mean arrival at SS is 1,676 ps at the
+       partitions' registers and 2,158 ps at the spine's, against 450 ps,
+       and flat timing misses setup by 2,363.3 ps at SS and hold by
+       1,405.8 ps at FF; the constraints count budgets from the mean
+       arrival

@@ -73,7 +73,8 @@ Reset of each domain alone:
      - ``cfg_clk`` and its divider, ``axi_phase``, every configuration
        register, the AXI4-Lite channel state
    * - ``cfg_rst_n`` alone
-     - AXI4-Lite channel state (handshakes, response holding registers)
+     - AXI4-Lite channel state (handshakes, response holding registers); a
+       write under way when the reset comes may take effect or not
      - ``cfg_clk`` keeps dividing by 2, every configuration register, every
        ``core_clk`` register
    * - both
@@ -280,7 +281,7 @@ executes as ``NOP``. Arithmetic is on 32-bit two's complement values.
      - MOVI
      -
      - dst
-     - imm
+     - imm, sign-extended
    * - 0x0F
      - TID
      -
@@ -348,8 +349,11 @@ AXI4-Lite
 
 The port follows AXI4-Lite with 12-bit addresses and 32-bit data, on
 ``cfg_clk``. ``axi_awprot`` and ``axi_arprot`` are not provided. One write and
-one read may be outstanding at a time. A read accepted in the same cycle as a
-write to the same register returns the value before the write. A read of a
+one read may be outstanding at a time. A write takes effect at the
+``cfg_clk`` edge at which ``axi_bvalid`` rises. A read accepted at or before
+that edge returns the value before the write. A LAUNCH takes effect at the
+``cfg_clk`` edge after the one that accepts the later of its address and
+data, and is answered later (Registers). A read of a
 member mask (TBAR_MEMBERS_LO or TBAR_MEMBERS_HI) answers one ``cfg_clk``
 cycle later than a read of any other register, and a write to a member mask
 reaches the thread-block barrier one ``cfg_clk`` cycle after ``axi_bvalid``
@@ -422,8 +426,10 @@ Registers
      - RW
      - 0
      - [0] HOLD: stop fetch and issue, wait until nothing is outstanding,
-       then hold every slice in reset; [1] BIST_START: write 1 to start
-       memory BIST while STATUS.HELD is 1, reads 0
+       then hold every slice in reset; when fetch and issue stop is not
+       bounded, and STATUS.HELD marks the end; cleared while BIST_BUSY is
+       1, it releases the slices once BIST is done; [1] BIST_START: write
+       1 to start memory BIST while STATUS.HELD is 1, reads 0
    * - 0x004
      - STATUS
      - RO
@@ -439,9 +445,14 @@ Registers
      - LAUNCH
      - WO
      -
-     - [15:8] slice mask, [7:0] warp mask: each selected warp starts at
-       LAUNCH_PC with all 32 threads active and its registers as they are;
-       ignored while HOLD is 1; reads 0
+     - [15:8] slice mask, [7:0] warp mask, a byte whose strobe is 0
+       counting as 0: each selected warp starts at the LAUNCH_PC of the
+       time of the write, even if LAUNCH_PC is written again while the
+       warps start, with all 32 threads active, its convergence barriers
+       cleared and its registers as they are; ignored while HOLD is 1;
+       written during a core reset, or while the slices stay held for BIST
+       after HOLD is cleared, answered only once the slices run again and
+       its warps have started; reads 0
    * - 0x010
      - DONE0
      - RO
@@ -490,11 +501,11 @@ Memory numbers within a slice: 0 to 7 are the register-file macros (bank b,
 half h at ``2*b + h``), 8 is the PC memory and 9 the barrier memory.
 
 Configuration registers are on ``cfg_clk`` and reach the slices retimed on
-``core_clk``. A LAUNCH reaches a slice about 5 core cycles after its write
-and starts one warp of that slice a core cycle, so the eighth warp starts
-about 12 core cycles after the write. A LAUNCH written while an earlier one
-is still starting warps gets its write response when that one is done.
-While the slices are held, DONE0 and DONE1 read all ones. The BIST result
+``core_clk``. A LAUNCH starts one warp of each selected slice a core cycle.
+Its write response comes once every selected warp has started and shows in
+DONE0 and DONE1, 10 to 16 core cycles after the LAUNCH takes effect with
+the slices running (2 with an empty warp mask), so a read accepted after
+the response sees the launch. While the slices are held, DONE0 and DONE1 read all ones. The BIST result
 bits are cleared by BIST_START and while both resets are asserted, and keep
 their values through a core reset alone and through HOLD.
 
@@ -674,7 +685,8 @@ South edge, facing the spine:
    * - ``cfg_quiesce``
      - 1
      - in
-     - stop sending fetches and issuing ops
+     - stop sending fetches and issuing ops; when they stop is not
+       bounded, and ``cfg_idle`` marks the end
    * - ``cfg_idle``
      - 1
      - out
@@ -704,7 +716,8 @@ South edge, facing the spine:
    * - ``bist_read``
      - 1
      - in
-     - read the row and compare it with the background one cycle later
+     - read the row and, one cycle later, compare it with the ``bist_data``
+       given with the read
    * - ``bist_data``
      - 1
      - in
@@ -732,8 +745,10 @@ warp has arrived since its last release and every member has arrived or is
 done (DONE bit set). A release clears the barrier's arrivals and is
 broadcast to all slices, which unpark the threads parked at that barrier.
 Arrivals of warps that are not members are counted but do not hold the
-barrier. The member masks are configuration registers and survive a core
-reset or a cfg reset alone; the arrivals are cleared by a core reset.
+barrier. A LAUNCH does not withdraw a warp's arrival, which counts until
+the barrier's next release. The member masks are configuration registers
+and survive a core reset or a cfg reset alone. The arrivals are cleared by
+a core reset and while the slices are held (CTRL.HOLD).
 
 Memory BIST
 -----------
@@ -742,9 +757,9 @@ BIST runs March C- over every memory of every slice at once: up (w0); up
 (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0), over rows 0 to
 255. A memory takes and checks only the rows below its depth. A mismatch in
 any bit sets that memory's fail bit. Software sets CTRL.HOLD, waits for
-STATUS.HELD, writes BIST_START and waits for STATUS.BIST_DONE. The contents
-of every memory are lost, and warps must be launched again after HOLD is
-cleared.
+STATUS.HELD, writes BIST_START and waits for STATUS.BIST_DONE. A run that
+completes leaves 0 in every bit of every memory, and warps must be launched
+again after HOLD is cleared.
 
 Slices are held only once nothing is outstanding: every slice reports
 ``cfg_idle``, the spine and fetch arbiter are empty, the east skid buffers

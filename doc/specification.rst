@@ -70,7 +70,7 @@ Slice
    * - scheduler and scoreboard
      - eligibility, oldest first, one quarter-warp per cycle
    * - operand collectors
-     - ``NUM_COLLECTORS`` (2 to 4, default 4), each one quarter-warp op with
+     - ``NUM_COLLECTORS`` (2 to 4, default 3), each one quarter-warp op with
        three 256-bit operands
    * - bank arbiter and crossbar
      - one access per bank and cycle, write queues, a 4-to-12 crossbar into
@@ -201,7 +201,8 @@ and the next PC of each thread at a control op. EXIT, BWAIT and BSYNC give
 the lane output register.
 
 MATH, LD and ST leave from the math-pipe op register, one quarter-warp a
-cycle, each under an op credit. Math results enter the result buffer under
+cycle, each under an op credit. Their quarters leave on ``mp_op`` in the
+order in which they issued. Math results enter the result buffer under
 credit and loads enter the load buffer under the top's credit. Both are
 written into the banks like lane results. The depths are given in Broach-SM
 interface.
@@ -809,23 +810,29 @@ Integration notes
 The port budgets count from the mean clock arrival at the block's
 registers, so the neighbors' port registers must be clocked at the same
 time. The clock tree is built to the mean insertion delays below, measured
-from the top's ``core_clk`` pin to the registers of both levels. They are
-targets until the skew script, which measures every arrival flat over both
-levels, reports the mean of the routed block at each corner. A neighbor
-whose port registers are clocked more than 30 ps from that mean must take
-the difference out of its own side of the budget.
+from the top's ``core_clk`` pin to the registers of both levels. The skew
+script measures every arrival flat over both levels. On the last routed
+block (sign-off run M2) the slow target is not met, and the other corners'
+means were not recorded. A neighbor whose port registers are clocked more
+than 30 ps from the block's mean must take the difference out of its own
+side of the budget.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - target insertion delay
+     - measured mean arrival, run M2
    * - slow (SS, 0.63 V, 100 C)
      - 450 ps
+     - 1,676 ps at the partitions' registers, 2,158 ps at the spine's;
+       not met
    * - typical (TT, 0.70 V, 25 C)
      - 300 ps
+     - not measured
    * - fast (FF, 0.77 V, 0 C)
      - 220 ps
+     - not recorded
 
 The slow figure is the trunk along the spine (about 760 um to the farthest
 partition pin, about 250 ps) and a partition's own tree (about 200 ps).
@@ -936,15 +943,14 @@ Changes after the freeze:
   release is the same AND, registered in ``ready_q`` as before.
 
 - The AXI4-Lite read of a member mask samples the masks one ``cfg_clk``
-  cycle after the read is accepted, from a registered word number, and a
-  member write takes effect one cycle after it fires. Reason: with the
-  member registers fenced in front of their columns, the read mux spans
-  about 1,000 um of the spine, and in placement run T6 the path from
-  ``axi_araddr`` (890 ps of input delay) through it to ``axi_rdata``
-  missed setup by 196.9 ps. Both sides move by one cycle, so a read still
-  sees exactly the writes that fired before the cycle that accepted it,
-  and the testbench's same-cycle cases pass unchanged; a member read's
-  response comes one cycle later (Broach-SM interface, AXI4-Lite).
+  cycle after the read is accepted, from a registered word number, and
+  its response comes one cycle later. A member write takes effect at the
+  ``cfg_clk`` edge at which ``axi_bvalid`` rises, as every write does, and
+  reaches the thread-block barrier one cycle later (Broach-SM interface,
+  AXI4-Lite). Reason: with the member registers
+  fenced in front of their columns, the read mux spans about 1,000 um of
+  the spine, and in placement run T6 the path from ``axi_araddr`` (890 ps
+  of input delay) through it to ``axi_rdata`` missed setup by 196.9 ps.
 
 - The load return's idle flag is registered in the load return before it
   joins the hold control's idle term. Reason: with the load return's east

@@ -68,7 +68,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
 | top cells at synthesis | at most 45,000 (1.5 x 30,000) | 26,545 with the load return's west stage; 25,424 with the registered idle flag; 24,850 before the barrier by column and the member read register | 2d1d29a, synthesis of T12; 1067620, T10; bc0f50d, T5 |
-| core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
+| core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30); mean arrival 1,676.2 ps at the partitions' registers and 2,158.2 ps at the spine's, against the integration notes' 450 ps (not met; TT not measured, FF not recorded) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
 | gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | synthesized netlists on aa2afe1's RTL: partition 12 of 12 runs and top 12 of 12 (partitions as RTL), each from three random starts and all ones; the final netlists of this RTL have not been built, so the check's final item stops on the missing database; partition 24 of 24 on S3's netlists and top 24 of 24 on M2's before the freeze's changes | aa2afe1, `signoff --only gatesim` on both levels; 2038fea, S3; 29fc2f3 on M2 |
