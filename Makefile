@@ -122,11 +122,11 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.stamp
 
 # repair on the parasitics of the detailed routes, then the changed nets routed again
 $(BUILD)/%/6_eco.stamp: $(BUILD)/%/6_route.odb FORCE
-	@$(STAMP) $@ THREADS=$(call threads,$*,droute) '$($*_route) $($*_eco)' flow/scripts/eco.tcl flow/scripts/common.tcl \
+	@$(STAMP) $@ THREADS=$(call threads,$*,droute) '$($*_route) $($*_droute) $($*_eco)' flow/scripts/eco.tcl flow/scripts/common.tcl \
 	  flow/scripts/platform.tcl $($*_SDC) $(BUILD)/$*/6_route.odb $($*_route_INPUTS)
 
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/6_eco.stamp
-	$(call run,6_eco,$($*_route) $($*_eco),$(call openroad_run,$(call threads,$*,droute)) flow/scripts/eco.tcl)
+	$(call run,6_eco,$($*_route) $($*_droute) $($*_eco),$(call openroad_run,$(call threads,$*,droute)) flow/scripts/eco.tcl)
 
 # fill, the final database, netlist and GDS
 $(BUILD)/%/7_final.stamp: $(BUILD)/%/6_eco.odb FORCE

@@ -114,11 +114,15 @@ foreach net [$block getNets] {
 puts "cells changed by the repair: [dict size $changed_cells], nets routed again: $rerouted"
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $results/reports/6_eco_congestion.rpt
 
-detailed_route -output_drc $results/reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+set passes {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set passes [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $results/reports/6_eco_drc.rpt -save_guide_updates -verbose 1 {*}$passes
 for {set round 1} {$round <= 2} {incr round} {
   if {[check_antennas -report_file $results/reports/6_eco_antenna_$round.rpt] == 0} break
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $results/reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $results/reports/6_eco_drc.rpt -save_guide_updates -verbose 1 {*}$passes
 }
 check_antennas -report_file $results/reports/6_eco_antenna.rpt
 
