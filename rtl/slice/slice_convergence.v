@@ -180,6 +180,14 @@ module slice_convergence (
   reg [7:0] scan_pending;
   reg [7:0] capture_pending;
 
+  // A release unparks threads at once, so one that lands while a choice's rows are being folded
+  // would leave some rows with the threads excluded and others with them included. The choice is
+  // then dropped for a scan with all four rows read.
+  reg [7:0] choosing;
+  reg [7:0] release_late;
+  wire [7:0] released;
+  wire [7:0] release_seen;
+
   // PC memory reads
   reg job_valid;
   reg [2:0] job_warp;
@@ -246,6 +254,7 @@ module slice_convergence (
       assign exited_bus[32*w +: 32] = exited[w];
       assign arrive_ready[w] = (|block_parked[w]) & (&(block_parked[w] | exited[w]));
       assign all_stopped[w] = &(parked[w] | exited[w]);
+      assign released[w] = release_valid & (|block_parked[w]) & (block_id[w] == release_id);
       assign arrive_ids[4*w +: 4] = block_id[w];
       assign fold_min_bus[32*w +: 32] = fold_min[w];
       assign fold_mask_bus[32*w +: 32] = fold_mask[w];
@@ -704,12 +713,14 @@ module slice_convergence (
   assign check_found = check_done[min_warp] ? check_released[min_warp] : recheck_released;
   assign fold_last = min_valid & (fold_count[min_warp] == 2'd3);
   assign fold_held = fold_last & suppress[min_warp] & ~check_known;
-  assign fold_rescan = fold_last & suppress[min_warp] & check_known & check_found;
+  assign release_seen = release_late | released;
+  assign fold_rescan = fold_last & ~fold_held & ((suppress[min_warp] & check_found) | |(release_seen & min_hot));
   assign fold_capture = fold_last & ~fold_held & ~fold_rescan;
 
   // capture: from the fold, or later from a held fold after a recheck
   wire [7:0] late_first;
   wire late_capture;
+  wire late_rescan;
   wire [2:0] late_warp;
   wire [2:0] cap_warp;
   wire [31:0] cap_min;
@@ -724,7 +735,8 @@ module slice_convergence (
   assign late_first = capture_pending & ~(capture_pending - 8'd1);
   assign late_warp = {|late_first[7:4], |(late_first & 8'b11001100), |(late_first & 8'b10101010)};
   assign late_capture = (|capture_pending) & ~fold_capture;
-  assign cap_valid = fold_capture | late_capture;
+  assign late_rescan = late_capture & |(release_seen & late_first);
+  assign cap_valid = fold_capture | (late_capture & ~late_rescan);
   assign cap_warp = fold_capture ? min_warp : late_warp;
   assign cap_hot = fold_capture ? min_hot : late_first;
   assign late_min = pick(fold_min_bus, late_first);
@@ -797,7 +809,7 @@ module slice_convergence (
       assign retire_here = select_hot[w] & select_retire;
       assign advance_here = select_hot[w] & select_last & ~select_control;
       assign effect_here = effect_valid & (effect_warp == WARP);
-      assign released_here = release_valid & (|block_parked[w]) & (block_id[w] == release_id);
+      assign released_here = released[w];
       assign fold_here = min_valid & (min_warp == WARP);
       assign capture_here = cap_valid & (cap_warp == WARP);
       assign check_here = recheck_done & (recheck_warp == WARP);
@@ -865,6 +877,8 @@ module slice_convergence (
           check_released[w] <= 1'b0;
           scan_pending[w] <= 1'b0;
           capture_pending[w] <= 1'b0;
+          choosing[w] <= 1'b0;
+          release_late[w] <= 1'b0;
         end else if (launch_here) begin
           master_value <= launch_pc;
           active_value <= 32'hFFFFFFFF;
@@ -881,6 +895,8 @@ module slice_convergence (
           check_released[w] <= 1'b0;
           scan_pending[w] <= 1'b0;
           capture_pending[w] <= 1'b0;
+          choosing[w] <= 1'b0;
+          release_late[w] <= 1'b0;
         end else begin
           if (advance_here) begin
             master_value <= master_next;
@@ -900,10 +916,11 @@ module slice_convergence (
             exited_value <= exited[w] | active[w];
           end
 
-          if (released_here) begin
-            block_parked_value <= 32'd0;
-          end else if (sync_now) begin
-            block_parked_value <= block_parked[w] | active[w];
+          // a release in the cycle of the warp's own sync keeps the syncing group parked
+          if (released_here | sync_now) begin
+            block_parked_value <= (released_here ? 32'd0 : block_parked[w]) | (sync_now ? active[w] : 32'd0);
+          end
+          if (sync_now) begin
             block_id_value <= now_barrier;
           end
 
@@ -941,8 +958,21 @@ module slice_convergence (
             check_done[w] <= 1'b0;
           end
 
-          if ((check_here & held[w] & recheck_released) | (fold_here & fold_rescan)
-              | (released_here & ~waiting_state[w] & ~|active[w]) | (capture_here & cap_rescan)) begin
+          // a choice opens at its claim, or at the first quarter of a control op issued without one
+          if ((claim_here & claim_kind[0]) | first_here | scan_hot[w]) begin
+            choosing[w] <= 1'b1;
+          end else if (capture_here) begin
+            choosing[w] <= 1'b0;
+          end
+
+          if (scan_hot[w]) begin
+            release_late[w] <= 1'b0;
+          end else if (released_here & choosing[w]) begin
+            release_late[w] <= 1'b1;
+          end
+
+          if ((check_here & held[w] & recheck_released) | (fold_here & fold_rescan) | (late_rescan & late_first[w])
+              | (released_here & ~choosing[w] & ~|active[w]) | (capture_here & cap_rescan)) begin
             scan_pending[w] <= 1'b1;
           end else if (scan_hot[w]) begin
             scan_pending[w] <= 1'b0;
