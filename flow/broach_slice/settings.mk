@@ -40,9 +40,14 @@ broach_slice_pdn = \
 # slews of up to 2.76 ns in sign-off while both modes held scan_en constant
 SLICE_DENSITY ?= 0.50
 SLICE_ROUTABILITY ?= 1
+BAND_HEIGHT ?= 60
+BAND_DENSITY ?= 40
+broach_slice_place_INPUTS = flow/broach_slice/place.tcl
 broach_slice_place = \
   PLACE_DENSITY=$(SLICE_DENSITY) \
   ROUTABILITY_DRIVEN=$(SLICE_ROUTABILITY) \
+  BAND_HEIGHT=$(BAND_HEIGHT) \
+  BAND_DENSITY=$(BAND_DENSITY) \
   PIN_LAYER=M5 \
   PORT_FLAVOR=LVT \
   SCAN_ENABLE_FANOUT=40 \

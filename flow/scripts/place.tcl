@@ -42,6 +42,15 @@ if {$part eq "global"} {
   }
   global_placement {*}$modes -density $::env(PLACE_DENSITY)
 
+  # partial blockages guide the global placer alone
+  # The detailed placer takes any blockage as hard and would push every cell
+  # out of one.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
   check_macros
   global_connect
   check_supply_pins
