@@ -1013,6 +1013,271 @@ module broach_sm_tb;
     case_name = "lone_lane";
     read_case();
     run_program("barriers, lone_lane");
+    test_block_release();
+  endtask
+
+  // opcodes of the programs that the bench writes itself
+  localparam logic [5:0] OP_NOP = 6'h00;
+  localparam logic [5:0] OP_AND = 6'h03;
+  localparam logic [5:0] OP_ADDI = 6'h0d;
+  localparam logic [5:0] OP_MOVI = 6'h0e;
+  localparam logic [5:0] OP_TID = 6'h0f;
+  localparam logic [5:0] OP_BNZ = 6'h10;
+  localparam logic [5:0] OP_EXIT = 6'h13;
+  localparam logic [5:0] OP_BSYNC = 6'h16;
+  localparam logic [5:0] OP_MATH = 6'h20;
+  localparam logic [5:0] OP_ST = 6'h29;
+
+  task automatic clear_program();
+    for (int i = 0; i < 4096; i++)
+      u_decode.program_words[i] = 56'h0;
+    u_decode.image_base = 32'h0;
+  endtask
+
+  task automatic place(input int pc, input logic [5:0] opcode, input int dst, input int a, input int b, input int c,
+                       input int imm);
+    u_decode.program_words[pc % 4096] = {opcode, 5'(dst), 5'(a), 5'(b), 5'(c), 30'(imm)};
+  endtask
+
+  function automatic logic [31:0] untouched(input int address);
+    return 32'h5eed0000 ^ 32'(address);
+  endfunction
+
+  // Thread-block barrier 4 has slice 1 warp 5 as its only member. Both warp 5s run one program
+  // from 0x200. In slice 0 lanes 4 to 7 of each quarter (group A) branch down to 0x100 and park
+  // at BSYNC 4, while lanes 0 to 3 (group B) run on through two control ops. In slice 1 every
+  // lane branches, so the member parks whole and arrives. The decode model holds the member's
+  // ops from 0x100 for a swept number of cycles, which moves the release across group B's
+  // control ops.
+  localparam int PARK_PC = 'h100;
+  localparam int SPLIT_PC = 'h200;
+  localparam int SECOND_PC = 'h300;
+  localparam int JOIN_PC = 'h400;
+  localparam int RELEASE_REGION = 24;
+  localparam int SUBJECT_TID = 160;
+  localparam int MEMBER_TID = 416;
+
+  typedef struct {
+    logic [1:0] kind;
+    logic [2:0] func;
+    logic [1:0] quarter;
+    logic [7:0] mask;
+  } pipe_op_t;
+
+  pipe_op_t subject_ops [$];
+  bit subject_watch = 1'b0;
+  longint group_b_start = -1;
+
+  always @(posedge core_clk) begin
+    if (subject_watch && core_rst_n && mp_op_valid[0] && mp_op_tag[0][17:15] == 3'd5) begin
+      pipe_op_t op;
+      op.kind = mp_op_tag[0][22:21];
+      op.func = mp_op_tag[0][20:18];
+      op.quarter = mp_op_tag[0][14:13];
+      op.mask = mp_op_tag[0][7:0];
+      if (op.kind == 2'd0 && op.func == 3'd1 && group_b_start < 0)
+        group_b_start = cycle;
+      subject_ops.push_back(op);
+    end
+  end
+
+  // group B's second control op: a branch in case (a), EXIT in (b), BSYNC 4 and a jump in (c)
+  task automatic release_program(input int variant);
+    clear_program();
+    place(SPLIT_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(SPLIT_PC + 1, OP_MOVI, 2, 0, 0, 0, 'h104);
+    place(SPLIT_PC + 2, OP_AND, 6, 1, 2, 0, 0);
+    place(SPLIT_PC + 3, OP_ADDI, 9, 1, 0, 0, 2048 * RELEASE_REGION);
+    place(SPLIT_PC + 4, OP_BNZ, 0, 6, 0, 0, PARK_PC);
+    place(SPLIT_PC + 5, OP_MATH | 6'd1, 21, 1, 1, 2, 0);
+    place(SPLIT_PC + 6, OP_NOP, 0, 0, 0, 0, 0);
+    place(SPLIT_PC + 7, OP_BNZ, 0, 2, 0, 0, SECOND_PC);
+
+    place(PARK_PC, OP_BSYNC, 0, 0, 0, 0, 4);
+    place(PARK_PC + 1, OP_MATH | 6'd5, 20, 1, 1, 6, 0);
+    place(PARK_PC + 2, OP_ST, 0, 9, 20, 0, 0);
+    place(PARK_PC + 3, OP_EXIT, 0, 0, 0, 0, 0);
+
+    place(SECOND_PC, OP_MATH | 6'd2, 22, 21, 1, 2, 0);
+    place(SECOND_PC + 1, OP_NOP, 0, 0, 0, 0, 0);
+    case (variant)
+      0: place(SECOND_PC + 2, OP_BNZ, 0, 2, 0, 0, JOIN_PC);
+      1: place(SECOND_PC + 2, OP_EXIT, 0, 0, 0, 0, 0);
+      default: begin
+        place(SECOND_PC + 2, OP_BSYNC, 0, 0, 0, 0, 4);
+        place(SECOND_PC + 3, OP_BNZ, 0, 2, 0, 0, JOIN_PC);
+      end
+    endcase
+
+    place(JOIN_PC, OP_MATH | 6'd3, 23, 22, 21, 2, 0);
+    place(JOIN_PC + 1, OP_ST, 0, 9, 23, 0, 0);
+    place(JOIN_PC + 2, OP_EXIT, 0, 0, 0, 0, 0);
+  endtask
+
+  // Slice 0 warp 5's ops on mp0_op_valid, cut into warp instructions. Each group runs each of
+  // its instructions once in all four quarters, group A with mask f0 and group B with mask 0f.
+  function automatic string subject_fault(input int variant);
+    int count [string];
+    int instructions;
+    int start;
+    int group_a_end;
+    int join_start;
+    string name;
+    instructions = 0;
+    start = 0;
+    group_a_end = -1;
+    join_start = -1;
+    while (start < subject_ops.size()) begin
+      int stop;
+      logic [3:0] quarters;
+      stop = start;
+      quarters = 4'h0;
+      while (stop < subject_ops.size() && subject_ops[stop].kind == subject_ops[start].kind
+             && subject_ops[stop].func == subject_ops[start].func && subject_ops[stop].mask == subject_ops[start].mask
+             && (stop == start || subject_ops[stop].quarter > subject_ops[stop - 1].quarter)) begin
+        quarters[subject_ops[stop].quarter] = 1'b1;
+        stop++;
+      end
+      if (subject_ops[start].kind == 2'd2)
+        name = $sformatf("ST with mask %h", subject_ops[start].mask);
+      else
+        name = $sformatf("MATH func %0d with mask %h", subject_ops[start].func, subject_ops[start].mask);
+      if (quarters != 4'hf)
+        return $sformatf("%s left in quarters %b alone, where a group holds lanes of all four", name, quarters);
+      if (subject_ops[start].mask == 8'hf0)
+        group_a_end = stop;
+      if (subject_ops[start].func == 3'd3 && join_start < 0)
+        join_start = start;
+      count[name] = count.exists(name) ? count[name] + 1 : 1;
+      instructions++;
+      start = stop;
+    end
+    foreach (count[key])
+      if (count[key] != 1)
+        return $sformatf("%s ran %0d times", key, count[key]);
+    if (!count.exists("MATH func 5 with mask f0") || !count.exists("ST with mask f0"))
+      return "group A never ran its MATH and its store";
+    if (!count.exists("MATH func 1 with mask 0f") || !count.exists("MATH func 2 with mask 0f")
+        || instructions != (variant == 1 ? 4 : 6))
+      return $sformatf("%0d warp instructions on mp0_op_valid, expected %0d", instructions, variant == 1 ? 4 : 6);
+    if (variant == 2 && join_start < group_a_end)
+      return "group B ran past its BSYNC 4 before group A had exited";
+    return "";
+  endfunction
+
+  function automatic string release_memory_fault(input int variant);
+    for (int n = 0; n < 64; n++) begin
+      logic [31:0] tid;
+      logic [31:0] value;
+      logic [31:0] expected;
+      int address;
+      tid = 32'(n < 32 ? SUBJECT_TID + n : MEMBER_TID + n - 32);
+      address = 2048 * RELEASE_REGION + int'(tid);
+      if (n >= 32 || n % 8 >= 4) begin
+        expected = gen_slice[0].u_math_pipe.compute(3'd5, tid, tid, tid & 32'h104);
+      end else if (variant == 1) begin
+        expected = untouched(address);
+      end else begin
+        value = gen_slice[0].u_math_pipe.compute(3'd1, tid, tid, 32'h104);
+        expected = gen_slice[0].u_math_pipe.compute(3'd3, gen_slice[0].u_math_pipe.compute(3'd2, value, tid, 32'h104),
+                                                    value, 32'h104);
+      end
+      if (u_load_store.memory[address] !== expected)
+        return $sformatf("word %0d of thread %0d is %h, expected %h", address, tid, u_load_store.memory[address], expected);
+    end
+    return "";
+  endfunction
+
+  // one launch, with the member's BSYNC held until the given cycle after the LAUNCH write;
+  // returns the cycle of the member's BSYNC on the pins less that of group B's first op
+  task automatic release_launch(input int variant, input int hold, output int offset);
+    logic [31:0] done;
+    longint start;
+    string what;
+    string fault;
+    for (int t = 0; t < 32; t++) begin
+      u_load_store.memory[2048 * RELEASE_REGION + SUBJECT_TID + t] = untouched(2048 * RELEASE_REGION + SUBJECT_TID + t);
+      u_load_store.memory[2048 * RELEASE_REGION + MEMBER_TID + t] = untouched(2048 * RELEASE_REGION + MEMBER_TID + t);
+    end
+    subject_ops.delete();
+    group_b_start = -1;
+    subject_watch = 1'b1;
+    u_decode.hold_slices = 8'h02;
+    u_decode.hold_pc = PARK_PC;
+    u_decode.hold_pc_end = SPLIT_PC;
+    axi_write(LAUNCH, 32'h0320);
+    launch_cycle = u_axi.write_cycle;
+    while (cycle < launch_cycle + hold)
+      @(posedge core_clk);
+    u_decode.hold_slices = 8'h00;
+
+    start = cycle;
+    done = 32'h0;
+    fault = "";
+    while (!(done[5] && done[13])) begin
+      if (cycle > start + 1000) begin
+        fault = $sformatf("DONE0 still reads %h 1000 cycles later", done);
+        break;
+      end
+      axi_read(DONE0, done);
+    end
+    subject_watch = 1'b0;
+    offset = int'(barrier_delivery[13] - group_b_start);
+    what = $sformatf("release, case (%c), member's BSYNC on the pins %0d cycles after slice 0 warp 5's first MATH func 1",
+                     8'h61 + 8'(variant), offset);
+    if (fault == "")
+      fault = subject_fault(variant);
+    if (fault == "")
+      fault = release_memory_fault(variant);
+    if (fault != "")
+      fail({what, ": ", fault});
+  endtask
+
+  // The hold is set from the launch before. The warps' start moves by a cycle with the state of
+  // the spine, so a launch that misses its offset is made again, and an offset still missed is
+  // reported.
+  task automatic release_sweep(input int variant, input int first, input int last);
+    int lead;
+    int offset;
+    int launches;
+    string missed;
+    release_program(variant);
+    lead = 90;
+    launches = 0;
+    missed = "";
+    for (int target = first; target <= last; target++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        release_launch(variant, target + lead, offset);
+        launches++;
+        lead += target - offset;
+        if (offset == target)
+          break;
+      end
+      if (offset != target)
+        missed = {missed, $sformatf(" %0d", target)};
+    end
+    $display("release, case (%c): member's BSYNC on the pins %0d to %0d cycles after group B's first op, %0d launches%s",
+             8'h61 + 8'(variant), first, last, launches, missed == "" ? "" : {", offsets missed:", missed});
+  endtask
+
+  // The offsets put the release at slice 0 in the cycles between the claim of group B's first
+  // control op and its choice, and likewise for its second control op, where BSYNC 4 takes effect
+  // a few cycles before the claim. The first control op is the same in every case, so case (a)
+  // alone covers it.
+  task automatic test_block_release();
+    u_clock_reset.assert_core();
+    wait_cycles(20);
+    u_clock_reset.release_core();
+    wait_live("the core reset before the release sweep");
+    u_decode.reorder = 1'b0;
+    barrier_id = 4'd4;
+    axi_write(TBAR_MEMBERS + 12'h20, 32'h00002000);
+    axi_write(TBAR_MEMBERS + 12'h24, 32'h0);
+    axi_write(LAUNCH_PC, SPLIT_PC);
+    release_sweep(0, -7, -5);
+    release_sweep(1, 26, 32);
+    release_sweep(2, 19, 21);
+    release_sweep(2, 26, 32);
   endtask
 
   // write queues filled with read-modify-writes by four warps of a slice at once, then the banks case
@@ -1249,6 +1514,104 @@ module broach_sm_tb;
       end
     end
     wait_live("the last core reset");
+    test_launch_in_core_reset();
+  endtask
+
+  // A LAUNCH of slice 2 warps 0 and 7 written a few cycles into a core reset alone must either
+  // be held without a response until the core side is out of reset, and its warps then run, or
+  // be refused with SLVERR, and nothing starts.
+  localparam logic [31:0] RESET_LAUNCH_PC = 32'h900;
+  localparam int RESET_REGION = 28;
+
+  logic [1:0] reset_launch_response;
+  longint reset_launch_answered;
+
+  // The reset starts on a cfg_clk edge or one cycle after it, and the master offers the write
+  // on the falling edge after its next cfg_clk edge, so the write comes the given number of
+  // cycles into the reset.
+  task automatic launch_in_core_reset(input int offset);
+    longint reset_start;
+    longint reset_end;
+    longint start;
+    logic [31:0] done;
+    string what;
+    for (int n = 0; n < 64; n++)
+      u_load_store.memory[2048 * RESET_REGION + 512 + 224 * (n / 32) + n % 32] =
+          untouched(2048 * RESET_REGION + 512 + 224 * (n / 32) + n % 32);
+    do
+      @(posedge core_clk);
+    while (!axi_phase);
+    wait_cycles(offset % 2);
+    u_clock_reset.assert_core();
+    reset_start = cycle;
+    wait_cycles(offset - 2 + offset % 2);
+    reset_launch_answered = -1;
+    fork
+      begin
+        u_axi.write(LAUNCH, 32'h0481, 4'hf, reset_launch_response);
+        reset_launch_answered = cycle;
+      end
+    join_none
+    while (!axi_wvalid)
+      @(posedge core_clk);
+    what = $sformatf("core_reset, LAUNCH written %0d cycles into a core reset alone", cycle - reset_start);
+    wait_cycles(20);
+    u_clock_reset.release_core();
+    reset_end = cycle;
+    while (reset_launch_answered < 0) begin
+      if (cycle > reset_end + 400)
+        fail({what, ": no write response 400 cycles after the reset ended"});
+      @(posedge core_clk);
+    end
+    wait_live("the core reset with a LAUNCH written in it");
+
+    if (reset_launch_response == 2'b10) begin
+      wait_cycles(300);
+      if (last_fetch[16] >= reset_start || last_fetch[23] >= reset_start)
+        fail({what, ": answered SLVERR, but slice 2 warp 0 or 7 fetched"});
+      expect_register(DONE0, 32'hffffffff, {what, ", answered SLVERR"});
+      $display("%s: refused with SLVERR", what);
+    end else if (reset_launch_response == 2'b00) begin
+      if (reset_launch_answered <= reset_end)
+        fail($sformatf("%s: answered OKAY %0d cycles after the write, while core_rst_n was still low", what,
+                       reset_launch_answered - u_axi.write_cycle));
+      start = cycle;
+      while (last_fetch[16] < reset_end || last_fetch[23] < reset_end) begin
+        if (cycle > start + 400)
+          fail({what, ": answered OKAY after the reset, but slice 2 warp 0 or 7 never fetched"});
+        @(posedge core_clk);
+      end
+      done = 32'h0;
+      while (done != 32'hffffffff) begin
+        if (cycle > start + 2000)
+          fail($sformatf("%s: DONE0 reads %h 2000 cycles after the response", what, done));
+        axi_read(DONE0, done);
+      end
+      $display("%s: answered OKAY %0d cycles after core_rst_n rose, and the warps ran", what,
+               reset_launch_answered - reset_end);
+    end else begin
+      fail($sformatf("%s: answered %b", what, reset_launch_response));
+    end
+
+    for (int n = 0; n < 64; n++) begin
+      int address;
+      logic [31:0] expected;
+      address = 2048 * RESET_REGION + 512 + 224 * (n / 32) + n % 32;
+      expected = reset_launch_response == 2'b00 ? 32'(address - 2048 * RESET_REGION) : untouched(address);
+      if (u_load_store.memory[address] !== expected)
+        fail($sformatf("%s: word %0d is %h, expected %h", what, address, u_load_store.memory[address], expected));
+    end
+  endtask
+
+  task automatic test_launch_in_core_reset();
+    clear_program();
+    place(RESET_LAUNCH_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(RESET_LAUNCH_PC + 1, OP_ADDI, 9, 1, 0, 0, 2048 * RESET_REGION);
+    place(RESET_LAUNCH_PC + 2, OP_ST, 0, 9, 1, 0, 0);
+    place(RESET_LAUNCH_PC + 3, OP_EXIT, 0, 0, 0, 0, 0);
+    axi_write(LAUNCH_PC, RESET_LAUNCH_PC);
+    for (int offset = 6; offset <= 10; offset++)
+      launch_in_core_reset(offset);
   endtask
 
   // any fetch or op for slices 0 to 4 since the given cycle
@@ -1482,6 +1845,48 @@ module broach_sm_tb;
 
     test_bset_error();
     test_scan_clock();
+    test_done_after_launch();
+  endtask
+
+  // DONE0 read at once after the LAUNCH of slice 1's eight warps must show them running. Lanes 8
+  // to 31 exit at once and lanes 0 to 7 run about 200 ops, store their TID and exit.
+  localparam logic [31:0] DONE_LAUNCH_PC = 32'h400;
+  localparam int DONE_REGION = 29;
+  localparam int DONE_NOPS = 194;
+
+  task automatic test_done_after_launch();
+    logic [31:0] done;
+    longint start;
+    clear_program();
+    place(DONE_LAUNCH_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(DONE_LAUNCH_PC + 1, OP_MOVI, 2, 0, 0, 0, 'h18);
+    place(DONE_LAUNCH_PC + 2, OP_AND, 3, 1, 2, 0, 0);
+    place(DONE_LAUNCH_PC + 3, OP_BNZ, 0, 3, 0, 0, DONE_LAUNCH_PC + 7 + DONE_NOPS);
+    place(DONE_LAUNCH_PC + 4 + DONE_NOPS, OP_ADDI, 9, 1, 0, 0, 2048 * DONE_REGION);
+    place(DONE_LAUNCH_PC + 5 + DONE_NOPS, OP_ST, 0, 9, 1, 0, 0);
+    place(DONE_LAUNCH_PC + 6 + DONE_NOPS, OP_EXIT, 0, 0, 0, 0, 0);
+    place(DONE_LAUNCH_PC + 7 + DONE_NOPS, OP_EXIT, 0, 0, 0, 0, 0);
+    for (int tid = 256; tid < 512; tid++)
+      u_load_store.memory[2048 * DONE_REGION + tid] = untouched(2048 * DONE_REGION + tid);
+    axi_write(LAUNCH_PC, DONE_LAUNCH_PC);
+    axi_write(LAUNCH, 32'h02ff);
+    start = cycle;
+    for (int i = 0; i < 6; i++) begin
+      axi_read(DONE0, done);
+      if (done[15:8] != 8'h00)
+        fail($sformatf("axi: DONE0 read %0d cycles after the LAUNCH of slice 1's eight warps was answered reads %h, expected bits 15:8 clear",
+                       u_axi.read_cycle - start, done));
+    end
+    while (done != 32'hffffffff) begin
+      if (cycle > start + 4000)
+        fail($sformatf("axi: DONE0 reads %h 4000 cycles after the LAUNCH of slice 1's eight warps", done));
+      axi_read(DONE0, done);
+    end
+    for (int tid = 256; tid < 512; tid++)
+      if (u_load_store.memory[2048 * DONE_REGION + tid] !== (tid % 32 < 8 ? 32'(tid) : untouched(2048 * DONE_REGION + tid)))
+        fail($sformatf("axi, DONE after LAUNCH: word %0d is %h", 2048 * DONE_REGION + tid,
+                       u_load_store.memory[2048 * DONE_REGION + tid]));
+    $display("axi: slice 1's eight warps done about %0d cycles after their LAUNCH was answered", cycle - start);
   endtask
 
   // a BSET over parked threads sets the slice's ERROR bit, and a core reset clears it. What the

@@ -25,6 +25,7 @@ module decode_model #(
   bit reorder;
   logic [7:0] hold_slices;
   logic [31:0] hold_pc;
+  logic [31:0] hold_pc_end;
   logic [63:0] hold_warps;
   longint stall_until [2];
   int focus_cycles;
@@ -51,6 +52,7 @@ module decode_model #(
     reorder = $test$plusargs("decode_reorder");
     hold_slices = 8'h00;
     hold_pc = 32'h0;
+    hold_pc_end = 32'hffffffff;
     hold_warps = 64'h0;
     stall_until[0] = 0;
     stall_until[1] = 0;
@@ -127,7 +129,7 @@ module decode_model #(
       return 1'b1;
     if (hold_warps[req[39:34]])
       return 1'b1;
-    return hold_slices[req[39:37]] && req[31:0] >= hold_pc;
+    return hold_slices[req[39:37]] && req[31:0] >= hold_pc && req[31:0] < hold_pc_end;
   endfunction
 
   function automatic int next_focus();
