@@ -232,7 +232,11 @@ reported done.
 
 A release found after the rows have left the lanes, by an exit's recheck or
 by the thread-block barrier, starts a scan with all four rows read once the
-warp has no running group.
+warp has no running group. A choice is open from the claim of its control
+op (or the op's first quarter, or a scan's start) to its capture. A
+thread-block release that lands while it is open, the capture cycle
+included, drops the choice for a scan with all four rows read, since rows
+folded before and after the release would see different parked masks.
 
 Branch path
 ~~~~~~~~~~~
@@ -316,7 +320,9 @@ warp that has no running group then starts a scan with all four rows read.
 A warp that is still running a group (possible only when it is not a member
 of the barrier) does not rescan, because the running group's rows in the PC
 memory are stale. The unparked threads join the choice at that group's next
-control op, whose scan reads every row holding a thread outside the group.
+control op, whose scan reads every row holding a thread outside the group,
+or at the scan that replaces it (Convergence optimizer). A BSYNC that takes
+effect in the cycle of a release of its own barrier stays parked there.
 
 The top releases a barrier by its 64-bit member mask, with warps that have
 no thread left counted as arrived, by the rule given in Broach-SM interface,
@@ -866,7 +872,8 @@ covers are given in Broach-SM design review.
      - divergence and reconvergence, the 15-cycle and 4-cycle paths
        asserted, ops answered out of order on both ports
    * - ``+test=barriers``
-     - convergence and thread-block barriers, exits inside barrier regions
+     - convergence and thread-block barriers, exits inside barrier regions,
+       a release swept over a non-member warp's control ops
    * - ``+test=banks``
      - bank conflicts, partial writes, write bursts
    * - ``+test=loads``
@@ -874,9 +881,11 @@ covers are given in Broach-SM design review.
    * - ``+test=credits``
      - credit and ready back-pressure on every port
    * - ``+test=core_reset``, ``+test=cfg_reset``
-     - each reset alone in mid-traffic, an access in the first cycle after it
+     - each reset alone in mid-traffic, an access in the first cycle after
+       it, a LAUNCH written during a core reset alone
    * - ``+test=axi``
-     - every register, ``SLVERR``, a read and write meeting on one register
+     - every register, ``SLVERR``, a read and write meeting on one register,
+       DONE read right after a LAUNCH's response
    * - ``+test=relaunch``
      - the exit recheck case (a release found by an exit's recheck), random
        operands through every integer op, LAUNCH writes into running warps,
@@ -990,3 +999,21 @@ Changes after the freeze:
   Every command moves by the same cycle, so a memory sees the same
   sequence, and its fail bit settles one cycle later, well inside the
   controller's 31-cycle drain before BIST_DONE.
+
+- A thread-block release that lands while a warp's choice is open drops
+  the choice for a scan with all four rows read, and a BSYNC that takes
+  effect in the cycle of a release of its own barrier stays parked
+  (Convergence optimizer, Thread-block barrier). Reason: failing test. A
+  warp that is no member of the barrier split the released threads over
+  two groups when the release met its control op's fold, and lost them
+  and hung when the release met the capture or the warp's own BSYNC; the
+  release sweep of ``+test=barriers`` fails without the change.
+
+- A LAUNCH is answered once its warps have started and show in DONE0 and
+  DONE1, and a LAUNCH written during a core reset, or while the slices
+  stay held for BIST, starts its warps once the slices run again
+  (Broach-SM interface, Registers). Reason: failing tests. A LAUNCH written
+  during a core reset alone was answered OKAY and lost, and reads of DONE0
+  accepted up to 10 core cycles after a LAUNCH's response still showed
+  some launched warps as done;
+  ``+test=core_reset`` and ``+test=axi`` fail without the change.

@@ -1234,8 +1234,8 @@ module broach_sm_tb;
   endtask
 
   // The hold is set from the launch before. The warps' start moves by a cycle with the state of
-  // the spine, so a launch that misses its offset is made again, and an offset still missed is
-  // reported.
+  // the spine, so a launch that misses its offset is made again. An offset still missed fails the
+  // run, since the window it stands for went untested.
   task automatic release_sweep(input int variant, input int first, input int last);
     int lead;
     int offset;
@@ -1256,8 +1256,11 @@ module broach_sm_tb;
       if (offset != target)
         missed = {missed, $sformatf(" %0d", target)};
     end
-    $display("release, case (%c): member's BSYNC on the pins %0d to %0d cycles after group B's first op, %0d launches%s",
-             8'h61 + 8'(variant), first, last, launches, missed == "" ? "" : {", offsets missed:", missed});
+    if (missed != "")
+      fail($sformatf("release, case (%c): the member's BSYNC could not be put on the pins at offsets%s",
+                     8'h61 + 8'(variant), missed));
+    $display("release, case (%c): member's BSYNC on the pins %0d to %0d cycles after group B's first op, %0d launches",
+             8'h61 + 8'(variant), first, last, launches);
   endtask
 
   // The offsets put the release at slice 0 in the cycles between the claim of group B's first
