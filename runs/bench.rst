@@ -685,3 +685,63 @@ The bench was run on aa2afe1, whose RTL is that of the draw, with
 at a load average of about 7). The draw was not repeated, since neither
 the testbench nor the RTL changed. The partition's draw therefore stays one
 catch below its bar of 26. No netlist simulation was made.
+
+Tests for the release, LAUNCH and DONE faults
+---------------------------------------------
+
+Three faults had no test: a thread-block release meeting a control op of a
+warp that is no member of the barrier, a LAUNCH written during a core reset
+alone, and DONE read right after a LAUNCH's response. Each now has a case
+in an existing run, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checks
+   * - ``+test=barriers``
+     - barrier 4 with one member (slice 1, warp 5); slice 0's warp 5 parks
+       group A at BSYNC 4 and runs group B through a branch, then a
+       branch, an EXIT or a BSYNC 4; the member's BSYNC is swept so that
+       the release lands across B's control ops (offsets -7 to -5, 19 to
+       21 and 26 to 32 from B's first MATH, 20 launches)
+     - each warp instruction of slice 0's warp 5 in one group of all four
+       quarters (A 0xf0, B 0x0f), B's last MATH after A's store in the
+       BSYNC case, both warps' results, DONE within 1,000 cycles, and a
+       failure if an offset cannot be reached
+   * - ``+test=core_reset``
+     - LAUNCH_PC 0x900, then LAUNCH 0x0481 offered 6 to 10 core cycles into
+       a core reset alone, core_rst_n released 20 cycles later
+     - either OKAY after the reset and slice 2's warps 0 and 7 run and
+       store, or SLVERR with nothing started
+   * - ``+test=axi``
+     - slice 1's eight warps on a 202-op program, LAUNCH 0x02FF, six DONE0
+       reads from the response on
+     - DONE0 bits 15:8 read 0 until the warps finish, then the stores
+
+On the RTL before the mends (c8cfcda) with these tests, ``signoff run
+--only design,bench`` failed exactly these three runs at both levels, each
+at its new check, and passed the other nine::
+
+    fail run/test=barriers,decode_reorder: BENCH FAIL release, case (a), member's BSYNC on the pins -7 cycles after slice 0 warp 5's first MATH func 1: MATH func 5 with mask f0 left in quarters 1100 alone, where a group holds lanes of all four
+    fail run/test=core_reset: BENCH FAIL core_reset, LAUNCH written 6 cycles into a core reset alone: answered OKAY 5 cycles after the write, while core_rst_n was still low
+    fail run/test=axi: BENCH FAIL axi: DONE0 read 3 cycles after the LAUNCH of slice 1's eight warps was answered reads ffffffff, expected bits 15:8 clear
+
+While mapping the windows, the same sweep on that RTL also split the
+groups at offsets -6, 27, 28 and 29 and hung the warp at 20 (BSYNC case)
+and 31 (EXIT and BSYNC cases). On b55b427, with both mends, all twelve runs
+pass at both levels (``--only lock,design,bench``); every offset was
+reached at its first launch, and the LAUNCH in the core reset was held and
+answered OKAY 17 cycles after core_rst_n rose, at each of the five
+offsets. The cases add about 8.4 us of simulated time to the bench's
+99.5 us (barriers 5.7, axi 2.1, core_reset 0.6). The runs took 133 s of
+CPU time at the top and 120 s at the partition, on a machine shared with
+a place-and-route run and other simulations, so the 40 s advice was not
+measured on a quiet machine.
+
+The sweep's offsets were chosen on today's RTL, so a change that moves a
+control op's timeline by more than a cycle can leave a window uncovered
+with the run still passing. Case (a)'s second branch and its EXIT window
+are not swept; the split they would show is that of the second control
+op, which is.
