@@ -92,10 +92,8 @@ Stage times on four threads with the machine shared: synthesis 101 s,
 floorplan 8 s, grid 124 s, global placement 649 s, repair and detailed
 placement 383 s.
 
-The picture ``broach_slice_placed.png`` beside this record is P3's placed
-partition (``make picture LEVEL=broach_slice``): the register-file row
-south of the middle with its blocked channels, the PC and barrier memories
-in the north-east corner.
+P3's placed partition was drawn in ``broach_slice_placed.png``, which now
+holds P10's (record Routing the partition, P10).
 
 P7: the scan enable repaired and the straps over the channels' ends
 -------------------------------------------------------------------

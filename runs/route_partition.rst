@@ -698,3 +698,85 @@ written and the repair's figures are not yet measured on routes. The
 stage's detailed route has no bound on its passes, and D3 shows that on
 this partition the router does not end clean by itself, so the bound of
 the route stage is needed there too; it was not added.
+
+P10, C18, R12 and D5: the sparse band over the bank row, on the mended RTL
+---------------------------------------------------------------------------
+
+D4 placed nearly all of its leftover violations in the rows just north of
+the bank row, where the banks' read data leave the channels' north mouths
+and meet the collectors and the crossbar. The partition's placement hook
+(``flow/broach_slice/place.tcl``, 321127a) now lays a partial blockage of
+40% over a band 60 um high along the whole north edge of the bank row
+(x = 42.0 to 247.6 um, y = 153.2 to 213.2 um) for global placement, and
+``place.tcl`` removes it before legalization. A first trial kept the
+blockage in the database, and the detailed placer, which takes any
+blockage as hard, had not legalized after 30 minutes, since it had to push
+every cell out of the band. The run is ``make groute LEVEL=broach_slice``
+and then ``make route`` on 321127a, whose partition RTL carries the
+convergence change (df44fcd); the top's LAUNCH change does not reach the
+partition. Synthesis gave 82,654 cells (82,583 before the change).
+
+Cell area over the area of each 30 um square after global placement (x
+across from 0 um, y up; the bank row spans y = 69 to 153 um)::
+
+    P10, with the band
+    y 210  0.32  0.42  0.41  0.39  0.41  0.39  0.46  0.39  0.15  0.00
+    y 180  0.32  0.28  0.18  0.18  0.19  0.18  0.14  0.18  0.15  0.00
+    y 150  0.35  0.25  0.14  0.12  0.07  0.09  0.12  0.12  0.31  0.09
+
+    the same RTL before the convergence change, without the band
+    y 210  0.21  0.36  0.35  0.45  0.43  0.42  0.24  0.37  0.14  0.00
+    y 180  0.22  0.43  0.45  0.42  0.40  0.42  0.42  0.39  0.24  0.02
+    y 150  0.14  0.36  0.35  0.29  0.26  0.32  0.34  0.31  0.38  0.07
+
+The band's cells moved to the rows above it and to the west of the bank
+row. The picture ``broach_slice_placed.png`` is P10's placed database.
+
+Setup at SS in mode ``func`` (estimates on placement parasitics)::
+
+    global placement (report)       -185.4 ps, TNS -22.2 ns
+    after placement's repair (log)  -112.3 ps, TNS -69.9 ns
+    placed, scan flops in (report)   -68.6 ps, TNS -3.3 ns, hold -1.6 ps
+
+against -37.5 ps after the repair of the same flow without the band on the
+RTL before the convergence change. The worst paths of P10 run from the
+instruction buffer's register pointer to the issue registers (``iss_pc``,
+``iss_imm``), not through the band.
+
+The tree stage (C18) read -164.4 ps of setup and -133.9 ps of hold after
+the tree, repaired setup to +10.1 ps (472 cells resized, 12 buffers) and
+put in 5,645 hold buffers, after which its own session read -43.6 ps of
+setup and -120.1 ps of hold; the stage took 107 minutes, most of it in
+the setup repair's 1,300 moves, on a machine shared with a CI rehearsal.
+Its report (a session of its own, estimated parasitics) reads setup
+-43.6 ps (TNS -0.6 ns) and hold -120.1 ps (TNS -23.0 ns).
+
+The global route (R12, ten passes, the reserves of R11) ends with no
+overflow in 9 minutes 40 seconds on eight threads, 1.88 million um of
+wire::
+
+    M2             1736545        767623           44.20%             0 /  0 /  0
+    M3             2403519       1125899           46.84%             0 /  0 /  0
+    M4             1829971        663551           36.26%             0 /  0 /  0
+    M5             1709738        273012           15.97%             0 /  0 /  0
+
+On the global routes setup misses by 199.3 ps (TNS -35.3 ns) and hold by
+226.8 ps (TNS -62.4 ns), against R11's -74.3 and -70.6 ps. The worst
+setup path runs from ``result_target[3]`` through wire buffers to bank 3's
+write-queue entries, and loses 198 ps to clock skew alone (launch clock at
+662.6 ps, capture at 464.2 ps behind the write queue's entry gates); the
+worst hold paths end in bank 2's write-queue entries and scan hops there.
+Both are the clock gates' branches against their enable registers, as in
+C2, not the band's wiring, and R12 repairs neither (``GROUTE_REPAIR`` is
+0), so they are left to the ECO stage.
+
+The fetch request's new output budget of 400 ps holds with room on C18's
+database (a scratch session with the flow's constraints, propagated
+clocks and placement parasitics at SS): ``fetch_valid`` +494.8 ps and the
+worst ``fetch_req`` bit +471.4 ps. It has not been measured on detailed
+routes.
+
+D5, the detailed route on R12's routes (``make route LEVEL=broach_slice``,
+passes 0 to 5 at twelve threads), started at 08:20 UTC and was still in
+its first pass when the records were last written; its counts are below
+where they were reached.

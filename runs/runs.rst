@@ -652,7 +652,37 @@ SRAM pin is an estimate.
      - -68.5 before repair; +8.0 by the repair's own count, 941 hold
        buffers (estimate)
      - 3,202 cells changed, 6,907 nets to route again; no database
+   * - P10
+     - 321127a, the partial blockage of 40% over the band north of the
+       bank row, the mended convergence RTL (82,654 cells)
+     - placement
+     - -68.6 (report, scan flops in); -112.3 after the repair in its log
+     - -3.3
+     - -1.6
+     - band 0.07 to 0.20 of its area at global placement
+   * - C18
+     - P10's placement, 321127a
+     - clock tree, setup repair to +10.1, 5,645 hold buffers
+     - -43.6
+     - -0.6
+     - -120.1
+     - global route in R12
+   * - R12
+     - C18's database, 321127a, ten passes, R11's reserves
+     - global route
+     - -199.3 on the global routes (clock-gate skew into the write
+       queues)
+     - -35.3
+     - -226.8
+     - no overflow, 1.88 million um of wire
+   * - D5
+     - R12's routes, 321127a, the router's passes 0 to 5 at twelve threads
+     - detailed route
+     - not reported (stopped before the router's report)
+     - not reported
+     - not reported
+     - see record D5
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1), Placement of the top (T1 to T7) and Clock tree and
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5), Placement of the top (T1 to T7) and Clock tree and
 routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, G13a, G13b, D1, D2), Sign-off runs (M1, M2).

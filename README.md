@@ -19,7 +19,7 @@ north row R0 and the south row mirrored, with the fences on the spine
 and at its ends: the west end's port registers, the thread-block
 barrier's four column fences, the load return's west stage at the
 middle channel and its ingress skid buffers at the east end. The placed partition itself
-is in `runs/broach_slice_placed.png` (run P3, before the outline grew), the
+is in `runs/broach_slice_placed.png` (run P10, with the sparse band over the bank row), the
 routed partition in `runs/broach_slice_routed.png` (R7), and the routed top
 in `runs/broach_sm_routed.png` (M2, drawn by `make top-routed-picture`),
 whose wires crowd within about 60 um of the spine.
@@ -44,9 +44,9 @@ top's checks that did not report, are listed in `signoff/pending`.
 |---|---|---|---|
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
-| testbench runs on RTL | all pass, under 40 s together | 16 of 16 items; 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's, beside flow runs on up to 12 threads; 36.2 s at a load average of 5.1 to 5.7 before | aa2afe1 and 2d1d29a, `signoff --only bench`; a4668ba (record Testbench run time and the R5 and R8 reports) |
-| coverage, lines and branches | at least 90% | top: 100% of lines (1,510) and 98.5% of branches (718 of 729) on aa2afe1's RTL; the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does; 100% and 100% before 29fc2f3 (top and partition) | aa2afe1, `signoff --only coverage`; 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 27 of 30, 18 of 20 on aa2afe1 and on 2d1d29a; the partition's own draw on aa2afe1's new RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's) | aa2afe1 and 2d1d29a, `signoff --only mutants`; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
+| testbench runs on RTL | all pass, under 40 s together | 16 of 16 items at both levels with the release, LAUNCH-in-reset and DONE cases (each failed on c8cfcda's RTL); 133 s together at the top and 120 s at the partition on a machine shared with a place-and-route run and other simulations, 127 s in a CI rehearsal beside them (not measured alone); 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's before these cases | b55b427, `signoff --only lock,design,bench` at both levels and 9dbb150's CI rehearsal (record Tests for the release, LAUNCH and DONE faults); aa2afe1 and 2d1d29a |
+| coverage, lines and branches | at least 90% | top: 100% of lines (1,533) and 98.5% of branches (732 of 743); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does | 9dbb150, CI rehearsal (`signoff --only coverage`); 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 28 of 30 and 18 of 20 (survivors 17 and 27, control 90 and 106, not yet answered by a test); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again on this RTL | 9dbb150, CI rehearsal (`signoff --only mutants`); aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
