@@ -51,8 +51,8 @@ top's checks that did not report, are listed in `signoff/pending`.
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
-| partition global route, M2 to M5 | no overflow | none after ten passes with layer reserves of 0.1 on M2 and 0.05 on M3 to M5 (R11); 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins); 723 and 224 after ten and twenty passes at -194.5 and -886.7 ps of setup (scratch); 1,219 with bank channels of 22 um, at -184.5 ps (R10, not kept); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | 67efd78, R11; aa2afe1, R9 and R10 (record P9, C15 and R10); b09faf3, R8; 40f3b4a, R4 and R5 |
-| partition slack on the global routes | met | setup -74.3 ps (TNS -5.0 ns), hold -70.6 ps without overflow (R11, estimate); setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | 67efd78, R11; aa2afe1, R9; b09faf3, R8 and R8a |
+| partition global route, M2 to M5 | no overflow | none on the mended RTL with the sparse band over the bank row (R12, 321127a); none after ten passes with layer reserves of 0.1 on M2 and 0.05 on M3 to M5 (R11); 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins); 723 and 224 after ten and twenty passes at -194.5 and -886.7 ps of setup (scratch); 1,219 with bank channels of 22 um, at -184.5 ps (R10, not kept); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | 67efd78, R11; aa2afe1, R9 and R10 (record P9, C15 and R10); b09faf3, R8; 40f3b4a, R4 and R5; 321127a, R12 |
+| partition slack on the global routes | met | setup -199.3 ps (TNS -35.3 ns) and hold -226.8 ps on the mended RTL, both from the clock gates' skew into the write queues, not repaired in the stage (R12, estimate); setup -74.3 ps (TNS -5.0 ns), hold -70.6 ps without overflow (R11, estimate); setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | 67efd78, R11; aa2afe1, R9; b09faf3, R8 and R8a; 321127a, R12 |
 | partition slack after routing, every mode and corner | met | on D4's detailed routes, extracted, `func`: setup -193.4 ps at SS (TNS -33.8 ns, the lanes' carry blocks), hold -68.5 ps at FF; the ECO stage's repair then read -9.75 ps and +8.0 ps by its own count with 941 hold buffers (E1, estimate, stopped before its route); setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 5d8d7ba, D4 and E1; 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
 | partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
 | partition routing | no violation, no short | on R11's routes, without overflow, the router left 3,167 violations after its fifth pass (D4; 3,133 in the rows north of the first three banks) and 629 after its fifteenth, falling 5 to 12% a pass, and was stopped there (D3); 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 5d8d7ba, D4; 67efd78, D3; 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
@@ -93,6 +93,17 @@ four-state reset simulation, the SLVT count and the flat IR drop on those,
 and the partition's whole sign-off runs (S1, S3); the RTL freeze.
 
 Open:
+- The RTL now carries three mends after the freeze (the thread-block
+  release during a choice, and LAUNCH's held response in a core reset and
+  until its warps show in DONE), each with a test that failed before it,
+  and the fetch request's 400 ps output budget. On that RTL the partition
+  has been placed (P10, with a partial blockage that keeps the rows north
+  of the bank row sparse), its tree built (C18) and globally routed
+  without overflow (R12); its detailed route (D5) was started and is
+  recorded as far as it ran. The top has not been laid out on this RTL,
+  and neither level has a final database or a whole sign-off run of it:
+  every sign-off figure below and in `signoff/pending` is from the older
+  layouts M1 and M2.
 - The top has had no complete whole sign-off run. S2 was cut off when the
   machine that held every build was shut down on 2026-12-21. M1 rebuilt
   the partition from a clean clone; M2 built the top on the routed
