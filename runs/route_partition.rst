@@ -778,5 +778,7 @@ routes.
 
 D5, the detailed route on R12's routes (``make route LEVEL=broach_slice``,
 passes 0 to 5 at twelve threads), started at 08:20 UTC and was still in
-its first pass when the records were last written; its counts are below
-where they were reached.
+its first pass at 09:08 UTC, 48 minutes later (33.5 minutes into pass 0,
+at 43.6 GB), when the records were last written. D3's and D4's pass 0 took
+16 to 20 minutes, so this pass is slower, and no violation count of D5 is
+known. Whether the band clears D4's leftovers is therefore not yet shown.

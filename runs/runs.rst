@@ -678,10 +678,10 @@ SRAM pin is an estimate.
    * - D5
      - R12's routes, 321127a, the router's passes 0 to 5 at twelve threads
      - detailed route
-     - not reported (stopped before the router's report)
+     - not reported (still in pass 0 at the last record)
      - not reported
      - not reported
-     - see record D5
+     - no count reached
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
 R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5), Placement of the top (T1 to T7) and Clock tree and
