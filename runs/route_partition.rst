@@ -781,4 +781,36 @@ passes 0 to 5 at twelve threads), started at 08:20 UTC and was still in
 its first pass at 09:08 UTC, 48 minutes later (33.5 minutes into pass 0,
 at 43.6 GB), when the records were last written. D3's and D4's pass 0 took
 16 to 20 minutes, so this pass is slower, and no violation count of D5 is
-known. Whether the band clears D4's leftovers is therefore not yet shown.
+known. D5 was stopped with every other run when that session ended, so
+it has no result.
+
+D6 and E2: the detailed route of R12 and the ECO on it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D6 is D5 again: ``make route LEVEL=broach_slice`` on R12's database at
+4887c4c (the flow and RTL of 321127a and 697fc6d), passes 0 to 5 at
+twelve threads, from 10:46 UTC on 2026-12-24. It took 9,922 s and 48.1 GB
+at its peak (the machine's 47 GB and swap), against D4's 3,167
+violations after the same passes::
+
+    pass        0       1       2      3      4      5
+    D6     84,692  26,673  22,934  4,027  1,775  1,192
+
+Of the 1,192 left (471 end-of-line keep-outs, 372 shorts, 150 metal
+spacing, 94 end-of-line spacing, 59 cut spacing; 479 on M2, 313 on M3,
+289 on M4), 39 lie in the sparse band, where D4 left 3,133 north of the
+first three banks. The rest stand west of the band (436, in x 30.4 to
+42.7 um and y 151 to 178 um, beside the band's west end at x = 42 um),
+south of the bank channels (411) and in them (293).
+
+The ECO stage (E2, ``make eco LEVEL=broach_slice``) started at 14:05 UTC.
+Its extraction of D6's routes reads, in mode ``func``::
+
+    setup at SS  -335.4 ps, TNS -114.1 ns, bank 3's write-queue entries
+    hold at FF   -214.8 ps, TNS -68.5 ns, bank 2's write-queue entries
+
+against R12's -199.3 and -226.8 ps on the global routes. The worst setup
+paths are R12's, bank 3's write-queue entries behind their clock gates,
+then the lanes' carry blocks (``block_generate``, -237.2 ps). Its
+``repair_design`` put in 328 buffers on 490 slew violations, and its
+setup repair started on 2,221 endpoints at -237.2 ps.
