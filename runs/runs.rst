@@ -677,12 +677,36 @@ SRAM pin is an estimate.
      - no overflow, 1.88 million um of wire
    * - D5
      - R12's routes, 321127a, the router's passes 0 to 5 at twelve threads
-     - detailed route
-     - not reported (still in pass 0 at the last record)
+     - detailed route, stopped in pass 0 when its session ended
+     - not reported
      - not reported
      - not reported
      - no count reached
+   * - D6
+     - R12's routes, 4887c4c, the router's passes 0 to 5 at twelve threads
+     - detailed route, 9,922 s, 48.1 GB
+     - -335.4 on the extracted routes (the ECO stage's first report)
+     - -114.1
+     - -214.8 on the extracted routes
+     - 1,192 violations after pass 5 (84,692 after pass 0), 39 of them in
+       the sparse band
+   * - E2
+     - D6's database, 4887c4c's ECO stage
+     - repair on the detailed routes' parasitics (see its record)
+     - -237.2 after ``repair_design``, at the start of setup repair
+     - -91.7
+     - not reported
+     - 328 buffers from ``repair_design``
+   * - T15, C19, G14
+     - ``broach_sm``, 4887c4c (the mended RTL), C18's partition views
+       named on the command line
+     - placement, clock tree, global route
+     - +3.47 after placement; -326.2 at SS after the tree, one corner;
+       -1,153.6 on the global routes, both corners loaded
+     - -20.2 after the tree
+     - +2.31 after placement; -152.8 at FF after the tree, one corner
+     - 51,719 overflows, 3.76 million um of wire; not routed in detail
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5), Placement of the top (T1 to T7) and Clock tree and
-routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, G13a, G13b, D1, D2), Sign-off runs (M1, M2).
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5, D6 and E2), Placement of the top (T1 to T7) and Clock tree and
+routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, G13a, G13b, D1, D2, T15, C19, G14), Sign-off runs (M1, M2).

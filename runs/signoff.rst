@@ -720,3 +720,41 @@ same inputs as the ``func`` runs in M2's checks):
 
 Both fail, and stand in the ``flat_timing`` row of ``signoff/pending``
 with the ``func`` figures.
+
+S5: the partition's checks on D6
+--------------------------------
+
+The partition on the mended RTL (4887c4c) has no repaired database: the
+ECO stage on D6 (E2) was stopped after an hour in its setup repair's
+first iteration (record D6 and E2). ``flow/scripts/final.tcl`` and
+``flow/scripts/gds.py`` were run by hand on D6's ``6_route.odb``, in a
+scratch clone of 4887c4c whose build folder held that database in place
+of ``6_eco.odb``, and wrote a final database, netlist, SPEF and GDS (8
+minutes). ``signoff run signoff/broach_slice.toml --only`` ran on them in
+four runs side by side from 14:31 UTC on 2026-12-24, each with its own
+``--out``. No whole run was made, so the partition has no verdict on this
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - main figure
+   * - placement, grid, macros, corners, parasitics
+     - pass
+     - antenna not applicable (the kit has no antenna rules)
+   * - slack
+     - open, 28 of 36 items
+     - setup -335.4 ps at SS in ``func`` (2,302 of 42,008 endpoints, by
+       106.2 ns in all), worst ``result_target[3]`` into bank 3's
+       write-queue entries; -80.5 ps at TT (8 endpoints); hold -214.8 ps
+       at SS, -146.0 ps at TT and -126.9 ps at FF in both modes, worst
+       scan hops and lane outputs into bank 2's write-queue entries
+   * - electrical
+     - open, 7 of 13 items
+     - 2,966 pins over the 0.32 ns slew limit at SS, 1,757 at TT and
+       1,521 at FF, worst the clock gates' ``SE`` pins at 0.853 ns
+   * - lvs
+     - open, 6 of 7 items
+     - 119 shorts traced from the GDS, VDD and VSS among them

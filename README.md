@@ -53,27 +53,27 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition utilization at the floorplan | 53%, 1.2:1 | 40.0%, 285.2 x 237.1 um core (53% does not route on M1 to M5) | 30050ee, P6 |
 | partition global route, M2 to M5 | no overflow | none on the mended RTL with the sparse band over the bank row (R12, 321127a); none after ten passes with layer reserves of 0.1 on M2 and 0.05 on M3 to M5 (R11); 2,075 after five passes with the BIST port registers (R9; M2 1,130, M4 581, at the register files' pins); 723 and 224 after ten and twenty passes at -194.5 and -886.7 ps of setup (scratch); 1,219 with bank channels of 22 um, at -184.5 ps (R10, not kept); 2,353 on b09faf3's flow (R8); 203 after twenty passes on 40f3b4a, whose detours cost over 500 ps of setup (R4) | 67efd78, R11; aa2afe1, R9 and R10 (record P9, C15 and R10); b09faf3, R8; 40f3b4a, R4 and R5; 321127a, R12 |
 | partition slack on the global routes | met | setup -199.3 ps (TNS -35.3 ns) and hold -226.8 ps on the mended RTL, both from the clock gates' skew into the write queues, not repaired in the stage (R12, estimate); setup -74.3 ps (TNS -5.0 ns), hold -70.6 ps without overflow (R11, estimate); setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | 67efd78, R11; aa2afe1, R9; b09faf3, R8 and R8a; 321127a, R12 |
-| partition slack after routing, every mode and corner | met | on D4's detailed routes, extracted, `func`: setup -193.4 ps at SS (TNS -33.8 ns, the lanes' carry blocks), hold -68.5 ps at FF; the ECO stage's repair then read -9.75 ps and +8.0 ps by its own count with 941 hold buffers (E1, estimate, stopped before its route); setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 5d8d7ba, D4 and E1; 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
-| partition slew | the specification's | 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
-| partition routing | no violation, no short | on R11's routes, without overflow, the router left 3,167 violations after its fifth pass (D4; 3,133 in the rows north of the first three banks) and 629 after its fifteenth, falling 5 to 12% a pass, and was stopped there (D3); 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 5d8d7ba, D4; 67efd78, D3; 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
+| partition slack after routing, every mode and corner | met | on the mended RTL, D6's detailed routes with no repair after routing (the ECO stage E2 stopped in its setup repair), in sign-off: setup -335.4 ps at SS in `func` (2,302 endpoints, TNS -106.2 ns) and -80.5 ps at TT, worst `result_target[3]` into bank 3's write queue behind its clock gates; hold -214.8 ps at SS, -146.0 ps at TT and -126.9 ps at FF, both modes (estimate: SRAM paths); `fetch_valid` and `fetch_req` meet their 400 ps output budget by +425.5 ps at SS; before the mends, on D4's detailed routes, extracted, `func`: setup -193.4 ps at SS (TNS -33.8 ns, the lanes' carry blocks), hold -68.5 ps at FF; the ECO stage's repair then read -9.75 ps and +8.0 ps by its own count with 941 hold buffers (E1, estimate, stopped before its route); setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 4887c4c, D6 and S5 (`signoff --only` on a final database written from D6 in scratch); 5d8d7ba, D4 and E1; 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
+| partition slew | the specification's | on D6's routes in sign-off, 2,966 pins over at SS (1,757 at TT, 1,521 at FF), worst the clock gates' `SE` at 0.853 ns; before, 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 4887c4c, D6 and S5; 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
+| partition routing | no violation, no short | on the mended RTL, R12's routes without overflow and the sparse band over the bank row: 1,192 router violations after the fifth pass (D4 3,167), 39 of them in the band; in sign-off 119 shorts traced from the GDS (VDD and VSS among them); before, on R11's routes, without overflow, the router left 3,167 violations after its fifth pass (D4; 3,133 in the rows north of the first three banks) and 629 after its fifteenth, falling 5 to 12% a pass, and was stopped there (D3); 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 4887c4c, D6 and S5 (`signoff --only lvs`); 5d8d7ba, D4; 67efd78, D3; 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -29.6 ps, hold -24.6 ps after repair with 5,077 hold buffers (C13; -134.7 ps setup before repair); C5 -45.5 and -85.5 ps with 10,083 | aa2afe1, C13; b09faf3, C5 |
-| top setup slack at SS after placement, `func` | no worse than -55 ps | -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), with its mid-spine stage fenced at the middle, +2.99 ps (T11), with the west stage +2.79 ps (T12), and with the west end's gated registers fenced, on C13's views, +3.87 ps (T14) | 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11; 2d1d29a, T12; b7e019d, T14 |
-| top hold at FF after placement | met after the clock tree | +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; -371.1 ps with the west stage (C12), the egress skid registers 230 to 370 um from their gates; -175.9 ps with them fenced beside their gates (C16), worst the ingress registers from the west pins; setup after the tree -349.8, -238.9, -130.1, -105.0, -402.7 and -376.8 ps (TNS -8.7, -33.1, -1.7, -1.8, -368.4 and -6.9 ns) | 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11; 2d1d29a, C12; b7e019d, C16 |
+| top setup slack at SS after placement, `func` | no worse than -55 ps | +3.47 ps on the mended RTL with C18's views (T15; -326.2 ps at SS after the tree, one corner, C19); before, -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), with its mid-spine stage fenced at the middle, +2.99 ps (T11), with the west stage +2.79 ps (T12), and with the west end's gated registers fenced, on C13's views, +3.87 ps (T14) | 4887c4c, T15 and C19; 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11; 2d1d29a, T12; b7e019d, T14 |
+| top hold at FF after placement | met after the clock tree | +2.31 ps at placement and -152.8 ps at FF after the tree, one corner, on the mended RTL (T15, C19; a scan hop into `op0_column_data[23]`, then the load return's east skid data); before, +0.7 ps at placement (T5), +0.69 ps (T8); after the top's tree -1,137 ps in a session of one corner (C3g), -350.0 ps in C6 (one corner a session) with the `cfg_clk` registers about 650 ps late, -290.4 ps in C7 with one `cfg_clk` gate a column (`cfg_clk` -59.4 ps); hold repair stops at its buffer limit in both; one corner a session after the tree: -188.8 ps (C8), -379.1 ps (C9), -289.9 ps (C10), -214.1 ps with every gate that drives a tree made ICGx5 (C11), worst scan hops into the fetch arbiter's egress; -371.1 ps with the west stage (C12), the egress skid registers 230 to 370 um from their gates; -175.9 ps with them fenced beside their gates (C16), worst the ingress registers from the west pins; setup after the tree -349.8, -238.9, -130.1, -105.0, -402.7 and -376.8 ps (TNS -8.7, -33.1, -1.7, -1.8, -368.4 and -6.9 ns) | 4887c4c, T15 and C19; 24cc1e7, T5; 97dfce1, C3g; 81c89a4 and 63c23bc, T8 and C6; 6031621, C7; 1067620, C8 to C10; e94122e, C11; 2d1d29a, C12; b7e019d, C16 |
 | channels between partitions, spine included | at most 12 um | 10.0 um in a row, 11.6 um spine | bc707f4, top floorplan of T5 |
 | register-file pin channels | about 12 um | 18.0 um (12 um did not route) | 30050ee, P6 |
 | SLVT share over both levels, eight placements | at most 28% | 1.52% (14,205 of 935,080 cells, final databases) | bb451c9 on R7 and D2, `make check-slvt` |
 | static IR drop, flat, 1.25 x virus power | at most 3% on VDD and VSS | 1.219% on VDD and 1.213% on VSS on the final databases; the partition's own share 0.342% on VDD missed its 0.3% on R7's grid, and is 0.138% on VDD and 0.119% on VSS on the grid whose straps reach over the bank channels (I4 on C5, before routing; estimate: typical SRAM views); sign-off's drop of the partition alone 1.540% on VDD, at one rail that the grid leaves without vias over the bank channels; sign-off's drop of the top with each partition at its run's 48.25 mW (397.0 mW in all), fed at the specification's bumps: 1.541% on VDD and 1.501% on VSS against the top's 2.1%, a pass (estimate: SRAM views, partitions as current sinks at their pins) | bb451c9 on R7 and D2, `make ir` (record Own checks, On the final databases); 81c89a4, I4; 2038fea, S3 on M1; 2038fea, S4b on M2 |
-| top global route, M2 to M7 | no overflow | 42,475 after five passes on gcells of 1.84 um with the load return's west stage (G11; M5 11,183, M7 20,580; 3.61 million um of wire), against 97,657 before it (G10) and 70,225 with the load stops fenced beside the barrier (G12, not kept); 51,460 on the committed flow of b7e019d (G13), with the west end's gated registers fenced and C13's partition views; on the kit's 0.57 um gcells 506,063 (G7); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall | 2d1d29a, G11; b7e019d, G13; b7e019d's work tree, G12; e94122e, G10; 6031621, G7 (record T12, C12 and G11 and those after it) |
+| top global route, M2 to M7 | no overflow | 51,719 on the mended RTL with C18's views (G14; M5 13,525, M7 23,624; 3.76 million um of wire; setup -1,153.6 ps on the global routes, both corners loaded); before, 42,475 after five passes on gcells of 1.84 um with the load return's west stage (G11; M5 11,183, M7 20,580; 3.61 million um of wire), against 97,657 before it (G10) and 70,225 with the load stops fenced beside the barrier (G12, not kept); 51,460 on the committed flow of b7e019d (G13), with the west end's gated registers fenced and C13's partition views; on the kit's 0.57 um gcells 506,063 (G7); overflow counts tracks over gcell edges, so 1.84 um gcells count about a third as many for the same shortfall | 4887c4c, G14; 2d1d29a, G11; b7e019d, G13; b7e019d's work tree, G12; e94122e, G10; 6031621, G7 (record T12, C12 and G11 and those after it) |
 | top routing | no violation, no short | 1,206,150 router violations after its first pass (411,691 shorts) on the routed partition's views; D2 left 1,196,245 | 6c4a840, M2; 0f55d29, D2 |
 | top slack after routing | met | sign-off S4 on M2: setup -2,363.3 ps at SS in `func` (4,195 endpoints), worst into the thread-block barrier's `ready_q`; hold -1,684.7 ps at SS and -1,405.8 ps at FF, worst `axi_rvalid` on `cfg_clk`; the flow's report read -2,489.6 ps; timed on the partition's views (estimate) | 6c4a840 and 2038fea, M2 and S4 (`runs/signoff.rst`) |
-| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 26,545 with the load return's west stage; 25,424 with the registered idle flag; 24,850 before the barrier by column and the member read register | 2d1d29a, synthesis of T12; 1067620, T10; bc0f50d, T5 |
+| top cells at synthesis | at most 45,000 (1.5 x 30,000) | 26,512 on the mended RTL; 26,545 with the load return's west stage; 25,424 with the registered idle flag; 24,850 before the barrier by column and the member read register | 4887c4c, synthesis of T15; 2d1d29a, synthesis of T12; 1067620, T10; bc0f50d, T5 |
 | core_clk skew across the hierarchy | at most 100 ps | 2,115.9 ps at SS, flat over every register and SRAM clock pin of both levels, the latest the `cfg_clk` registers behind a divider gate legalized 572.9 um from its tree; 378.8 ps inside a partition (share 50), 79.2 ps between partition pins (share 20), the spine 1,960.2 ps off the partitions (share 30); mean arrival 1,676.2 ps at the partitions' registers and 2,158.2 ps at the spine's, against the integration notes' 450 ps (not met; TT not measured, FF not recorded) | 6c4a840 on M1 and M2, `tests/clock_skew.tcl` (record M2's checks) |
 | flat timing across the hierarchy | met in both modes | `func`: setup -2,363.3 ps at SS (TNS -6,351.6 ns), worst into the thread-block barrier's `ready_q`; hold -1,405.8 ps at FF, worst the `cfg_clk` registers of the AXI port; `shift`: setup -254.5 ps at SS (TNS -1,862.2 ps), worst `scan_en` into the partitions' clock gates' `SE` pins behind the unsized scan-enable tree; hold -1,350.8 ps at FF (TNS -3,939.1 ns), worst the `cfg_clk` registers (`axi_rdata`) behind the displaced divider gate; all fail | 6c4a840 on M1 and M2 with the flow's extracted parasitics, `tests/flat_timing.tcl` (records M2's checks and, in Sign-off runs, Own checks after S4) |
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
 | gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | synthesized netlists on aa2afe1's RTL: partition 12 of 12 runs and top 12 of 12 (partitions as RTL), each from three random starts and all ones; the final netlists of this RTL have not been built, so the check's final item stops on the missing database; partition 24 of 24 on S3's netlists and top 24 of 24 on M2's before the freeze's changes | aa2afe1, `signoff --only gatesim` on both levels; 2038fea, S3; 29fc2f3 on M2 |
 | power on the virus | recorded | partition 48.2 mW (internal 37.3, switching 9.5, leakage 1.5; SRAMs 27.0); top 397.0 mW with its partitions (estimate: SRAM views, partitions at their run's figure) | 2038fea, S3 on M1 and S4b on M2 |
-| whole sign-off run | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
+| whole sign-off run | SIGNOFF PASS at both levels | on the mended RTL neither level has a whole run: the partition's checks on D6 by `--only` (S5) leave `slack`, `electrical` and `lvs` open, and the top was not routed in detail (G14); before, partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 4887c4c, S5 and G14; 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
 ## State
 
@@ -96,14 +96,20 @@ Open:
 - The RTL now carries three mends after the freeze (the thread-block
   release during a choice, and LAUNCH's held response in a core reset and
   until its warps show in DONE), each with a test that failed before it,
-  and the fetch request's 400 ps output budget. On that RTL the partition
-  has been placed (P10, with a partial blockage that keeps the rows north
-  of the bank row sparse), its tree built (C18) and globally routed
-  without overflow (R12); its detailed route (D5) was started and is
-  recorded as far as it ran. The top has not been laid out on this RTL,
-  and neither level has a final database or a whole sign-off run of it:
-  every sign-off figure below and in `signoff/pending` is from the older
-  layouts M1 and M2.
+  and the fetch request's 400 ps output budget. On that RTL (4887c4c) the
+  partition has been placed (P10, with a partial blockage that keeps the
+  rows north of the bank row sparse), its tree built (C18), globally
+  routed without overflow (R12) and routed in detail with 1,192 violations
+  left after the router's fifth pass (D6). The ECO stage on D6 (E2) was
+  stopped after an hour in its setup repair's first iteration, so the
+  partition has no repaired database; a final database and GDS written
+  from D6 in scratch were put through `signoff --only` for timing,
+  electrical, layout and LVS checks (record D6 and E2), which gives the
+  partition's figures below. The partition has no whole sign-off run on
+  this RTL. The top has been placed, its tree built and globally routed
+  on C18's views (T15, C19, G14: 51,719 overflows); it was not routed in
+  detail, so it has no final database or sign-off run on this RTL, and
+  its sign-off figures below and in `signoff/pending` are still M2's.
 - The top has had no complete whole sign-off run. S2 was cut off when the
   machine that held every build was shut down on 2026-12-21. M1 rebuilt
   the partition from a clean clone; M2 built the top on the routed
