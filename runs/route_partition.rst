@@ -813,4 +813,8 @@ against R12's -199.3 and -226.8 ps on the global routes. The worst setup
 paths are R12's, bank 3's write-queue entries behind their clock gates,
 then the lanes' carry blocks (``block_generate``, -237.2 ps). Its
 ``repair_design`` put in 328 buffers on 490 slew violations, and its
-setup repair started on 2,221 endpoints at -237.2 ps.
+setup repair started on 2,221 endpoints at -237.2 ps. It had not ended
+its first iteration at 15:08 UTC, an hour after the stage started, and
+was stopped there so that the sign-off checks had the machine; it wrote
+no database. The partition's sign-off figures on this RTL therefore come
+from D6's routes with no repair (record S5 in Sign-off runs).

@@ -692,7 +692,8 @@ SRAM pin is an estimate.
        the sparse band
    * - E2
      - D6's database, 4887c4c's ECO stage
-     - repair on the detailed routes' parasitics (see its record)
+     - setup repair, stopped after an hour in its first iteration; no
+       database
      - -237.2 after ``repair_design``, at the start of setup repair
      - -91.7
      - not reported
