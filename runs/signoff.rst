@@ -758,3 +758,14 @@ RTL.
    * - lvs
      - open, 6 of 7 items
      - 119 shorts traced from the GDS, VDD and VSS among them
+   * - drc
+     - open, 3 of 8 items
+     - five rules broken in the 145 windows that the tool draws of 725:
+       M4 bends 26, M4 spacing 12 and 15, V4 spacing 3, M5 spacing 2,
+       most of them at x 36 to 40 um and y 165 to 168 um, where D6's
+       violations gather west of the sparse band (3,974 s)
+
+The fetch request's outputs meet their 400 ps budget on these routes:
+in the slack check's endpoint table the worst, ``fetch_req[13]``, has
++425.5 ps at SS, +487.0 ps at TT and +522.0 ps at FF in mode ``func``,
+and output hold +78.2 ps at FF (``fetch_req[34]``).
