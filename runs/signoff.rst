@@ -731,7 +731,7 @@ first iteration (record D6 and E2). ``flow/scripts/final.tcl`` and
 scratch clone of 4887c4c whose build folder held that database in place
 of ``6_eco.odb``, and wrote a final database, netlist, SPEF and GDS (8
 minutes). ``signoff run signoff/broach_slice.toml --only`` ran on them in
-four runs side by side from 14:31 UTC on 2026-12-24, each with its own
+four runs side by side from 14:31 UTC (``clocks`` was still in its run at 16:05 UTC and did not report) on 2026-12-24, each with its own
 ``--out``. No whole run was made, so the partition has no verdict on this
 RTL.
 
@@ -755,6 +755,11 @@ RTL.
      - open, 7 of 13 items
      - 2,966 pins over the 0.32 ns slew limit at SS, 1,757 at TT and
        1,521 at FF, worst the clock gates' ``SE`` pins at 0.853 ns
+   * - routing
+     - open, 4 of 26 items
+     - 1,173 violations of the technology LEF's rules (end-of-line
+       keep-outs 474, shorts 372, metal spacing 150), 333 shorted net
+       pairs, no open net (5,106 s)
    * - lvs
      - open, 6 of 7 items
      - 119 shorts traced from the GDS, VDD and VSS among them

@@ -55,7 +55,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | partition slack on the global routes | met | setup -199.3 ps (TNS -35.3 ns) and hold -226.8 ps on the mended RTL, both from the clock gates' skew into the write queues, not repaired in the stage (R12, estimate); setup -74.3 ps (TNS -5.0 ns), hold -70.6 ps without overflow (R11, estimate); setup -81.8 ps (TNS -7.6 ns), hold -75.8 ps, no repair in the stage (R9, estimate); R8 -137.9 and -221.7 ps; repair on the routes (R8a) took setup from -261.9 to -512.0 ps in its session | 67efd78, R11; aa2afe1, R9; b09faf3, R8 and R8a; 321127a, R12 |
 | partition slack after routing, every mode and corner | met | on the mended RTL, D6's detailed routes with no repair after routing (the ECO stage E2 stopped in its setup repair), in sign-off: setup -335.4 ps at SS in `func` (2,302 endpoints, TNS -106.2 ns) and -80.5 ps at TT, worst `result_target[3]` into bank 3's write queue behind its clock gates; hold -214.8 ps at SS, -146.0 ps at TT and -126.9 ps at FF, both modes (estimate: SRAM paths); `fetch_valid` and `fetch_req` meet their 400 ps output budget by +425.5 ps at SS; before the mends, on D4's detailed routes, extracted, `func`: setup -193.4 ps at SS (TNS -33.8 ns, the lanes' carry blocks), hold -68.5 ps at FF; the ECO stage's repair then read -9.75 ps and +8.0 ps by its own count with 941 hold buffers (E1, estimate, stopped before its route); setup -219.7 ps at SS (2,333 endpoints) and -55.5 ps at TT, `func`; hold -256.7 ps at SS and -134.8 ps at FF, both modes; no repair after routing (estimate: SRAM paths); R7 and S1 read -293.2 and -200.2 ps | 4887c4c, D6 and S5 (`signoff --only` on a final database written from D6 in scratch); 5d8d7ba, D4 and E1; 3360981, M1 and `signoff --only slack` (record Sign-off runs) |
 | partition slew | the specification's | on D6's routes in sign-off, 2,966 pins over at SS (1,757 at TT, 1,521 at FF), worst the clock gates' `SE` at 0.853 ns; before, 9,299 pins over at SS, most of them scan flops' `SE` at up to 2.8 ns behind the scan-enable tree's unsized leaves; with `scan_en` free in `repair_design`, 92 shift-mode violators at placement, worst 543 ps (4,283 and 2,291 ps in M1's placement); not yet through sign-off | 4887c4c, D6 and S5; 3360981, M1 and `signoff --only electrical`; b09faf3, P7 |
-| partition routing | no violation, no short | on the mended RTL, R12's routes without overflow and the sparse band over the bank row: 1,192 router violations after the fifth pass (D4 3,167), 39 of them in the band; in sign-off 119 shorts traced from the GDS (VDD and VSS among them) and five DRC rules broken in 145 of 725 windows (M4 bends 26); before, on R11's routes, without overflow, the router left 3,167 violations after its fifth pass (D4; 3,133 in the rows north of the first three banks) and 629 after its fifteenth, falling 5 to 12% a pass, and was stopped there (D3); 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 4887c4c, D6 and S5 (`signoff --only lvs` and `--only drc`); 5d8d7ba, D4; 67efd78, D3; 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
+| partition routing | no violation, no short | on the mended RTL, R12's routes without overflow and the sparse band over the bank row: 1,192 router violations after the fifth pass (D4 3,167), 39 of them in the band; in sign-off 1,173 violations of the LEF's rules, 333 shorted net pairs and no open net, 119 shorts traced from the GDS (VDD and VSS among them) and five DRC rules broken in 145 of 725 windows (M4 bends 26); before, on R11's routes, without overflow, the router left 3,167 violations after its fifth pass (D4; 3,133 in the rows north of the first three banks) and 629 after its fifteenth, falling 5 to 12% a pass, and was stopped there (D3); 19,641 router violations after two passes (R7 left 19,953); in sign-off 18,759 violations of the LEF's rules, 744 shorts traced from the GDS (VDD to VSS among them) and nine DRC rules broken in 145 of 725 windows | 4887c4c, D6 and S5 (`signoff --only routing`, `lvs` and `drc`); 5d8d7ba, D4; 67efd78, D3; 3360981, M1 and `signoff --only routing,lvs,drc` (record M1's other partition checks) |
 | partition setup slack at SS after placement, `func` | no worse than -55 ps | +1.1 ps (estimate) | 30050ee, P6 |
 | partition slack after the clock tree | met | setup -29.6 ps, hold -24.6 ps after repair with 5,077 hold buffers (C13; -134.7 ps setup before repair); C5 -45.5 and -85.5 ps with 10,083 | aa2afe1, C13; b09faf3, C5 |
 | top setup slack at SS after placement, `func` | no worse than -55 ps | +3.47 ps on the mended RTL with C18's views (T15; -326.2 ps at SS after the tree, one corner, C19); before, -1.2 ps on the routed partition's views (worst `axi_rdata[17]` on `cfg_clk`); +3.9 ps on views of the partition's repaired tree in T5; with the barrier's ready term by column, on P7's placed views: -196.9 ps, the member read-back on `cfg_clk` (`core_clk` +6.5 ps), against -28.2 ps for 4f9a79e on the same views; with the member masks read a cycle later, +2.79 ps on P7's placed views (T7) and +1.87 ps on C5's views (T8, `cfg_clk` `axi_rdata[18]`, `core_clk` +3.93 ps); with the load return fenced at the east end and its idle flag registered, +4.01 ps (T10), with its mid-spine stage fenced at the middle, +2.99 ps (T11), with the west stage +2.79 ps (T12), and with the west end's gated registers fenced, on C13's views, +3.87 ps (T14) | 4887c4c, T15 and C19; 6c4a840, M2; 24cc1e7, T5; 9e0b891, T6 and T6-base; 81c89a4, T7 and T8; 1067620, T10 and T11; 2d1d29a, T12; b7e019d, T14 |
@@ -73,7 +73,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | antennas | no violation | no rule to check: the kit's LEFs carry no antenna rules | S1, S3, S4 |
 | gate-level simulation, synthesized and final netlists | every run from three random starts and all ones | synthesized netlists on aa2afe1's RTL: partition 12 of 12 runs and top 12 of 12 (partitions as RTL), each from three random starts and all ones; the final netlists of this RTL have not been built, so the check's final item stops on the missing database; partition 24 of 24 on S3's netlists and top 24 of 24 on M2's before the freeze's changes | aa2afe1, `signoff --only gatesim` on both levels; 2038fea, S3; 29fc2f3 on M2 |
 | power on the virus | recorded | partition 48.2 mW (internal 37.3, switching 9.5, leakage 1.5; SRAMs 27.0); top 397.0 mW with its partitions (estimate: SRAM views, partitions at their run's figure) | 2038fea, S3 on M1 and S4b on M2 |
-| whole sign-off run | SIGNOFF PASS at both levels | on the mended RTL neither level has a whole run: the partition's checks on D6 by `--only` (S5) leave `slack`, `electrical`, `lvs` and `drc` open, and the top was not routed in detail (G14); before, partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 4887c4c, S5 and G14; 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
+| whole sign-off run | SIGNOFF PASS at both levels | on the mended RTL neither level has a whole run: the partition's checks on D6 by `--only` (S5) leave `slack`, `electrical`, `routing`, `lvs` and `drc` open (`clocks` did not report in the session), and the top was not routed in detail (G14); before, partition: SIGNOFF OPEN in S3 on M1, 19 passed, `slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`, `ir` and `mutants` open, each in `signoff/pending` (S1: FAIL); top: S4 on M2 was stopped by the kernel out of memory after 27 checks had reported, of which `slack`, `electrical`, `clocks` and `gatesim` failed and the rest passed; `lvs`, `drc` and `levels` run again alone (S4a) ran out of memory too after 74 minutes (88.7 GB of virtual memory); `levels` alone is open on S3; `routing` on M2 by `--only` fails with 273,791 violations; so the top has no complete whole run | 4887c4c, S5 and G14; 2038fea, S3 and S4; 764d169, S1; 6c4a840 and 27c2a52, M2 (`runs/signoff.rst`) |
 
 ## State
 
