@@ -104,7 +104,7 @@ Open:
   stopped after an hour in its setup repair's first iteration, so the
   partition has no repaired database; a final database and GDS written
   from D6 in scratch were put through `signoff --only` for timing,
-  electrical, layout and LVS checks (record D6 and E2), which gives the
+  electrical, layout, LVS and DRC checks (records D6 and E2, and S5), which gives the
   partition's figures below. The partition has no whole sign-off run on
   this RTL. The top has been placed, its tree built and globally routed
   on C18's views (T15, C19, G14: 51,719 overflows); it was not routed in
