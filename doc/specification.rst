@@ -873,9 +873,11 @@ covers are given in Broach-SM design review.
        asserted, ops answered out of order on both ports
    * - ``+test=barriers``
      - convergence and thread-block barriers, exits inside barrier regions,
-       a release swept over a non-member warp's control ops
+       a release swept over a non-member warp's control ops, an arrival
+       in the cycle of another barrier's release
    * - ``+test=banks``
-     - bank conflicts, partial writes, write bursts
+     - bank conflicts, partial writes, write bursts, a write to the
+       register of a one-quarter op still in the issue register
    * - ``+test=loads``
      - load rows out of order and split over both east ports
    * - ``+test=credits``
@@ -889,7 +891,8 @@ covers are given in Broach-SM design review.
    * - ``+test=relaunch``
      - the exit recheck case (a release found by an exit's recheck), random
        operands through every integer op, LAUNCH writes into running warps,
-       and a program that runs across PC 0x0800_0000
+       among them while a wait is decided and while a control op's last PC
+       row is written, and a program that runs across PC 0x0800_0000
    * - ``+test=bist``
      - hold in mid-traffic, memory BIST over all 80 SRAMs, then one fault
        each in a PC memory, a barrier memory and a register-file macro, each

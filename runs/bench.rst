@@ -745,3 +745,129 @@ control op's timeline by more than a cycle can leave a window uncovered
 with the run still passing. Case (a)'s second branch and its EXIT window
 are not swept; the split they would show is that of the second control
 op, which is.
+
+Survivors 17, 27, 90 and 106
+----------------------------
+
+The top's draw (``signoff run signoff/broach_sm.toml --only mutants``, in
+CI) left four survivors. None of them is equivalent: each changes what the
+ports show, but only in one cycle that no run reached. Each now has a
+directed case in an existing run, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what the ports show
+   * - 17
+     - ``launch_warp == warp`` stuck at 0 in ``aborted`` of the barrier
+       sequencer (slice 3)
+     - a LAUNCH no longer stops a wait that is being decided, so the wait
+       parks its group's lanes in the newly launched warp, which then never
+       finishes. A recheck that runs on only unparks threads that are not
+       parked, which is why the exit_recheck relaunches of the record
+       Testbench coverage did not show it.
+   * - 27
+     - ``arrive_id == release_id`` inverted in ``absorbed`` of the
+       thread-block barrier, for slice 7's arrival port (top)
+     - an arrival from slice 7 at one barrier in the cycle in which another
+       barrier is released is taken as absorbed by that release and
+       dropped, so its own barrier is never released
+   * - 90 (control)
+     - ``inflight[w] == 3'd0`` stuck at 0 in ``flush`` (slice 5)
+     - a LAUNCH in the cycle in which the warp's last control-op row in
+       flight is written leaves the flush set with nothing left to write,
+       so the warp's first control op after the launch is never issued
+   * - 106 (control)
+     - ``iss_dst == dst`` inverted in ``dst_busy`` of warp 1 (slice 0)
+     - an op that writes the register of a one-quarter op still in the
+       issue register issues in the one cycle before the scoreboard counts
+       that op's row, so the older op's result lands last
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checks
+   * - ``+test=relaunch``
+     - relaunch in a wait: warp w of slices 3 and 5 sets barrier 1, and
+       lanes 0 to 15 wait at it while lanes 16 to 31 have not arrived. The
+       decode model holds that BWAIT, and a second LAUNCH of the warp
+       follows -2, -1 and 0 cycles (warp 0) and 3 cycles (every warp) after
+       the BWAIT is on the pins. 11 launches.
+     - both warps finish within 600 cycles; a failure if an offset cannot
+       be reached
+   * - ``+test=barriers``
+     - arrival in a release: barrier 5 has warp 2 of an odd slice as its
+       only member, barrier 6 warp 2 of the even slice below it; the even
+       slice's BSYNC 6 is put 3 cycles before and 3 cycles after the odd
+       slice's BSYNC 5, for each of the four pairs of slices. 9 launches.
+     - both warps finish within 600 cycles; a failure if an offset cannot
+       be reached
+   * - ``+test=banks``
+     - write after write: warp 1 of every slice runs lanes 0 to 7 alone, a
+       MATH to r5 that waits for r3, then MOVI r5, 7, and a store of r5
+       that waits for two more MATH results
+     - the store writes 7 for lanes 0 to 7, and the other lanes store
+       nothing
+
+Offset 3 of the relaunch case is the cycle of the BWAIT's last row, and
+offsets -2 to 0 land while group A's wait is decided. In the barriers case
+offset -3 puts the odd slice's arrival in the cycle of barrier 6's release,
+and offset 3 puts the even slice's arrival in that of barrier 5, in each
+pair, so every slice's arrival port meets a release of the other barrier. As with the release
+sweep, these offsets were found on today's RTL with probes in a copy of it,
+so a change that moves these timelines can leave a window uncovered while
+the run still passes.
+
+Each mutant was put into a copy of the RTL with that one change made in
+the source text, which changes the expression in every instance of the
+module. The bench was built on each copy with the command that ``signoff``
+uses (``-O0`` and two jobs instead of ``-O1`` and four, to save build time
+on a loaded machine) and run with the plusargs of the run that should fail.
+``signoff`` itself was not run on the copies::
+
+    17, relaunch run:  BENCH FAIL relaunch in a wait: warp 0 of slices 3 and 5 launched again -2 cycles after its BWAIT was on the pins, DONE reads fffffefffeffffff 600 cycles later
+    90, relaunch run:  BENCH FAIL relaunch in a wait: warp 0 of slices 3 and 5 launched again 3 cycles after its BWAIT was on the pins, DONE reads fffffefffeffffff 600 cycles later
+    106, banks run:    %Error: slice_scoreboard.v:85: Assertion failed in broach_sm_tb.dut.u_slice0.u_control.u_scoreboard.g_register[37]: 'assert' failed.
+    106, banks run, +verilator+error+limit+1000:
+                       BENCH FAIL banks, write after write: slice 0 warp 1 thread 0 stored r5 = 00000c00, expected 00000007
+    27, barriers run:  BENCH FAIL watchdog: 17288 cycles after launch, DONE0 c6c6c6ce DONE1 c6c6c6c6
+
+Survivor 106 first fails the scoreboard's assertion that no row is counted
+twice. The draw simulates the RTL as Yosys reads it, without assertions, so
+the run was repeated with ``+verilator+error+limit+1000``, which lets the
+simulation go on past the assertion, and it then fails at the new check.
+0xc00 is the MATH's result (3 x 32 x 32 for thread 32).
+
+The text change of 27 inverts the compare of all eight arrival ports, and
+the first program of the barriers run already hangs on it. The draw's
+mutant inverts slice 7's compare alone (``arrive_id[31:28]`` in the
+draw's mutated netlist), which no earlier case meets. It was checked with
+a second copy of the RTL in which each mutant can be switched on in one
+instance alone by a plusarg, built the same way. With only slice 7's
+compare inverted, the barriers run passes its earlier cases and fails at
+the new one::
+
+    BENCH FAIL arrival in a release: slice 6 warp 2's BSYNC 6 on the pins -3 cycles after slice 7 warp 2's BSYNC 5, DONE reads fbffffffffffffff 600 cycles later
+
+In the same copy, 90 in any one of slice 5's eight warps fails the
+relaunch run at offset 3 of that warp, 17 in slice 3 alone fails it at
+offset -2 of warp 0, and 106 in slice 0's warp 1 alone fails the banks
+run as above. The draw's number 90 does not say which warp it mutates,
+hence the offset 3 launch of every warp.
+
+On the work tree with these cases, ``signoff run signoff/broach_sm.toml
+--only design,bench`` passed 16 of 16 items and ``signoff run
+signoff/broach_slice.toml --only design,bench`` 15 of 15, twelve of twelve
+runs at each level, with ``FIGURE mixed_warp_ipc`` at 1.93 as before. The
+cases add about 5 us of simulated time (barriers from 14 to 16 us,
+relaunch from 17 to 20 us, banks under 1 us), about 5% of the bench's
+108 us. At the top the runs took 65 s of CPU time at a load average of 4
+to 6 (barriers 8.4 s, relaunch 7.0 s, banks 4.9 s); the bench before these
+cases took 103 s earlier the same day at a load of 11 to 12, and the
+partition's runs took 149 s as the load rose again. None was measured on a
+quiet machine, so the 40 s advice stands unchecked. The
+mutant draw was not run again, and no netlist was simulated.

@@ -418,6 +418,9 @@ module broach_sm_tb;
   logic [3:0] barrier_id = 4'h0;
   longint barrier_delivery [64];
 
+  // BSYNC ops of any barrier, by warp
+  longint sync_delivery [64];
+
   // ops at one PC, by warp
   logic [31:0] watch_pc = 32'hffffffff;
   longint watch_delivery [64];
@@ -496,6 +499,7 @@ module broach_sm_tb;
     end
     for (int w = 0; w < 64; w++) begin
       barrier_delivery[w] = -1000;
+      sync_delivery[w] = -1000;
       watch_delivery[w] = -1000;
       warp_math_pipe_op[w] = -1000;
       last_delivery[w] = -1000;
@@ -570,6 +574,8 @@ module broach_sm_tb;
     slice_last_delivery[s] = cycle;
     if (op[55:50] == 6'h16 && op[3:0] == barrier_id)
       barrier_delivery[w] = cycle;
+    if (op[55:50] == 6'h16)
+      sync_delivery[w] = cycle;
     if (op[87:56] == watch_pc)
       watch_delivery[w] = cycle;
 
@@ -1018,12 +1024,15 @@ module broach_sm_tb;
 
   // opcodes of the programs that the bench writes itself
   localparam logic [5:0] OP_NOP = 6'h00;
+  localparam logic [5:0] OP_ADD = 6'h01;
   localparam logic [5:0] OP_AND = 6'h03;
   localparam logic [5:0] OP_ADDI = 6'h0d;
   localparam logic [5:0] OP_MOVI = 6'h0e;
   localparam logic [5:0] OP_TID = 6'h0f;
   localparam logic [5:0] OP_BNZ = 6'h10;
   localparam logic [5:0] OP_EXIT = 6'h13;
+  localparam logic [5:0] OP_BSET = 6'h14;
+  localparam logic [5:0] OP_BWAIT = 6'h15;
   localparam logic [5:0] OP_BSYNC = 6'h16;
   localparam logic [5:0] OP_MATH = 6'h20;
   localparam logic [5:0] OP_ST = 6'h29;
@@ -1042,6 +1051,20 @@ module broach_sm_tb;
   function automatic logic [31:0] untouched(input int address);
     return 32'h5eed0000 ^ 32'(address);
   endfunction
+
+  // polls DONE0 and DONE1 until every warp of the mask reads done, for at most the given cycles
+  task automatic wait_warps_done(input logic [63:0] warps, input int limit, output bit finished,
+                                 output logic [63:0] seen);
+    longint start;
+    start = cycle;
+    seen = 64'h0;
+    finished = 1'b0;
+    while (!finished && cycle < start + limit) begin
+      axi_read(DONE0, seen[31:0]);
+      axi_read(DONE1, seen[63:32]);
+      finished = (seen & warps) == warps;
+    end
+  endtask
 
   // Thread-block barrier 4 has slice 1 warp 5 as its only member. Both warp 5s run one program
   // from 0x200. In slice 0 lanes 4 to 7 of each quarter (group A) branch down to 0x100 and park
@@ -1281,6 +1304,85 @@ module broach_sm_tb;
     release_sweep(1, 26, 32);
     release_sweep(2, 19, 21);
     release_sweep(2, 26, 32);
+    arrive_in_release();
+  endtask
+
+  // Thread-block barrier 5 has warp 2 of an odd slice as its only member, and barrier 6 warp 2 of
+  // the even slice below it. Both warps are launched together, and each arrives at its own
+  // barrier. The decode model holds the even slice's BSYNC 6 for a set number of cycles, which
+  // puts each warp's arrival in turn on the cycle in which the other barrier is released (offsets
+  // -3 and 3). Each barrier must still be released, and both warps finish. The four pairs of
+  // slices give every slice's arrival port such a meeting.
+  localparam int ARRIVE_PC = 'h780;
+
+  task automatic arrive_launch(input int odd, input int hold, output int offset);
+    longint first;
+    bit finished;
+    logic [63:0] seen;
+    logic [63:0] warps;
+    u_decode.hold_slices = 8'(1 << (odd - 1));
+    u_decode.hold_pc = ARRIVE_PC + 4;
+    u_decode.hold_pc_end = ARRIVE_PC + 5;
+    axi_write(LAUNCH, {16'h0, 8'(3 << (odd - 1)), 8'h04});
+    first = u_axi.write_cycle;
+    while (cycle < first + hold)
+      @(posedge core_clk);
+    u_decode.hold_slices = 8'h00;
+    warps = 64'h0;
+    warps[8 * odd + 2] = 1'b1;
+    warps[8 * odd - 6] = 1'b1;
+    wait_warps_done(warps, 600, finished, seen);
+    offset = int'(sync_delivery[8 * odd - 6] - sync_delivery[8 * odd + 2]);
+    if (!finished)
+      fail($sformatf("arrival in a release: slice %0d warp 2's BSYNC 6 on the pins %0d cycles after slice %0d warp 2's BSYNC 5, DONE reads %h 600 cycles later",
+                     odd - 1, offset, odd, seen));
+  endtask
+
+  task automatic arrive_in_release();
+    int lead;
+    int offset;
+    int launches;
+    string missed;
+    clear_program();
+    place(ARRIVE_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(ARRIVE_PC + 1, OP_MOVI, 2, 0, 0, 0, 256);
+    place(ARRIVE_PC + 2, OP_AND, 3, 1, 2, 0, 0);
+    place(ARRIVE_PC + 3, OP_BNZ, 0, 3, 0, 0, ARRIVE_PC + 8);
+    place(ARRIVE_PC + 4, OP_BSYNC, 0, 0, 0, 0, 6);
+    place(ARRIVE_PC + 5, OP_EXIT, 0, 0, 0, 0, 0);
+
+    // the even slice fetches two ops past its EXIT, which must not be a BSYNC
+    place(ARRIVE_PC + 8, OP_BSYNC, 0, 0, 0, 0, 5);
+    place(ARRIVE_PC + 9, OP_EXIT, 0, 0, 0, 0, 0);
+    axi_write(LAUNCH_PC, ARRIVE_PC);
+    lead = 58;
+    launches = 0;
+    missed = "";
+    for (int odd = 1; odd < 8; odd += 2) begin
+      logic [63:0] member_odd;
+      logic [63:0] member_even;
+      member_odd = 64'h1 << (8 * odd + 2);
+      member_even = 64'h1 << (8 * odd - 6);
+      axi_write(TBAR_MEMBERS + 12'h28, member_odd[31:0]);
+      axi_write(TBAR_MEMBERS + 12'h2c, member_odd[63:32]);
+      axi_write(TBAR_MEMBERS + 12'h30, member_even[31:0]);
+      axi_write(TBAR_MEMBERS + 12'h34, member_even[63:32]);
+      for (int target = -3; target <= 3; target += 6) begin
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          arrive_launch(odd, target + lead, offset);
+          launches++;
+          if (offset == target)
+            break;
+          lead += target - offset;
+        end
+        if (offset != target)
+          missed = {missed, $sformatf(" %0d (slices %0d and %0d)", target, odd - 1, odd)};
+      end
+    end
+    if (missed != "")
+      fail({"arrival in a release: the BSYNC 6 could not be put on the pins at offsets", missed});
+    $display("arrival in a release: BSYNC 6 on the pins 3 cycles before and after BSYNC 5 in four pairs of slices, %0d launches",
+             launches);
   endtask
 
   // write queues filled with read-modify-writes by four warps of a slice at once, then the banks case
@@ -1292,6 +1394,56 @@ module broach_sm_tb;
     case_name = "banks";
     read_case();
     run_program("banks");
+    write_after_write();
+  endtask
+
+  // Warp 1 of every slice runs lanes 0 to 7 alone, so each op is one quarter-warp. A MATH op that
+  // writes r5 waits for r3, and the MOVI of 7 to r5 behind it is at its head while the MATH is
+  // still in the issue register, before the scoreboard counts its row. The MOVI must wait for the
+  // MATH's row, so r5 ends as 7. The store that shows r5 waits for two more MATH results, which
+  // the math pipe returns after the first one.
+  localparam int ORDER_PC = 'h600;
+  localparam int ORDER_REGION = 30;
+
+  task automatic write_after_write();
+    bit finished;
+    logic [63:0] seen;
+    clear_program();
+    place(ORDER_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(ORDER_PC + 1, OP_MOVI, 2, 0, 0, 0, 'h18);
+    place(ORDER_PC + 2, OP_AND, 6, 1, 2, 0, 0);
+    place(ORDER_PC + 3, OP_BNZ, 0, 6, 0, 0, ORDER_PC + 15);
+    place(ORDER_PC + 4, OP_MATH | 6'd5, 3, 1, 1, 1, 0);
+    place(ORDER_PC + 5, OP_MATH | 6'd0, 5, 3, 1, 1, 0);
+    place(ORDER_PC + 6, OP_MOVI, 5, 0, 0, 0, 7);
+    place(ORDER_PC + 7, OP_MATH | 6'd5, 12, 1, 1, 1, 0);
+    place(ORDER_PC + 8, OP_MATH | 6'd5, 13, 12, 12, 12, 0);
+    place(ORDER_PC + 9, OP_MOVI, 14, 0, 0, 0, 0);
+    place(ORDER_PC + 10, OP_AND, 15, 13, 14, 0, 0);
+    place(ORDER_PC + 11, OP_ADD, 16, 15, 1, 0, 0);
+    place(ORDER_PC + 12, OP_ADDI, 9, 16, 0, 0, 2048 * ORDER_REGION);
+    place(ORDER_PC + 13, OP_ST, 0, 9, 5, 0, 0);
+    place(ORDER_PC + 14, OP_EXIT, 0, 0, 0, 0, 0);
+    place(ORDER_PC + 15, OP_EXIT, 0, 0, 0, 0, 0);
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 32; t++)
+        u_load_store.memory[2048 * ORDER_REGION + 256 * s + 32 + t] = untouched(2048 * ORDER_REGION + 256 * s + 32 + t);
+    axi_write(LAUNCH_PC, ORDER_PC);
+    axi_write(LAUNCH, 32'hff02);
+    wait_warps_done(64'h0202020202020202, 2000, finished, seen);
+    if (!finished)
+      fail($sformatf("banks, write after write: DONE reads %h 2000 cycles after the LAUNCH", seen));
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 32; t++) begin
+        int address;
+        logic [31:0] expected;
+        address = 2048 * ORDER_REGION + 256 * s + 32 + t;
+        expected = t < 8 ? 32'd7 : untouched(address);
+        if (u_load_store.memory[address] !== expected)
+          fail($sformatf("banks, write after write: slice %0d warp 1 thread %0d stored r5 = %h, expected %h", s, t,
+                         u_load_store.memory[address], expected));
+      end
+    end
   endtask
 
   task automatic test_loads();
@@ -1346,6 +1498,103 @@ module broach_sm_tb;
     expect_register(DONE1, 32'hffffffff, "relaunch, exit_recheck");
     expect_register(ERROR, 32'h0, "relaunch, exit_recheck");
     check_memory("relaunch, exit_recheck");
+  endtask
+
+  // Warp w of slices 3 and 5 sets convergence barrier 1, and lanes 0 to 15 wait at it while
+  // lanes 16 to 31 have not arrived, so the wait parks them. The decode model holds that BWAIT
+  // until a set cycle after the first LAUNCH, and a second LAUNCH of the warp follows at a fixed
+  // cycle, so that it lands while the wait is decided (offsets -2 to 0 today) or in the cycle in
+  // which the BWAIT's last PC row is written (offset 3). The warp must then run the program again
+  // from its start and finish.
+  localparam int WAIT_PC = 'h700;
+  localparam int WAIT_RELAUNCH = 90;
+
+  task automatic wait_program();
+    clear_program();
+    place(WAIT_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(WAIT_PC + 1, OP_MOVI, 2, 0, 0, 0, 16);
+    place(WAIT_PC + 2, OP_AND, 6, 1, 2, 0, 0);
+    place(WAIT_PC + 3, OP_BSET, 0, 0, 0, 0, 1);
+    place(WAIT_PC + 4, OP_BNZ, 0, 6, 0, 0, WAIT_PC + 7);
+    place(WAIT_PC + 5, OP_BWAIT, 0, 0, 0, 0, 1);
+    place(WAIT_PC + 6, OP_EXIT, 0, 0, 0, 0, 0);
+    place(WAIT_PC + 7, OP_BWAIT, 0, 0, 0, 0, 1);
+    place(WAIT_PC + 8, OP_EXIT, 0, 0, 0, 0, 0);
+  endtask
+
+  longint wait_release;
+  longint wait_delivery;
+
+  // Returns the cycle of the second LAUNCH less that of the held BWAIT on the pins. The hold can
+  // end after the second LAUNCH, so its end and the BWAIT's delivery are watched beside it.
+  task automatic wait_launch(input int w, input int hold, output int offset);
+    longint first;
+    bit finished;
+    logic [63:0] seen;
+    logic [63:0] warps;
+    u_decode.hold_slices = 8'h28;
+    u_decode.hold_pc = WAIT_PC + 5;
+    u_decode.hold_pc_end = WAIT_PC + 6;
+    axi_write(LAUNCH, {16'h0, 8'h28, 8'(1 << w)});
+    first = u_axi.write_cycle;
+    wait_release = first + hold;
+    wait_delivery = -1;
+    fork
+      begin
+        while (cycle < wait_release)
+          @(posedge core_clk);
+        u_decode.hold_slices = 8'h00;
+        while (watch_delivery[40 + w] < wait_release && cycle < wait_release + 20)
+          @(posedge core_clk);
+        wait_delivery = watch_delivery[40 + w];
+      end
+    join_none
+    while (cycle < first + WAIT_RELAUNCH)
+      @(posedge core_clk);
+    axi_write(LAUNCH, {16'h0, 8'h28, 8'(1 << w)});
+    while (wait_delivery < 0)
+      @(posedge core_clk);
+    offset = wait_delivery < wait_release ? -1000 : int'(u_axi.write_cycle - wait_delivery);
+    warps = 64'h0;
+    warps[24 + w] = 1'b1;
+    warps[40 + w] = 1'b1;
+    wait_warps_done(warps, 600, finished, seen);
+    if (!finished)
+      fail($sformatf("relaunch in a wait: warp %0d of slices 3 and 5 launched again %0d cycles after its BWAIT was on the pins, DONE reads %h 600 cycles later",
+                     w, offset, seen));
+  endtask
+
+  // The lead is set from the launch before, as in the release sweep.
+  task automatic relaunch_in_wait();
+    int targets [$];
+    int lead;
+    int offset;
+    int launches;
+    string missed;
+    wait_program();
+    watch_pc = WAIT_PC + 5;
+    axi_write(LAUNCH_PC, WAIT_PC);
+    lead = -3;
+    launches = 0;
+    missed = "";
+    for (int w = 0; w < 8; w++) begin
+      targets = w == 0 ? '{-2, -1, 0, 3} : '{3};
+      foreach (targets[i]) begin
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          wait_launch(w, WAIT_RELAUNCH - targets[i] - lead, offset);
+          launches++;
+          if (offset == targets[i])
+            break;
+          lead += targets[i] - offset;
+        end
+        if (offset != targets[i])
+          missed = {missed, $sformatf(" %0d (warp %0d)", targets[i], w)};
+      end
+    end
+    watch_pc = 32'hffffffff;
+    if (missed != "")
+      fail({"relaunch in a wait: the second LAUNCH could not be put at offsets", missed});
+    $display("relaunch in a wait: %0d launches of slices 3 and 5, every warp finished", launches);
   endtask
 
   // a warp launched while other warps of its slice run barrier steps, warps launched again
@@ -1410,6 +1659,7 @@ module broach_sm_tb;
     if (config_words[0] < 32'h00800000)
       fail("relaunch: case high_pc does not start above 2^23");
     run_program("relaunch, high_pc");
+    relaunch_in_wait();
   endtask
 
   task automatic test_credits();
