@@ -46,7 +46,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | 16 of 16 items at both levels with the release, LAUNCH-in-reset and DONE cases (each failed on c8cfcda's RTL); 133 s together at the top and 120 s at the partition on a machine shared with a place-and-route run and other simulations, 127 s in a CI rehearsal beside them (not measured alone); 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's before these cases | b55b427, `signoff --only lock,design,bench` at both levels and 9dbb150's CI rehearsal (record Tests for the release, LAUNCH and DONE faults); aa2afe1 and 2d1d29a |
 | coverage, lines and branches | at least 90% | top: 100% of lines (1,533) and 98.5% of branches (732 of 743); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does | 9dbb150, CI rehearsal (`signoff --only coverage`); 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 28 of 30 and 18 of 20 (survivors 17 and 27, control 90 and 106, not yet answered by a test); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again on this RTL | 9dbb150, CI rehearsal (`signoff --only mutants`); aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
+| mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 28 of 30 and 18 of 20 (survivors 17 and 27, control 90 and 106; each now has a case that fails on a copy of the RTL with that mutation, in the relaunch, barriers and banks runs, record Survivors 17, 27, 90 and 106; the draw has not been run again); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again on this RTL | 9dbb150, CI rehearsal (`signoff --only mutants`); aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
