@@ -164,6 +164,7 @@ module slice_ibuf (
       wire [3:0] other_index;
       wire head_full;
       wire head_match;
+      wire head_relive;
       wire other_written;
       wire [31:0] head_pc;
       wire [55:0] head_bits;
@@ -188,7 +189,10 @@ module slice_ibuf (
       assign head_bits[3:0] = register_pointer[w] ? odd_bits[3:0] : even_bits[3:0];
       assign head_kind[11*w +: 11] = kind_pointer[w] ? kind[22*w+11 +: 11] : kind[22*w +: 11];
       assign head_ready[w] = head_full & head_match;
-      assign head_drop[w] = head_full & ~head_match;
+      // a capture that takes the head as its prefetch hit sets the live bit in this cycle, and
+      // the entry must then stay, since the fetch unit counts its op as present
+      assign head_relive = live_valid & live_in & ({live_warp, live_entry} == ready_index);
+      assign head_drop[w] = head_full & ~head_match & ~head_relive;
       assign head_free[w] = head_drop[w] | retire_hot[w];
       assign head[w] = head_pointer[w];
       assign head_op[88*w +: 88] = {head_pc, head_bits};
