@@ -95,7 +95,8 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.stamp
 
 # clock tree, then repair of setup and hold on the propagated clocks
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_scan.odb FORCE
-	@$(STAMP) $@ THREADS=$(call threads,$*,cts) '$($*_cts)' flow/scripts/cts.tcl flow/scripts/report.tcl \
+	@$(STAMP) $@ THREADS=$(call threads,$*,cts) '$($*_cts)' flow/scripts/cts.tcl flow/scripts/gate_clone.tcl \
+	  flow/scripts/gate_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/report.tcl \
 	  flow/scripts/common.tcl flow/scripts/platform.tcl $($*_SDC) $(BUILD)/$*/4_scan.odb $($*_cts_INPUTS)
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp

@@ -68,7 +68,16 @@ broach_slice_scan = \
   SCAN_FLAVOR=LVT
 
 # clock tree, with repair of setup and hold on the propagated clocks
+# The clock gates are split into clones of at most 20 registers: with a
+# subtree of a few hundred registers below a gate, its clock pin stood about
+# 400 ps ahead of its enable's launch (run C18), and the write queues'
+# enables missed setup by up to 335 ps on the detailed routes (run E2).
+# repair_design frees scan_en and test_mode, whose tree left clock gates'
+# SE pins at slews of up to 0.85 ns on the detailed routes (run S5).
 broach_slice_cts = \
+  GATE_CLONE_SIZE=20 \
+  GATE_CLONE_CELL=ICGx2 \
+  REPAIR_TEST_INPUTS=1 \
   SIGNAL_LAYERS=M2-M5 \
   CLOCK_LAYERS=M4-M5 \
   CLOCK_WIRE_LAYER=M5 \
@@ -126,6 +135,7 @@ broach_slice_droute = DROUTE_END_ITER=5
 # repair on the detailed routes, with margins for flat timing, where hold
 # inside the partition reads a few picoseconds worse than in the partition alone
 broach_slice_eco = \
+  REPAIR_TEST_INPUTS=1 \
   SETUP_MARGIN=5 \
   HOLD_MARGIN=8
 

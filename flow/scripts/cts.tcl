@@ -24,6 +24,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# clock gates split by location before the tree is built
+if {[info exists ::env(GATE_CLONE_SIZE)]} {
+  source flow/scripts/gate_clone.tcl
+  clone_gates $::env(GATE_CLONE_SIZE) $::env(GATE_CLONE_CELL)_ASAP7_75t_[string map {VT {}} $::env(CTS_FLAVOR)]
+  detailed_placement
+  check_placement
+}
+
 # a level's own tree structure, such as a trunk to its blocks' clock pins
 if {[file exists flow/$level/cts.tcl]} {
   source flow/$level/cts.tcl
@@ -116,7 +124,13 @@ report_worst_slack -min
 # place, so they get hold repair with the functional paths.
 # The tree is kept before repair, for diagnosis.
 write_db $results/5_1_tree.odb
-repair_design
+if {[info exists ::env(REPAIR_TEST_INPUTS)]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_constraints constraints/$level.func.sdc
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_passes $::env(SETUP_PASSES)
 report_worst_slack -max

@@ -52,9 +52,18 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design
+if {[info exists ::env(REPAIR_TEST_INPUTS)]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_constraints constraints/$level.func.sdc
+} else {
+  repair_design
+}
+# Setup is repaired by sizing, threshold swaps and pin swaps alone. With
+# buffering and gate cloning on the routed nets, every rebuffering attempt
+# failed (RSZ-0075) and the first pass ran for over an hour.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-  -max_passes $::env(SETUP_PASSES)
+  -max_passes $::env(SETUP_PASSES) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 set hold_cells {}
 if {[info exists ::env(HOLD_CELLS)]} {
   set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
