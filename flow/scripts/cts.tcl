@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 # clock gates split by location before the tree is built
 if {[info exists ::env(GATE_CLONE_SIZE)]} {
   source flow/scripts/gate_clone.tcl
-  clone_gates $::env(GATE_CLONE_SIZE) $::env(GATE_CLONE_CELL)_ASAP7_75t_[string map {VT {}} $::env(CTS_FLAVOR)]
+  set keep [expr {[info exists ::env(GATE_CLONE_KEEP)] ? $::env(GATE_CLONE_KEEP) : {}}]
+  clone_gates $::env(GATE_CLONE_SIZE) $::env(GATE_CLONE_CELL)_ASAP7_75t_[string map {VT {}} $::env(CTS_FLAVOR)] $keep
   detailed_placement
   check_placement
 }

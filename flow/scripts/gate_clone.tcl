@@ -4,8 +4,9 @@
 # the enable path loses that much. Each gate is split by location into
 # clones with at most `limit` registers, each placed at the middle of its
 # group, so that the subtree below a clone is short and latency balancing
-# moves the clone's clock pin close to the registers' arrival.
-proc clone_gates {limit master_name} {
+# moves the clone's clock pin close to the registers' arrival. Gates that
+# match a pattern in `keep` are left whole.
+proc clone_gates {limit master_name {keep {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -14,7 +15,14 @@ proc clone_gates {limit master_name} {
 
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
       lappend gates $inst
     }
   }
