@@ -24,12 +24,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# A level may let legalization move cells further than the default: the
+# top's spine, where its clones and repair land, is a few rows high.
+set displacement {}
+if {[info exists ::env(CTS_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(CTS_DISPLACEMENT)]
+}
+
 # clock gates split by location before the tree is built
 if {[info exists ::env(GATE_CLONE_SIZE)]} {
   source flow/scripts/gate_clone.tcl
   set keep [expr {[info exists ::env(GATE_CLONE_KEEP)] ? $::env(GATE_CLONE_KEEP) : {}}]
   clone_gates $::env(GATE_CLONE_SIZE) $::env(GATE_CLONE_CELL)_ASAP7_75t_[string map {VT {}} $::env(CTS_FLAVOR)] $keep
-  detailed_placement
+  detailed_placement {*}$displacement
   check_placement
 }
 
@@ -142,13 +149,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilizatio
       -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "hold repair stopped: $message"
 }
-# A level may let legalization move the repair's buffers further than the
-# default: the top's spine, where its repair lands, is a few rows high.
-if {[info exists ::env(CTS_DISPLACEMENT)]} {
-  detailed_placement -max_displacement $::env(CTS_DISPLACEMENT)
-} else {
-  detailed_placement
-}
+detailed_placement {*}$displacement
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max
