@@ -103,9 +103,12 @@ broach_slice_cts = \
 # straight across it before the router's search reached the rows above the
 # bank row. Smaller reserves and ten passes leave none. Global routing
 # stops on any overflow that is left.
+# Timing is repaired on the global routes' parasitics, which are then routed
+# again whole: the repair on the detailed routes had not finished its first
+# iteration after an hour, with buffering (E2) or without it (E3).
 ROUTE_ITERATIONS ?= 10
 ROUTE_OVERFLOW ?=
-GROUTE_REPAIR ?= 0
+GROUTE_REPAIR ?= 1
 broach_slice_route = \
   SIGNAL_LAYERS=M2-M5 \
   CLOCK_LAYERS=M4-M5 \
