@@ -874,7 +874,9 @@ covers are given in Broach-SM design review.
    * - ``+test=barriers``
      - convergence and thread-block barriers, exits inside barrier regions,
        a release swept over a non-member warp's control ops, an arrival
-       in the cycle of another barrier's release
+       in the cycle of another barrier's release, the op after a BSYNC
+       answered late, with the release or the answer swept across the
+       scan that follows the release
    * - ``+test=banks``
      - bank conflicts, partial writes, write bursts, a write to the
        register of a one-quarter op still in the issue register

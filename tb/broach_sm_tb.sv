@@ -1305,6 +1305,7 @@ module broach_sm_tb;
     release_sweep(2, 19, 21);
     release_sweep(2, 26, 32);
     arrive_in_release();
+    late_answer();
   endtask
 
   // Thread-block barrier 5 has warp 2 of an odd slice as its only member, and barrier 6 warp 2 of
@@ -1383,6 +1384,238 @@ module broach_sm_tb;
       fail({"arrival in a release: the BSYNC 6 could not be put on the pins at offsets", missed});
     $display("arrival in a release: BSYNC 6 on the pins 3 cycles before and after BSYNC 5 in four pairs of slices, %0d launches",
              launches);
+  endtask
+
+  // late answer after a BSYNC. warp 6 of slice 0 parks whole at thread-block barrier 3, and the
+  // decode model answers the prefetch of the op after its BSYNC 70 cycles late. the release sweep
+  // moves the release across that answer with a second member, warp 6 of slice 1, whose BSYNC is
+  // held, and the answer sweep moves the answer, with slice 3 warp 2 the only member of barrier 6.
+  // an answer that comes before the release's scan is dropped and fetched again, and one that
+  // comes after it is kept, so each sweep must show both, or it missed the cycle between them.
+  localparam int LATE_RELEASE_PC = 'h800;
+  localparam int LATE_ANSWER_PC = 'hc00;
+  localparam int LATE_STRIDE = 16;
+  localparam int LATE_REGION = 25;
+  localparam int LATE_WAIT = 70;
+
+  int late_warp = -1;
+  logic [31:0] late_pc;
+  int late_requests;
+  longint late_request_cycle;
+  longint late_answer_cycle;
+  pipe_op_t late_ops [$];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && late_warp >= 0) begin
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_valid[p] && fetch_ready[p] && int'(fetch_req[p][39:34]) == late_warp
+            && fetch_req[p][31:0] == late_pc) begin
+          if (late_requests == 0)
+            late_request_cycle = cycle;
+          late_requests++;
+        end
+        if (inst_valid[p] && inst_ready[p] && int'(inst_op[p][95:90]) == late_warp && inst_op[p][87:56] == late_pc
+            && late_answer_cycle < 0)
+          late_answer_cycle = cycle;
+      end
+      if (mp_op_valid[late_warp / 8] && int'(mp_op_tag[late_warp / 8][17:15]) == late_warp % 8) begin
+        pipe_op_t op;
+        op.kind = mp_op_tag[late_warp / 8][22:21];
+        op.func = mp_op_tag[late_warp / 8][20:18];
+        op.quarter = mp_op_tag[late_warp / 8][14:13];
+        op.mask = mp_op_tag[late_warp / 8][7:0];
+        late_ops.push_back(op);
+      end
+    end
+  end
+
+  // returns the pc of the BSYNC
+  task automatic late_program(input int base, input int barrier, output int sync_pc);
+    place(base, OP_TID, 1, 0, 0, 0, 0);
+    place(base + 1, OP_MOVI, 2, 0, 0, 0, 256);
+    place(base + 2, OP_ADDI, 9, 1, 0, 0, 2048 * LATE_REGION);
+    place(base + 3, OP_MATH | 6'd2, 21, 1, 2, 2, 0);
+    place(base + 4, OP_BSYNC, 0, 0, 0, 0, barrier);
+    place(base + 5, OP_MATH | 6'd1, 20, 1, 1, 21, 0);
+    place(base + 6, OP_MATH | 6'd3, 22, 21, 1, 2, 0);
+    place(base + 7, OP_ST, 0, 9, 20, 0, 0);
+    place(base + 8, OP_EXIT, 0, 0, 0, 0, 0);
+    sync_pc = base + 4;
+  endtask
+
+  // every op in all four quarters with all lanes, in program order, and the stored func 1 results
+  function automatic string late_fault(input int w);
+    string seen;
+    string expected;
+    int start;
+    seen = "";
+    start = 0;
+    while (start < late_ops.size()) begin
+      int stop;
+      logic [3:0] quarters;
+      string name;
+      stop = start;
+      quarters = 4'h0;
+      while (stop < late_ops.size() && late_ops[stop].kind == late_ops[start].kind
+             && late_ops[stop].func == late_ops[start].func
+             && (stop == start || late_ops[stop].quarter > late_ops[stop - 1].quarter)) begin
+        if (late_ops[stop].mask != 8'hff)
+          return $sformatf("quarter %0d left with mask %h", late_ops[stop].quarter, late_ops[stop].mask);
+        quarters[late_ops[stop].quarter] = 1'b1;
+        stop++;
+      end
+      name = late_ops[start].kind == 2'd2 ? "ST" : $sformatf("MATH func %0d", late_ops[start].func);
+      if (quarters != 4'hf)
+        return $sformatf("%s left in quarters %b alone", name, quarters);
+      seen = {seen, seen == "" ? "" : ", ", name};
+      start = stop;
+    end
+    expected = "MATH func 2, MATH func 1, MATH func 3, ST";
+    if (seen != expected)
+      return $sformatf("mp%0d_op_valid carried %s, expected %s", w / 8, seen == "" ? "nothing" : seen, expected);
+    for (int t = 0; t < 32; t++) begin
+      logic [31:0] tid;
+      logic [31:0] value;
+      int address;
+      tid = 32'(32 * w + t);
+      value = gen_slice[0].u_math_pipe.compute(3'd2, tid, 32'd256, 32'd256);
+      value = gen_slice[0].u_math_pipe.compute(3'd1, tid, tid, value);
+      address = 2048 * LATE_REGION + int'(tid);
+      if (u_load_store.memory[address] !== value)
+        return $sformatf("word %0d of thread %0d is %h, expected %h", address, tid, u_load_store.memory[address], value);
+    end
+    return "";
+  endfunction
+
+  // one launch of warp w, and of a member in warp m (-1 for none) whose BSYNC is held until the
+  // given cycle after the LAUNCH write; returns the member's BSYNC on the pins less warp w's
+  task automatic late_launch(input int w, input int m, input int barrier, input int base, input int answer_cycles,
+                             input int hold, input string what, output int offset);
+    int sync_pc;
+    logic [31:0] done;
+    longint start;
+    string fault;
+    late_program(base, barrier, sync_pc);
+    for (int t = 0; t < 32; t++)
+      u_load_store.memory[2048 * LATE_REGION + 32 * w + t] = untouched(2048 * LATE_REGION + 32 * w + t);
+    late_ops.delete();
+    late_requests = 0;
+    late_request_cycle = -1;
+    late_answer_cycle = -1;
+    late_pc = sync_pc + 1;
+    late_warp = w;
+    sync_delivery[w] = -1000;
+    u_decode.late_answer[{6'(w), 32'(sync_pc + 1)}] = answer_cycles;
+    axi_write(LAUNCH_PC, base);
+    if (m >= 0) begin
+      sync_delivery[m] = -1000;
+      u_decode.hold_slices = 8'(1 << (m / 8));
+      u_decode.hold_pc = sync_pc;
+      u_decode.hold_pc_end = sync_pc + 1;
+      axi_write(LAUNCH, {16'h0, 8'(1 << (w / 8) | 1 << (m / 8)), 8'(1 << (w % 8))});
+    end else begin
+      axi_write(LAUNCH, {16'h0, 8'(1 << (w / 8)), 8'(1 << (w % 8))});
+    end
+    launch_cycle = u_axi.write_cycle;
+    while (cycle < launch_cycle + hold)
+      @(posedge core_clk);
+    u_decode.hold_slices = 8'h00;
+
+    start = cycle;
+    done = 32'h0;
+    fault = "";
+    while (!(done[w] && (m < 0 || done[m]))) begin
+      if (cycle > start + 1000) begin
+        fault = $sformatf("DONE0 still reads %h 1000 cycles later", done);
+        break;
+      end
+      axi_read(DONE0, done);
+    end
+    late_warp = -1;
+    offset = m < 0 ? 0 : int'(sync_delivery[m] - sync_delivery[w]);
+    if (fault == "" && late_answer_cycle - late_request_cycle != answer_cycles)
+      fault = $sformatf("the op at %0d was on the pins %0d cycles after its request, expected %0d", sync_pc + 1,
+                        late_answer_cycle - late_request_cycle, answer_cycles);
+    if (fault == "")
+      fault = late_fault(w);
+    if (fault != "")
+      fail($sformatf("%s, slice %0d warp %0d, BSYNC at %0d: %s", what, w / 8, w % 8, sync_pc, fault));
+  endtask
+
+  // the points at which the op after the BSYNC was fetched again
+  task automatic late_refetched(input bit refetched [int], input string sweep, output string text);
+    int count;
+    int low;
+    int high;
+    count = 0;
+    low = 0;
+    high = 0;
+    foreach (refetched[v]) begin
+      if (refetched[v]) begin
+        if (count == 0)
+          low = v;
+        high = v;
+        count++;
+      end
+    end
+    if (count == 0 || count == refetched.size())
+      fail($sformatf("late answer, %s: the op after the BSYNC was fetched again at %0d of %0d points, so the answers missed one side of the release's scan",
+                     sweep, count, refetched.size()));
+    text = $sformatf("fetched again at %0d of %0d (%0d to %0d)", count, refetched.size(), low, high);
+  endtask
+
+  task automatic late_release_sweep(input int first, input int last);
+    bit refetched [int];
+    int lead;
+    int offset;
+    int launches;
+    string missed;
+    string outcome;
+    axi_write(TBAR_MEMBERS + 12'h18, 32'h00004040);
+    axi_write(TBAR_MEMBERS + 12'h1c, 32'h0);
+    lead = 39;
+    launches = 0;
+    missed = "";
+    for (int target = first; target <= last; target++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        late_launch(6, 14, 3, LATE_RELEASE_PC + LATE_STRIDE * (launches % 64), LATE_WAIT, target + lead,
+                    $sformatf("late answer, member's BSYNC on the pins %0d cycles after the subject's", target), offset);
+        launches++;
+        lead += target - offset;
+        if (offset == target)
+          break;
+      end
+      if (offset != target)
+        missed = {missed, $sformatf(" %0d", target)};
+      refetched[target] = late_requests > 1;
+    end
+    if (missed != "")
+      fail({"late answer: the member's BSYNC could not be put on the pins at offsets", missed});
+    late_refetched(refetched, "release sweep", outcome);
+    $display("late answer, release sweep: member's BSYNC on the pins %0d to %0d cycles after the subject's, op after the BSYNC answered %0d cycles late and %s, %0d launches",
+             first, last, LATE_WAIT, outcome, launches);
+  endtask
+
+  task automatic late_answer_sweep(input int first, input int last);
+    bit refetched [int];
+    int offset;
+    string outcome;
+    axi_write(TBAR_MEMBERS + 12'h30, 32'h04000000);
+    axi_write(TBAR_MEMBERS + 12'h34, 32'h0);
+    for (int answer_cycles = first; answer_cycles <= last; answer_cycles++) begin
+      late_launch(26, -1, 6, LATE_ANSWER_PC + LATE_STRIDE * (answer_cycles - first), answer_cycles, 0,
+                  $sformatf("late answer, op after the BSYNC answered %0d cycles late", answer_cycles), offset);
+      refetched[answer_cycles] = late_requests > 1;
+    end
+    late_refetched(refetched, "answer sweep", outcome);
+    $display("late answer, answer sweep: op after the BSYNC of slice 3 warp 2 answered %0d to %0d cycles late and %s", first,
+             last, outcome);
+  endtask
+
+  task automatic late_answer();
+    clear_program();
+    late_release_sweep(0, 55);
+    late_answer_sweep(19, 35);
   endtask
 
   // write queues filled with read-modify-writes by four warps of a slice at once, then the banks case

@@ -27,6 +27,7 @@ module decode_model #(
   logic [31:0] hold_pc;
   logic [31:0] hold_pc_end;
   logic [63:0] hold_warps;
+  int late_answer [logic [37:0]];
   longint stall_until [2];
   int focus_cycles;
   int focus_period;
@@ -196,6 +197,13 @@ module decode_model #(
           entry.due = cycle + LATENCY;
           if (reorder)
             entry.due += $urandom_range(0, 8);
+
+          // the first request of a listed warp and pc is answered that many cycles after it is taken
+          if (late_answer.exists({fetch_req[p][39:34], fetch_req[p][31:0]})) begin
+            entry.due = cycle + late_answer[{fetch_req[p][39:34], fetch_req[p][31:0]}];
+            late_answer.delete({fetch_req[p][39:34], fetch_req[p][31:0]});
+          end
+
           pending.push_back(entry);
           requests++;
         end
