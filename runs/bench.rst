@@ -871,3 +871,72 @@ cases took 103 s earlier the same day at a load of 11 to 12, and the
 partition's runs took 149 s as the load rose again. None was measured on a
 quiet machine, so the 40 s advice stands unchecked. The
 mutant draw was not run again, and no netlist was simulated.
+
+Test for the late-answered op after a BSYNC
+-------------------------------------------
+
+The op after a BSYNC, requested as the one prefetch past it and answered
+late, was lost when the scan after a thread-block release took it as the
+warp's next op in the cycle of its answer. The case sits at the end of
+the ``+test=barriers`` run, so the bench keeps its twelve runs. Both
+sweeps run one program, launched at a new PC each time: TID, MOVI, ADDI,
+MATH func 2, BSYNC at P, MATH func 1 at P+1, MATH func 3, ST, EXIT, all 32
+threads together. The decode model answers the first request for a given
+warp and PC a set number of cycles after it is taken; every other fetch is
+answered as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - case
+     - checks
+   * - release
+     - warps 6 of slices 0 and 1 are the members of barrier 3; slice 0's
+       request for P+1 is answered 70 cycles late, and slice 1's BSYNC is
+       held so that it is on the pins 0 to 55 cycles after slice 0's (56
+       launches)
+     - on ``mp_op_valid`` MATH func 2, MATH func 1, MATH func 3 and ST,
+       each in all four quarters with all lanes; every thread's stored
+       func 1 result; DONE0 within 1,000 cycles; the late op on the pins
+       exactly the set number of cycles after its request
+   * - answer
+     - slice 3 warp 2 alone in barrier 6, so the top releases it a few
+       cycles after its arrival; P+1 answered 19 to 35 cycles late (17
+       launches)
+     - the same
+
+An answer that comes before the release's scan is dropped and requested
+again, and one that comes after it is kept, so each sweep must show both,
+or it fails as having missed the cycle between them. That window is seen
+through the refetch on the fetch pins, which the interface allows but
+does not require.
+
+On 02aaf53, before the instruction buffer's mend, ``signoff run --only
+design,bench`` failed the barriers run at both levels and passed the
+other eleven::
+
+    fail run/test=barriers,decode_reorder: %Error: slice_scheduler.v:270: Assertion failed in broach_sm_tb.dut.u_slice0.u_control.u_scheduler: 'assert' failed.
+
+That is the release sweep at offset 43. With the simulation let past the
+assertion (``+verilator+error+limit+1000``) the bench's own check fails::
+
+    BENCH FAIL late answer, member's BSYNC on the pins 43 cycles after the subject's, slice 0 warp 6, BSYNC at 2740: mp0_op_valid carried MATH func 2, MATH func 3, ST, expected MATH func 2, MATH func 1, MATH func 3, ST
+
+The answer sweep does not run there, since the release sweep stops the
+run first; with the two sweeps swapped in a scratch copy of the bench it
+failed on the same RTL at 27 cycles late, in slice 3, at the same
+assertion and then at its own check (``mp3_op_valid carried MATH func 2,
+MATH func 3, ST``).
+
+With the mend (328c017) all twelve runs pass at both levels: 15 of 15
+items at the partition and 16 of 16 at the top. The release sweep was
+refetched at offsets 44 to 55 and the answer sweep up to 26 cycles late,
+so the cycle between is offset 43 and 27 cycles late. ``FIGURE
+mixed_warp_ipc`` stays 1.93. The case adds about 13 us of simulated time
+(the barriers run from 16 to 29 us, the bench from 113 to 126 us).
+Signoff gave 138 s for the runs at the partition and 90 s at the top at a
+load average of 8 to 12, so the 40 s advice was not measured alone; scaled
+from the earlier quiet-machine figure by simulated time it comes to about
+40 s (an estimate), with no margin left. Lock, coverage, mutants and gate-level
+simulation were not run on this RTL.
