@@ -818,3 +818,103 @@ its first iteration at 15:08 UTC, an hour after the stage started, and
 was stopped there so that the sign-off checks had the machine; it wrote
 no database. The partition's sign-off figures on this RTL therefore come
 from D6's routes with no repair (record S5 in Sign-off runs).
+
+P11 and C20: the late-prefetch mend, with clock gate clones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P11 is ``make scan LEVEL=broach_slice`` from synthesis on 328c017 (the
+instruction buffer's mend for the late-answered op after a BSYNC, with
+every RTL change since c8cfcda), started at 20:57 UTC on 2026-12-24, with
+the flow of 02aaf53. C20 is ``make groute`` from there on 7733da4's flow,
+whose tree stage splits each clock gate by location into clones of at
+most 20 registers (ICGx2, LVT), frees ``scan_en`` and ``test_mode`` for
+its ``repair_design``, and now hashes the scripts it sources.
+
+Synthesis gave 82,408 cells (25,324 um2). Stage times: synthesis 184 s,
+power grid 314 s, global placement 1,351 s, placement 1,334 s, the tree
+stage 6,830 s (4.0 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P10 and C18 (4887c4c)
+     - P11 and C20 (328c017)
+   * - setup WNS and TNS after global placement (ps, ns)
+     - not compared
+     - -165.7, -14.8
+   * - setup WNS and TNS after placement (ps, ns)
+     - -68.6, -3.3
+     - -162.5, -14.3, ``iss_quarter`` from the instruction buffer's
+       pointer, then ``u_min.first_prefetch`` from ``pc_warp``
+   * - clock gates and clones
+     - 81, none
+     - 81 and 887 clones
+   * - setup skew after the tree, worst pair (ps)
+     - 402.0, a clock gate at 217.0 ps against its enable's launch at
+       596.3 ps
+     - 241.4
+   * - setup WNS after the tree's ``repair_design``, then after setup
+       repair (ps)
+     - -137.8, +10.1
+     - -249.0, -116.1 (8 endpoints left)
+   * - hold WNS and TNS before hold repair (ps, ns)
+     - -133.9, -230.7
+     - -99.2, -159.9
+   * - hold buffers
+     - 5,645
+     - 10,702, stopped at its 10% limit (RSZ-0060)
+   * - after legalization: setup WNS and TNS, hold WNS (ps, ns, ps)
+     - -43.6, -0.61, -120.1
+     - -153.7, -1.99, -56.9
+
+The tree's report (``5_cts_func.rpt``, both corners loaded) reads setup
+-153.7 ps (TNS -5.83 ns) and hold -56.9 ps; the worst setup endpoints
+are the PC minimum's prefetch hit (``u_min.first_prefetch``), whose path
+runs from ``pc_warp`` through the eight warps' prefetch PC mux to the
+row compare over one wire of 37 fF (149 ps). It was -154.7 ps at
+placement and the repair left it there. In shift mode hold is -56.9 ps.
+
+The clones did what they were for: the worst clock-gate setup skew fell
+from 402 ps to 241 ps, and hold before repair from -133.9 ps to -99.2
+ps. Setup after the tree is worse than C18's because P11's placement is:
+P10's worst were the issue register's PC and immediate fields (-68.6 ps,
+with neither ``iss_quarter`` nor ``first_prefetch`` among its 20 worst),
+while P11, from the same floorplan and settings with the mended netlist,
+reads -162.5 ps at ``iss_quarter`` and -154.7 ps at ``first_prefetch``.
+
+C18a and E3: trials on the earlier databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C18a is the tree stage with the clones (GATE_CLONE_SIZE 20, ICGx2) on
+P10's scan database, run by hand in scratch from 21:07 UTC with C18's
+settings. It added 887 clones; legalization moved one cell 43 um. Against
+C18 on the same placement: setup skew 269.5 ps (402.0), setup -136.1 ps
+after ``repair_design`` (-137.8) and -13.3 ps after setup repair (+10.1),
+hold -80.6 ps before repair (-133.9, TNS -143.1 ns against -230.7 ns),
+10,290 hold buffers (5,645), and after legalization setup -24.6 ps (TNS
+-0.32 ns) and hold -49.8 ps, against C18's -43.6 ps (-0.61 ns) and -120.1
+ps. The session then stopped on a line of ``cts.tcl`` that had been
+edited while it ran (OpenROAD reads its script as it goes), so it wrote
+no database.
+
+E3 is the ECO stage on D6's routes in scratch (``flow/scripts/eco.tcl``
+of 0d89af7, four threads, from 21:22 UTC), with the setup repair
+limited to sizing, threshold swaps and pin swaps and ``scan_en`` free for
+``repair_design``. Extraction and ``repair_design`` (586 slew violations,
+444 buffers) took 20 minutes; the setup repair started on 2,183 endpoints
+at -237.2 ps and had printed no second iteration after 55 minutes, when
+it was stopped. Since neither E2 nor E3 converged, timing is repaired on
+the global routes again (GROUTE_REPAIR 1 from 8962048), as R8 and earlier
+runs did.
+
+Density beside the sparse band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D6's violations west of the band (x 30 to 43 um, y 151 to 178 um) stand
+where P10's placement is densest beside the band: cell area over 10 um
+bins of ``4_place.odb``, read by a scratch script, is 15 to 23% inside
+the band (x 42 to 248 um, y 153 to 213 um) and 43 to 46% in the bins
+from x 10 to 40 um at the same heights, and 35 to 41% east of it (x 250
+to 270 um, y 150 to 180 um). The band moves cells sideways out of its
+ends as well as north. This has not been tried as a change.

@@ -707,7 +707,40 @@ SRAM pin is an estimate.
      - -20.2 after the tree
      - +2.31 after placement; -152.8 at FF after the tree, one corner
      - 51,719 overflows, 3.76 million um of wire; not routed in detail
+   * - C18a
+     - P10's scan database, 4887c4c, with the clock gate clones (scratch)
+     - clock tree with repair; no database (its script was edited while it
+       ran)
+     - -24.6 (-13.3 after setup repair)
+     - -0.32
+     - -49.8 (-80.6 before repair)
+     - 887 clones, 10,290 hold buffers; setup skew 269.5 ps (C18 402.0)
+   * - E3
+     - D6's database, 0d89af7's ECO stage with sizing and swaps only
+       (scratch)
+     - setup repair, stopped after 55 minutes in its first iteration; no
+       database
+     - -237.2 at the start of setup repair
+     - -21.0
+     - not reported
+     - 444 buffers from ``repair_design``
+   * - P11
+     - ``broach_slice``, 328c017 (the late-prefetch mend), 02aaf53's flow
+     - placement and scan
+     - -162.5 (-165.7 after global placement)
+     - -14.3
+     - +0.61
+     - 82,408 synthesized
+   * - C20
+     - P11's database, 7733da4's flow (clock gate clones, ``scan_en``
+       free in ``repair_design``)
+     - clock tree with repair, 6,830 s
+     - -153.7 (-116.1 after setup repair)
+     - -1.99 (-5.83 in the stage's report)
+     - -56.9 (-99.2 before repair)
+     - 887 clones, 10,702 hold buffers (stopped at the limit); setup skew
+       241.4 ps
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5, D6 and E2), Placement of the top (T1 to T7) and Clock tree and
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5, D6, E2, C18a, E3, P11 and C20), Placement of the top (T1 to T7) and Clock tree and
 routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, G13a, G13b, D1, D2, T15, C19, G14), Sign-off runs (M1, M2).

@@ -44,7 +44,7 @@ top's checks that did not report, are listed in `signoff/pending`.
 |---|---|---|---|
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
-| testbench runs on RTL | all pass, under 40 s together | 16 of 16 items at both levels with the release, LAUNCH-in-reset and DONE cases (each failed on c8cfcda's RTL); 133 s together at the top and 120 s at the partition on a machine shared with a place-and-route run and other simulations, 127 s in a CI rehearsal beside them (not measured alone); 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's before these cases | b55b427, `signoff --only lock,design,bench` at both levels and 9dbb150's CI rehearsal (record Tests for the release, LAUNCH and DONE faults); aa2afe1 and 2d1d29a |
+| testbench runs on RTL | all pass, under 40 s together | all twelve runs pass at both levels with the late-answered op after a BSYNC (15 of 15 items at the partition, 16 of 16 at the top), a case that failed on 02aaf53's RTL; 138 s together at the partition and 90 s at the top at a load average of 8 to 12 (not measured alone; about 40 s by simulated time scaled from the quiet-machine figure, an estimate); with the release, LAUNCH-in-reset and DONE cases (each failed on c8cfcda's RTL) 133 s and 120 s on a shared machine; 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's before these cases | 7c38a25 with 328c017's mend, `signoff --only design,bench` at both levels (record Test for the late-answered op after a BSYNC); b55b427 (record Tests for the release, LAUNCH and DONE faults); aa2afe1 and 2d1d29a |
 | coverage, lines and branches | at least 90% | top: 100% of lines (1,533) and 98.5% of branches (732 of 743); the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does | 9dbb150, CI rehearsal (`signoff --only coverage`); 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
 | mutants caught | 85% of 30, 70% of 20 in control | top's draw over every module 28 of 30 and 18 of 20 (survivors 17 and 27, control 90 and 106; each now has a case that fails on a copy of the RTL with that mutation, in the relaunch, barriers and banks runs, record Survivors 17, 27, 90 and 106; the draw has not been run again); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again on this RTL | 9dbb150, CI rehearsal (`signoff --only mutants`); aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
