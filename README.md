@@ -93,23 +93,31 @@ four-state reset simulation, the SLVT count and the flat IR drop on those,
 and the partition's whole sign-off runs (S1, S3); the RTL freeze.
 
 Open:
-- The RTL now carries three mends after the freeze (the thread-block
-  release during a choice, and LAUNCH's held response in a core reset and
-  until its warps show in DONE), each with a test that failed before it,
-  and the fetch request's 400 ps output budget. On that RTL (4887c4c) the
-  partition has been placed (P10, with a partial blockage that keeps the
-  rows north of the bank row sparse), its tree built (C18), globally
-  routed without overflow (R12) and routed in detail with 1,192 violations
-  left after the router's fifth pass (D6). The ECO stage on D6 (E2) was
-  stopped after an hour in its setup repair's first iteration, so the
-  partition has no repaired database; a final database and GDS written
-  from D6 in scratch were put through `signoff --only` for timing,
-  electrical, layout, LVS and DRC checks (records D6 and E2, and S5), which gives the
-  partition's figures below. The partition has no whole sign-off run on
-  this RTL. The top has been placed, its tree built and globally routed
-  on C18's views (T15, C19, G14: 51,719 overflows); it was not routed in
-  detail, so it has no final database or sign-off run on this RTL, and
-  its sign-off figures below and in `signoff/pending` are still M2's.
+- The RTL now carries four mends after the freeze (the thread-block
+  release during a choice, LAUNCH's held response in a core reset and
+  until its warps show in DONE, and, from 328c017, the instruction
+  buffer's head entry kept when a capture takes it as its prefetch hit in
+  the cycle of its late answer), each with a test that failed before it,
+  and the fetch request's 400 ps output budget. No layout of either level
+  carries the fourth mend past the clock tree, and neither level has a
+  final database or a whole sign-off run of any mended RTL.
+  On 328c017 the partition has been placed (P11) and its tree built with
+  the clock gates split into clones (C20: setup skew 241 ps against C18's
+  402 ps, hold -56.9 ps, setup -153.7 ps from P11's placement); its global
+  route with repair is R14 (record P11 and C20 in Routing the partition).
+  On the RTL before that mend (4887c4c) the partition was placed (P10,
+  with a partial blockage that keeps the rows north of the bank row
+  sparse), its tree built (C18), globally routed without overflow (R12)
+  and routed in detail with 1,192 violations left after the router's
+  fifth pass (D6). The ECO stage on D6 did not converge, with buffering
+  (E2) or with sizing alone (E3), so timing is repaired on the global
+  routes again. A final database and GDS written from D6 in scratch were
+  put through `signoff --only` for timing, electrical, layout, LVS and
+  DRC checks (records D6 and E2, and S5), which gives the partition's
+  routed figures below. The top has been placed, its tree built and
+  globally routed on C18's views (T15, C19, G14: 51,719 overflows); it
+  was not routed in detail, so its sign-off figures below and in
+  `signoff/pending` are still M2's.
 - The top has had no complete whole sign-off run. S2 was cut off when the
   machine that held every build was shut down on 2026-12-21. M1 rebuilt
   the partition from a clean clone; M2 built the top on the routed
