@@ -940,3 +940,10 @@ load average of 8 to 12, so the 40 s advice was not measured alone; scaled
 from the earlier quiet-machine figure by simulated time it comes to about
 40 s (an estimate), with no margin left. Lock, coverage, mutants and gate-level
 simulation were not run on this RTL.
+
+A CI rehearsal of 94778b0 on a fresh clone (beside the partition's
+global route) ran the top's ``--only lock,design,bench,coverage,mutants``:
+the bench passed 16 of 16 items (the runs 186 s in all under that load),
+coverage 100% of lines and 98.52% of branches (732 of 743, the eleven
+missed as before), and the top's draw caught 30 of 30 mutants and 20 of
+20 in control, survivors 17, 27, 90 and 106 included.
