@@ -918,3 +918,32 @@ the band (x 42 to 248 um, y 153 to 213 um) and 43 to 46% in the bins
 from x 10 to 40 um at the same heights, and 35 to 41% east of it (x 250
 to 270 um, y 150 to 180 um). The band moves cells sideways out of its
 ends as well as north. This has not been tried as a change.
+
+R14: global route of C20 with repair on the routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R14 is ``make groute LEVEL=broach_slice`` on C20's database at 8962048
+(GROUTE_REPAIR 1), started at 23:59 UTC on 2026-12-24 at eight threads.
+The make started on C20 without repair (R13) was stopped in its first
+global route, since R14 reports the same routes before its repair.
+
+The first global route (7 min 42 s) left no overflow: 1,893,330 um of
+wire over 113,118 nets, M5 at 16.4% of its resources. On its parasitics
+setup read -381.8 ps and hold -74.7 ps (R12 -199.3 and -226.8 ps).
+``repair_design`` put in 352 buffers on 204 slew violations. Setup repair
+started on 1,318 endpoints at -286.9 ps and ended after about an hour at
+-224.6 ps with 20 endpoints left (end TNS -1.74 ns; 2,781 cells resized,
+2,584 of them to a faster threshold, 29 buffers, 8 clones), all of them
+the PC minimum's prefetch hit (``u_min.first_prefetch``), where the
+repair stopped. Hold repair started on 2,288 endpoints at -74.7 ps.
+
+Where the prefetch-hit path runs, on P11's placement (read by a scratch
+script): ``pc_warp`` at (212, 25) um near the scheduler in the south, the
+PC minimum's 380 cells spread over x 231 to 286 um and y 35 to 178 um
+along the east edge, and the PC SRAM at (254, 192) um north of the bank
+row. The warp number that picks the prefetch PC thus crosses the bank
+row's height in the same cycle as the compare. P10 placed the same cells
+much the same (``pc_warp`` at (207, 28) um, the PC minimum from y 30 to
+177 um) with the path off its worst list, so the difference lies in how
+this netlist's cone was buffered and sized, not in the floorplan; the
+cause was not pinned down further.

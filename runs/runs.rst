@@ -740,7 +740,23 @@ SRAM pin is an estimate.
      - -56.9 (-99.2 before repair)
      - 887 clones, 10,702 hold buffers (stopped at the limit); setup skew
        241.4 ps
+   * - R13
+     - C20's database, 7733da4's route stage without repair
+     - global route, stopped in its first pass for R14
+     - not reported
+     - not reported
+     - not reported
+     - none
+   * - R14
+     - C20's database, 8962048 (repair on the global routes)
+     - global route, repair; hold repair running when this was written
+     - -381.8 on the first routes; -224.6 after setup repair (20
+       endpoints, all ``u_min.first_prefetch``)
+     - -1.74 (end TNS after setup repair)
+     - -74.7 on the first routes
+     - no overflow on the first routes, 1.89 million um of wire; 352
+       buffers from ``repair_design``, 2,781 cells resized
 
 Records: Placement of the partition (P1 to P4), Routing the partition (R0,
-R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5, D6, E2, C18a, E3, P11 and C20), Placement of the top (T1 to T7) and Clock tree and
+R1, P5, P6, C1, C2, R2 to R6, R8a, P8, C13, R9, P9, C15, R10, R11, D3, D4, E1, P10, C18, R12, D5, D6, E2, C18a, E3, P11, C20, R13 and R14), Placement of the top (T1 to T7) and Clock tree and
 routing of the top (C3a to C3g, T8, C6, C7, G1 to G7, G7a to G7e, T9, C8, T10, C9, G8, T11, C10, G9, H1, H2, C11, G10, T12, C12, G11, T13, C14, G12, T14, C16, G13, C17, G13a, G13b, D1, D2, T15, C19, G14), Sign-off runs (M1, M2).
