@@ -876,7 +876,9 @@ covers are given in Broach-SM design review.
        a release swept over a non-member warp's control ops, an arrival
        in the cycle of another barrier's release, the op after a BSYNC
        answered late, with the release or the answer swept across the
-       scan that follows the release
+       scan that follows the release, an exit's recheck that must release
+       nothing while one group is parked at the barrier and another still
+       runs towards it
    * - ``+test=banks``
      - bank conflicts, partial writes, write bursts, a write to the
        register of a one-quarter op still in the issue register

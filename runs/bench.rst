@@ -947,3 +947,79 @@ the bench passed 16 of 16 items (the runs 186 s in all under that load),
 coverage 100% of lines and 98.52% of branches (732 of 743, the eleven
 missed as before), and the top's draw caught 30 of 30 mutants and 20 of
 20 in control, survivors 17, 27, 90 and 106 included.
+
+Test for an exit's recheck that releases nothing
+------------------------------------------------
+
+One fault in the barrier sequencer passed every run at both levels: the
+recheck's decision (``check_decide`` in ``slice_barriers.v``) with its tag
+compare inverted, ``read_tag != ARRIVED`` for ``read_tag == ARRIVED``. By
+the RTL, the recheck then decides in every cycle but the one that returns a
+barrier's arrived mask. In the cycle that returns the participation mask,
+the participation register still holds the mask that the sequencer read
+last, which is the same barrier's when the warp's wait at it came last,
+so the release rule finds every participant arrived or exited and the
+barrier is released with all its participants unparked, whether or not
+they have arrived. The runs had no recheck that must release nothing
+while a thread of the barrier is parked and another still runs towards
+it. In the ``exit_recheck`` case the barrier that the first recheck
+releases has no participant left running, so the fault moves that
+release by a cycle, and the other barriers it can release early have no
+thread parked at them, which at most changes how later ops are grouped,
+and no stored value.
+
+The new case sits at the end of the ``+test=barriers`` run, after the late
+answer, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checks
+   * - ``+test=barriers``
+     - recheck without release: warp 3 of every slice sets convergence
+       barrier 7 with all 32 lanes. Lanes 0 to 7 (group A) wait at it
+       and park, lanes 8 to 15 exit, and lanes 16 to 31 (group B) branch
+       to ops that the decode model holds until 200 cycles after the
+       LAUNCH. B then stores its TID at the word of the lane 16 below it
+       and waits at barrier 7, which releases A and B together; every
+       lane of A and B loads its own word of that region and stores it
+       in the next region
+     - each of A's lanes stores the TID that its partner in B stored
+       (TID + 16), and every other word of both regions is as expected;
+       the EXIT on the pins between the LAUNCH and 60 cycles before B is
+       let go, in every slice, or the run fails as having missed the
+       window; DONE within 1,000 cycles
+
+The lowest-PC rule puts A's wait (PC 0x908) before the exit (0x911) and
+the exit before B's held ops (0x920), so the exit's recheck reads a
+barrier at which A is parked and B has neither arrived nor exited.
+
+The fault was put into a copy of the RTL by that one change of the source
+text, which changes every slice's sequencer, and the bench was built on
+it with the command that ``signoff`` uses. Its barriers run passed every
+earlier case and failed at the new one; on the committed RTL the same
+build's run passes::
+
+    fault, all slices:  BENCH FAIL recheck without release: slice 0 warp 3 thread 0 stored 5eedd060 after barrier 7, expected 00000070
+    committed RTL:      recheck without release: warp 3 of every slice, EXIT of lanes 8 to 15 on the pins 96 to 99 cycles after the LAUNCH, group B let go at 200
+                        BENCH PASS
+
+0x5eedd060 is the word's initial value, so A loaded it before B stored.
+A second copy switched the fault on in one instance alone, named by a
+plusarg, and the run failed in each of the eight slices at that slice's
+warp 3 (``slice 1 warp 3 thread 0 stored 5eedd160 ...`` through
+``slice 7 ... 5eedd760``).
+
+On the committed RTL with the case, ``signoff run signoff/broach_sm.toml
+--only lock,design,bench`` passed 16 of 16 items and ``signoff run
+signoff/broach_slice.toml --only lock,design,bench`` 15 of 15, with
+``FIGURE mixed_warp_ipc`` at 1.93. The case adds about 1 us of simulated
+time (the barriers run from 29 to 30 us, the bench from 126 to 127 us).
+At the top the runs took 55.8 s of CPU time together (barriers 10.4 s)
+on a machine otherwise idle, and at the partition 58.7 s (barriers
+10.5 s), against 52.0 s at the top for the bench before the case
+(barriers 9.2 s) while two bench builds ran beside it, so all are over
+the 40 s advice. Coverage, the mutant draws and gate-level simulation
+were not run for this record.

@@ -1035,6 +1035,7 @@ module broach_sm_tb;
   localparam logic [5:0] OP_BWAIT = 6'h15;
   localparam logic [5:0] OP_BSYNC = 6'h16;
   localparam logic [5:0] OP_MATH = 6'h20;
+  localparam logic [5:0] OP_LD = 6'h28;
   localparam logic [5:0] OP_ST = 6'h29;
 
   task automatic clear_program();
@@ -1306,6 +1307,7 @@ module broach_sm_tb;
     release_sweep(2, 26, 32);
     arrive_in_release();
     late_answer();
+    recheck_without_release();
   endtask
 
   // Thread-block barrier 5 has warp 2 of an odd slice as its only member, and barrier 6 warp 2 of
@@ -1616,6 +1618,100 @@ module broach_sm_tb;
     clear_program();
     late_release_sweep(0, 55);
     late_answer_sweep(19, 35);
+  endtask
+
+  // A recheck that must release nothing. Warp 3 of every slice sets convergence barrier 7 with all
+  // 32 lanes. Lanes 0 to 7 (group A) wait at it and park, lanes 8 to 15 exit, and lanes 16 to 31
+  // (group B) are held by the decode model on their own path, so the exit's recheck of barrier 7
+  // finds B neither arrived nor exited. B then stores its TID at the word of the lane 16 below it
+  // and waits at barrier 7, which releases A and B together. A loads the word that its partner in
+  // B stored and stores it again, so a release of A before B arrives shows in memory. The lowest-PC
+  // rule runs A's wait before the exit, and the exit before B's held ops.
+  localparam int RECHECK_PC = 'h900;
+  localparam int RECHECK_REGION = 26;
+  localparam int RECHECK_HOLD = 200;
+
+  task automatic recheck_without_release();
+    bit finished;
+    logic [63:0] seen;
+    longint launched;
+    int first_exit;
+    int last_exit;
+    clear_program();
+    place(RECHECK_PC, OP_TID, 1, 0, 0, 0, 0);
+    place(RECHECK_PC + 1, OP_MOVI, 2, 0, 0, 0, 'h18);
+    place(RECHECK_PC + 2, OP_AND, 5, 1, 2, 0, 0);
+    place(RECHECK_PC + 3, OP_MOVI, 6, 0, 0, 0, 'h10);
+    place(RECHECK_PC + 4, OP_AND, 7, 1, 6, 0, 0);
+    place(RECHECK_PC + 5, OP_ADDI, 10, 1, 0, 0, 2048 * RECHECK_REGION);
+    place(RECHECK_PC + 6, OP_BSET, 0, 0, 0, 0, 7);
+    place(RECHECK_PC + 7, OP_BNZ, 0, 5, 0, 0, RECHECK_PC + 16);
+    place(RECHECK_PC + 8, OP_BWAIT, 0, 0, 0, 0, 7);
+    place(RECHECK_PC + 9, OP_LD, 11, 10, 0, 0, 0);
+    place(RECHECK_PC + 10, OP_ADDI, 12, 10, 0, 0, 2048);
+    place(RECHECK_PC + 11, OP_ST, 0, 12, 11, 0, 0);
+    place(RECHECK_PC + 12, OP_EXIT, 0, 0, 0, 0, 0);
+    place(RECHECK_PC + 16, OP_BNZ, 0, 7, 0, 0, RECHECK_PC + 32);
+    place(RECHECK_PC + 17, OP_EXIT, 0, 0, 0, 0, 0);
+    place(RECHECK_PC + 32, OP_ADDI, 13, 10, 0, 0, -16);
+    place(RECHECK_PC + 33, OP_ST, 0, 13, 1, 0, 0);
+    place(RECHECK_PC + 34, OP_BNZ, 0, 7, 0, 0, RECHECK_PC + 8);
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 32; t++)
+        for (int r = 0; r < 2; r++)
+          u_load_store.memory[2048 * (RECHECK_REGION + r) + 256 * s + 96 + t] =
+            untouched(2048 * (RECHECK_REGION + r) + 256 * s + 96 + t);
+    u_decode.hold_slices = 8'hff;
+    u_decode.hold_pc = RECHECK_PC + 32;
+    u_decode.hold_pc_end = RECHECK_PC + 35;
+    watch_pc = RECHECK_PC + 17;
+    axi_write(LAUNCH_PC, RECHECK_PC);
+    axi_write(LAUNCH, 32'hff08);
+    launched = u_axi.write_cycle;
+    while (cycle < launched + RECHECK_HOLD)
+      @(posedge core_clk);
+    u_decode.hold_slices = 8'h00;
+    watch_pc = 32'hffffffff;
+
+    // the exit's recheck of one barrier ends a few cycles after the EXIT issues, so the EXIT must
+    // be on the pins well before group B is let go, or the case does not test what it is for
+    first_exit = RECHECK_HOLD;
+    last_exit = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (watch_delivery[8 * s + 3] < launched || watch_delivery[8 * s + 3] > launched + RECHECK_HOLD - 60)
+        fail($sformatf("recheck without release: slice %0d warp 3's EXIT of lanes 8 to 15 was not on the pins between the LAUNCH and 60 cycles before group B was let go",
+                       s));
+      first_exit = int'(watch_delivery[8 * s + 3] - launched) < first_exit ? int'(watch_delivery[8 * s + 3] - launched) : first_exit;
+      last_exit = int'(watch_delivery[8 * s + 3] - launched) > last_exit ? int'(watch_delivery[8 * s + 3] - launched) : last_exit;
+    end
+    wait_warps_done(64'h0808080808080808, 1000, finished, seen);
+    if (!finished)
+      fail($sformatf("recheck without release: DONE reads %h 1000 cycles after group B was let go", seen));
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 32; t++) begin
+        int tid;
+        int address;
+        logic [31:0] expected;
+        tid = 256 * s + 96 + t;
+        address = 2048 * (RECHECK_REGION + 1) + tid;
+        if (t < 8)
+          expected = 32'(tid + 16);
+        else if (t < 16)
+          expected = untouched(address);
+        else
+          expected = untouched(2048 * RECHECK_REGION + tid);
+        if (u_load_store.memory[address] !== expected)
+          fail($sformatf("recheck without release: slice %0d warp 3 thread %0d stored %h after barrier 7, expected %h", s, t,
+                         u_load_store.memory[address], expected));
+        address = 2048 * RECHECK_REGION + tid;
+        expected = t < 16 ? 32'(tid + 16) : untouched(address);
+        if (u_load_store.memory[address] !== expected)
+          fail($sformatf("recheck without release: slice %0d warp 3 thread %0d's partner word reads %h, expected %h", s, t,
+                         u_load_store.memory[address], expected));
+      end
+    end
+    $display("recheck without release: warp 3 of every slice, EXIT of lanes 8 to 15 on the pins %0d to %0d cycles after the LAUNCH, group B let go at %0d",
+             first_exit, last_exit, RECHECK_HOLD);
   endtask
 
   // write queues filled with read-modify-writes by four warps of a slice at once, then the banks case
