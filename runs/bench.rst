@@ -1021,5 +1021,12 @@ At the top the runs took 55.8 s of CPU time together (barriers 10.4 s)
 on a machine otherwise idle, and at the partition 58.7 s (barriers
 10.5 s), against 52.0 s at the top for the bench before the case
 (barriers 9.2 s) while two bench builds ran beside it, so all are over
-the 40 s advice. Coverage, the mutant draws and gate-level simulation
-were not run for this record.
+the 40 s advice.
+
+A CI rehearsal of 76eb80a on a fresh clone (``.ci/run``, 3,230 s on an
+otherwise idle machine) passed 16 of 16 steps. In it the top's
+``--only lock,design,bench,coverage,mutants`` passed its bench (the runs
+55 s in all), coverage with 100% of lines (1,533) and 98.52% of branches
+(732 of 743, the eleven missed as before), and the draw with 30 of 30
+mutants and 20 of 20 in control caught. The partition's own draw and
+gate-level simulation were not run for this record.

@@ -50,8 +50,8 @@ the top's checks that did not report, are listed in `signoff/pending`.
 | sustained warp instructions per cycle, mixed workload | at least 1.6 | 1.93 (`FIGURE mixed_warp_ipc`) | 80f7e25, `signoff --only bench` |
 | power virus length | under 50,000 cycles | 8,995 cycles | a4668ba, `signoff --only bench` |
 | testbench runs on RTL | all pass, under 40 s together | all twelve runs pass at both levels with the recheck-without-release case (16 of 16 items at the top, 15 of 15 at the partition); not under 40 s: 55.8 s together at the top on an otherwise idle machine and 58.7 s at the partition (52.0 s at the top before the case, with two bench builds beside it); before, all twelve runs passed at both levels with the late-answered op after a BSYNC (15 of 15 items at the partition, 16 of 16 at the top), a case that failed on 02aaf53's RTL; 138 s together at the partition and 90 s at the top at a load average of 8 to 12 (not measured alone; about 40 s by simulated time scaled from the quiet-machine figure, an estimate); with the release, LAUNCH-in-reset and DONE cases (each failed on c8cfcda's RTL) 133 s and 120 s on a shared machine; 39.8 s together on aa2afe1's RTL and 34.2 s on 2d1d29a's before these cases | e1292ef, `signoff --only lock,design,bench` at both levels (record Test for an exit's recheck that releases nothing); 7c38a25 with 328c017's mend, `signoff --only design,bench` at both levels (record Test for the late-answered op after a BSYNC); b55b427 (record Tests for the release, LAUNCH and DONE faults); aa2afe1 and 2d1d29a |
-| coverage, lines and branches | at least 90% | top: 100% of lines (1,533) and 98.5% of branches (732 of 743), on 328c017's RTL with the late-answer case as on 9dbb150's; the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does | 94778b0, CI rehearsal (`signoff --only coverage`); 9dbb150; 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
-| mutants caught | 85% of 30, 70% of 20 in control | the recheck decision's tag compare inverted in the barrier sequencer, a fault that passed every run, fails the barriers run's recheck-without-release case in each of the eight slices alone (scratch copies of the RTL; the draws were not run again); partition's own draw in the whole run S8: 26 of 30 (two more proved equivalent) and 19 of 20 in control, over both bars; top's draw over every module 30 of 30 and 20 of 20 on 328c017's RTL, with the cases for survivors 17, 27, 90 and 106 (record Survivors 17, 27, 90 and 106) and the late-answer case; 28 of 30 and 18 of 20 before those cases (9dbb150); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again since | e1292ef (record Test for an exit's recheck that releases nothing); db72603, S8 (`runs/signoff.rst`); 94778b0, CI rehearsal (`signoff --only mutants`, 2,428 s on a machine shared with a global route); 9dbb150; aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
+| coverage, lines and branches | at least 90% | top: 100% of lines (1,533) and 98.5% of branches (732 of 743) with the recheck-without-release case, as on 328c017's RTL with the late-answer case and on 9dbb150's; the 11 missed are the early-release branch of the partition's assertion reset counters (29fc2f3), taken only when `rst_n` rises before 16 low cycles, which no run does | 76eb80a and 94778b0, CI rehearsals (`signoff --only coverage`); 9dbb150; 81c89a4 (record Coverage after the reset counters); a28ad1f, record Testbench coverage (partition) |
+| mutants caught | 85% of 30, 70% of 20 in control | the recheck decision's tag compare inverted in the barrier sequencer, a fault that passed every run, fails the barriers run's recheck-without-release case in each of the eight slices alone (scratch copies of the RTL); top's draw over every module 30 of 30 and 20 of 20 with that case; partition's own draw in the whole run S8: 26 of 30 (two more proved equivalent) and 19 of 20 in control, over both bars; top's draw over every module 30 of 30 and 20 of 20 on 328c017's RTL, with the cases for survivors 17, 27, 90 and 106 (record Survivors 17, 27, 90 and 106) and the late-answer case; 28 of 30 and 18 of 20 before those cases (9dbb150); 27 of 30 and 18 of 20 on aa2afe1 and 2d1d29a; the partition's own draw on aa2afe1's RTL 25 of 30 (one more proved equivalent) and 19 of 20, below the bar (26 of 30 and 19 of 20 on 74bbe92's), not drawn again since | e1292ef, and 76eb80a's CI rehearsal (`signoff --only mutants`, 946 s) (record Test for an exit's recheck that releases nothing); db72603, S8 (`runs/signoff.rst`); 94778b0, CI rehearsal (`signoff --only mutants`, 2,428 s on a machine shared with a global route); 9dbb150; aa2afe1 and 2d1d29a; partition: aa2afe1, `signoff --only mutants` (record Partition draw after the BIST port registers) |
 | four-state reset simulation | no control output unknown | 0 unknown samples in all three release orders, on the RTL and on the final netlists of both levels | bb451c9 on R7 and D2, `make check-reset` |
 | scan shift through every chain | every bit through | 68 chains, 170,149 flops, on the final netlists of both levels | 02fb50c on R7 and D2, the steps of `make check-scan SCAN_STAGE=final` (record Scan chains) |
 | partition cells at synthesis | at most 90,000 (1.5 x 60,000) | 82,583 with the BIST port registers; 80,662 (P7), 80,770 (P2) | aa2afe1, synthesis of P8; b09faf3, P7; 7655928, P2 |
